@@ -19,38 +19,91 @@ TOP_RTL       = $(wildcard rtl/top/*.sv)
 all: place-top
 
 # ============================================================================
+# Stage stamps
+# ============================================================================
+
+# A stage's stamp holds the checksums of its inputs and of the stamp of the
+# stage before it, and is rewritten only when they change. A stage is thus
+# redone when the content of an input changes, never for a newer date alone.
+STAMPS = $(ROOT)/build/stamps
+
+define write_stamp
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "stamp $(@F): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
 # Partition aradec_core
 # ============================================================================
 
-CORE_WORK = $(ROOT)/build/aradec_core
-CORE_OUT  = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/base
-CORE_FLOW = flow/aradec_core
-CORE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-            DESIGN_CONFIG=$(ROOT)/$(CORE_FLOW)/config.mk WORK_HOME=$(CORE_WORK) NUM_CORES=$(NUM_CORES) \
-            CORE_RTL_DIR=$(CORE_RTL_DIR)
+CORE_WORK  = $(ROOT)/build/aradec_core
+CORE_OUT   = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/base
+CORE_STAMP = $(STAMPS)/aradec_core
+CORE_FLOW  = flow/aradec_core
+CORE_ORFS  = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+             DESIGN_CONFIG=$(ROOT)/$(CORE_FLOW)/config.mk WORK_HOME=$(CORE_WORK) NUM_CORES=$(NUM_CORES) \
+             CORE_RTL_DIR=$(CORE_RTL_DIR)
 
-CORE_SDC       = $(CORE_FLOW)/flow.sdc constraints/aradec_core_func.sdc constraints/aradec_core_ports.sdc
+CORE_SDC       = $(CORE_FLOW)/flow.sdc $(wildcard constraints/aradec_core_*.sdc)
 CORE_SYNTH     = $(CORE_FLOW)/config.mk $(CORE_FLOW)/setup.tcl $(CORE_SDC)
 CORE_FLOORPLAN = $(CORE_FLOW)/layout.mk $(wildcard flow/lib/*.tcl) \
                  $(addprefix $(CORE_FLOW)/,floorplan.tcl macros.tcl rows.tcl pdn.tcl tracks.tcl route.tcl)
+CORE_PLACE     = $(addprefix $(CORE_FLOW)/,global_place.tcl scan.tcl detail_place.tcl)
 
-.PHONY: synth-core floorplan-core place-core
+.PHONY: synth-core floorplan-core place-core cts-core grt-core route-core final-core gds-core
 
 synth-core: $(CORE_OUT)/1_synth.odb
 floorplan-core: $(CORE_OUT)/2_floorplan.odb
 place-core: $(CORE_OUT)/3_place.odb
+cts-core: $(CORE_OUT)/4_cts.odb
+grt-core: $(CORE_OUT)/5_1_grt.odb
+route-core: $(CORE_OUT)/5_route.odb
+final-core: $(CORE_OUT)/6_final.odb
+gds-core: $(CORE_OUT)/6_final.gds
 
-$(CORE_OUT)/1_synth.odb: $(LIB_RTL) $(CORE_RTL) $(CORE_SYNTH)
+$(CORE_STAMP)/synth: $(LIB_RTL) $(CORE_RTL) $(CORE_SYNTH) FORCE
+	$(write_stamp)
+$(CORE_STAMP)/floorplan: $(CORE_STAMP)/synth $(CORE_FLOORPLAN) FORCE
+	$(write_stamp)
+$(CORE_STAMP)/place: $(CORE_STAMP)/floorplan $(CORE_PLACE) FORCE
+	$(write_stamp)
+$(CORE_STAMP)/cts: $(CORE_STAMP)/place $(CORE_FLOW)/clock.tcl FORCE
+	$(write_stamp)
+$(CORE_STAMP)/grt: $(CORE_STAMP)/cts FORCE
+	$(write_stamp)
+$(CORE_STAMP)/route: $(CORE_STAMP)/grt $(CORE_FLOW)/decap.tcl FORCE
+	$(write_stamp)
+$(CORE_STAMP)/final: $(CORE_STAMP)/route FORCE
+	$(write_stamp)
+
+$(CORE_OUT)/1_synth.odb: $(CORE_STAMP)/synth
 	$(CORE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-$(CORE_OUT)/2_floorplan.odb: $(CORE_OUT)/1_synth.odb $(CORE_FLOORPLAN)
+$(CORE_OUT)/2_floorplan.odb: $(CORE_STAMP)/floorplan | $(CORE_OUT)/1_synth.odb
 	$(CORE_ORFS) do-floorplan
 
-$(CORE_OUT)/3_3_place_gp.odb: $(CORE_OUT)/2_floorplan.odb $(CORE_FLOW)/global_place.tcl
-	$(CORE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+$(CORE_OUT)/3_place.odb: $(CORE_STAMP)/place | $(CORE_OUT)/2_floorplan.odb
+	$(CORE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(CORE_OUT)/3_place.odb: $(CORE_OUT)/3_3_place_gp.odb $(CORE_FLOW)/detail_place.tcl
-	$(CORE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$(CORE_OUT)/4_cts.odb: $(CORE_STAMP)/cts | $(CORE_OUT)/3_place.odb
+	$(CORE_ORFS) do-4_1_cts do-4_cts
+
+$(CORE_OUT)/5_1_grt.odb: $(CORE_STAMP)/grt | $(CORE_OUT)/4_cts.odb
+	$(CORE_ORFS) do-5_1_grt
+
+$(CORE_OUT)/5_route.odb: $(CORE_STAMP)/route | $(CORE_OUT)/5_1_grt.odb
+	$(CORE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(CORE_OUT)/6_final.odb: $(CORE_STAMP)/final | $(CORE_OUT)/5_route.odb
+	$(CORE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(CORE_OUT)/6_final.gds: $(CORE_OUT)/6_final.odb
+	$(CORE_ORFS) do-gds
 
 CORE_RUN = $(CORE_ORFS) run RUN_SCRIPT
 
@@ -62,17 +115,21 @@ outline-core: $(CORE_OUT)/2_floorplan.odb
 # Flow checks
 # ============================================================================
 
-CORE_MODES = func bist shift capture
+CORE_MODES  = func bist shift capture
+CORE_CHECKS = $(addprefix check-sdc-,$(CORE_MODES)) check-layout
 
 # CI: the partition placed, then each mode's constraints read strictly, the
-# placement legal and every supply pin connected
+# placement legal and every supply pin connected, the checks side by side
 .PHONY: ci-flow
 ci-flow:
 	$(MAKE) place-core NUM_CORES=8
-	for mode in $(CORE_MODES); do \
-	  $(CORE_RUN)=$(ROOT)/flow/check/constraints.tcl RUN_LOG_NAME_STEM=check_$$mode \
-	    CHECK_MODE=$$mode CHECK_DB=3_place.odb || exit 1; \
-	done
+	$(MAKE) -j5 $(CORE_CHECKS)
+
+check-sdc-%:
+	$(CORE_RUN)=$(ROOT)/flow/check/constraints.tcl RUN_LOG_NAME_STEM=check_$* CHECK_MODE=$* CHECK_DB=3_place.odb
+
+.PHONY: check-layout
+check-layout:
 	$(CORE_RUN)=$(ROOT)/flow/check/layout.tcl RUN_LOG_NAME_STEM=check_layout CHECK_DB=3_place.odb
 
 # Floorplan and scan targets of the placed partition

@@ -38,8 +38,38 @@ mutants:
 early-core: ci-flow
 	signoff run signoff/aradec_core.toml --early $(CORE_OUT)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/core.early
 
-early-top: synth-top
+# The top is synthesized against views of the placed partition, which is
+# as far as CI takes it
+early-top: ci-flow
+	$(MAKE) --no-print-directory synth-top VIEWS_SOURCE=3_place
 	signoff run signoff/aradec_top.toml --early $(TOP_SYNTH_NETLIST) -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/top.early
+
+# ============================================================================
+# Sign-off of every level
+# ============================================================================
+
+# The partition's run stays in build/signoff, where the top's run finds it
+.PHONY: signoff signoff-core signoff-top
+
+signoff-core: gds-core
+	signoff run signoff/aradec_core.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: gds-top views-core
+	signoff run signoff/aradec_top.toml -j $(SIGNOFF_JOBS)
+
+SIGNOFF_TARGETS = signoff-core signoff-top
+
+# Every level rebuilt as needed and judged, then the project's own scripts.
+# A failing target does not stop the others.
+signoff:
+	@passed=0; failed=0; \
+	for target in $(SIGNOFF_TARGETS); do \
+	  echo "=== $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$target"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # ============================================================================
 # Everything that CI runs

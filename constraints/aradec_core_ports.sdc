@@ -8,16 +8,17 @@
 # Every port of the partition is timed against the one clock at its clock
 # port. The budgets follow from the top floorplan, where the register at the
 # top end of a port path sits in the loader or the merger at one end of the
-# centre channel, or in the dispatch stage beside it. The longest such path
-# runs from the west end of the channel to the load ports of an east core,
-# or from the output ports of a west core to the east end, about 2.2 mm.
+# centre channel, or in the dispatch stage beside it. With partitions
+# 2,110 um wide, the longest such path runs from the west end of the
+# channel to the load ports of an east core, or from the output ports of a
+# west core to the east end, about 2.8 mm.
 #
 #   top side, decode clock (ns)
 #     launch or capture register, clock to output or setup    0.45
-#     2.2 mm of buffered wire at 0.5 ns/mm                    1.10
+#     2.8 mm of buffered wire at 0.5 ns/mm                    1.40
 #     fan-out of the load bus to four cores, merger select    0.40
 #     clock arrival offset between the levels                 0.40
-#     total                                                   2.35
+#     total                                                   2.65
 #
 #   partition side, decode clock (ns)
 #     port buffer, up to four gate levels, setup              1.60
@@ -25,8 +26,8 @@
 #     total                                                   1.86
 #
 # Both sides need less than half of the 8.680 ns period, so the period is
-# split evenly and each side keeps about 2 ns of margin. The outside delay
-# of every data port is 4.340 ns in the functional and BIST modes.
+# split evenly and each side keeps at least 1.6 ns of margin. The outside
+# delay of every data port is 4.340 ns in the functional and BIST modes.
 #
 # In shift and capture mode the test clock runs every register at 50 ns and
 # the same split gives 25.0 ns. The scan ports (scan_en, scan_in, scan_out)

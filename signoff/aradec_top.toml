@@ -13,6 +13,7 @@ gds   = "build/aradec_top/results/ihp-sg13g2/aradec_top/base/6_final.gds"
 [[macro]]
 name = "aradec_core"
 lef  = "build/aradec_core_views/aradec_core.lef"
+gds  = "build/aradec_core/results/ihp-sg13g2/aradec_core/base/6_final.gds"
 lib  = { slow = "build/aradec_core_views/aradec_core_slow.lib", typical = "build/aradec_core_views/aradec_core_typ.lib", fast = "build/aradec_core_views/aradec_core_fast.lib" }
 
 [[macro]]

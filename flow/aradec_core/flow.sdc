@@ -8,3 +8,11 @@
 # file instead.
 source $::env(ARADEC_ROOT)/constraints/aradec_core_func.sdc
 unset_case_analysis [get_ports scan_en]
+
+# The scan enable settles between shift and capture at the 50 ns test
+# clock, which the shift mode's own constraints time. With the enable free
+# here, its paths get three decode clock periods for setup, less than the
+# shift mode allows, and keep hold on the launching edge so that hold is
+# repaired.
+set_multicycle_path -setup 3 -from [get_ports scan_en]
+set_multicycle_path -hold 2 -from [get_ports scan_en]

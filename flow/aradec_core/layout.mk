@@ -18,7 +18,6 @@ export CORE_AREA   = 0 0 $(CORE_WIDTH) $(CORE_HEIGHT)
 
 export MACRO_HALO          = 20
 export MACRO_PLACE_HALO    = $(MACRO_HALO) $(MACRO_HALO)
-export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
 export FOOTPRINT_TCL       = $(BLOCK_DIR)/floorplan.tcl
 export TAPCELL_TCL         = $(BLOCK_DIR)/rows.tcl
 export PDN_TCL             = $(BLOCK_DIR)/pdn.tcl
@@ -34,6 +33,7 @@ export MAX_ROUTING_LAYER   = Metal5
 # ============================================================================
 
 export PLACE_DENSITY         = 0.60
+export PRE_DETAIL_PLACE_TCL  = $(BLOCK_DIR)/scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/detail_place.tcl
 export SETUP_SLACK_MARGIN    = 0.0
@@ -44,8 +44,24 @@ export TNS_END_PERCENT       = 100
 # Clock tree
 # ============================================================================
 
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# IHP's fanout limit of 8 binds the tree, so leaves hold 8 sinks at most.
+# The tree builder balances the gated branches, two gate levels deep in
+# the lanes, by levels of buffers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                  -distance_between_buffers 100 -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 
+# ============================================================================
+# Routing
+# ============================================================================
+
+export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/decap.tcl
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# Fillers only, since the decap cells are placed before routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL   = 1

@@ -81,6 +81,7 @@ export MAX_ROUTING_LAYER   = TopMetal1
 export PLACE_DENSITY         = 0.50
 export GPL_TIMING_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+export PRE_DETAIL_PLACE_TCL  = $(BLOCK_DIR)/chains.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/antennas.tcl
 export SETUP_SLACK_MARGIN    = 0.0
 export HOLD_SLACK_MARGIN     = 0.03
@@ -90,8 +91,9 @@ export TNS_END_PERCENT       = 100
 # Clock tree
 # ============================================================================
 
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# IHP's fanout limit of 8 binds the tree, so leaves hold 8 sinks at most
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                  -distance_between_buffers 100 -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 
@@ -102,5 +104,14 @@ export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 # The diodes are placed again ahead of global routing, for the gates that
 # the clock tree and timing repair have put on partition outputs
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/antennas.tcl
+export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/decap.tcl
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# Fillers only, since the decap cells are placed before routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL   = 1
 
 export SKIP_REPORT_METRICS = 1

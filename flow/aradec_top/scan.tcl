@@ -12,6 +12,27 @@ read_db $::env(RESULTS_DIR)/2_1_floorplan.odb
 # placement and sizing see the final cells. The chains are stitched later.
 scan_replace
 
+# Every scan enable joins scan_en now. Until the chains are stitched, each
+# scan input takes its own flop's output, so that no input floats. The TAP
+# stays off the chains and keeps this loop, so it holds its state while
+# scan_en is high.
+set block  [ord::get_db_block]
+set enable [[$block findBTerm scan_en] getNet]
+foreach inst [$block getInsts] {
+  set scan_enable [$inst findITerm SCE]
+  set scan_data   [$inst findITerm SCD]
+  if { $scan_enable eq "NULL" || $scan_data eq "NULL" || [$scan_enable getNet] ne "NULL" } {
+    continue
+  }
+  $scan_enable connect $enable
+  set output [[$inst findITerm Q] getNet]
+  if { $output eq "NULL" } {
+    set output [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    [$inst findITerm Q] connect $output
+  }
+  $scan_data connect $output
+}
+
 # scan_replace builds every flop anew, which would leave the exceptions on
 # the synchronizers without their cells. The constraints are read only now.
 read_sdc $::env(ARADEC_ROOT)/flow/aradec_top/flow.sdc

@@ -335,25 +335,27 @@ proc next_on_chain { net } {
   return ""
 }
 
+# Whether the port is reached from the net through buffers alone. The last
+# flop of a chain also drives logic, so every buffer on the way is followed.
 proc port_on_net { net name } {
-  for { set hops 0 } { $hops < 16 } { incr hops } {
-    if { [lsearch [lmap term [$net getBTerms] { $term getName }] $name] >= 0 } {
-      return 1
-    }
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] && [regexp {_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]] } {
-        set buffer [$iterm getInst]
+  set pending [list $net]
+  for { set hops 0 } { $hops < 16 && [llength $pending] } { incr hops } {
+    set next {}
+    foreach current $pending {
+      if { [lsearch -exact [lmap term [$current getBTerms] { $term getName }] $name] >= 0 } {
+        return 1
+      }
+      foreach iterm [$current getITerms] {
+        if { [$iterm isInputSignal] && [regexp {_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]] } {
+          foreach output [[$iterm getInst] getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+              lappend next [$output getNet]
+            }
+          }
+        }
       }
     }
-    if { $buffer eq "" } {
-      return 0
-    }
-    foreach iterm [$buffer getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set net [$iterm getNet]
-      }
-    }
+    set pending $next
   }
   return 0
 }

@@ -403,6 +403,19 @@ module aradec_core (
   // BIST collars
   // ==========================================================================
 
+  // The request is registered at the port, because it enables clock gates
+  // whose clock arrives near the root of the tree. The controller leaves
+  // three idle cycles on each side of the march, so one cycle more is free.
+  logic bist_request;
+
+  always_ff @(posedge dec_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_request <= 1'b0;
+    end else begin
+      bist_request <= bist_en;
+    end
+  end
+
   logic [4:0]  hold;
   logic [4:0][31:0] a_dout;
   logic [4:0][31:0] b_word;
@@ -429,7 +442,7 @@ module aradec_core (
       .clk         (dec_clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
-      .bist_en     (bist_en),
+      .bist_en     (bist_request),
       .bist_cmd    (bist_cmd),
       .hold        (hold[m]),
       .bist_enable (bist_enable[m]),
