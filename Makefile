@@ -73,7 +73,7 @@ $(CORE_STAMP)/place: $(CORE_STAMP)/floorplan $(CORE_PLACE) FORCE
 	$(write_stamp)
 $(CORE_STAMP)/cts: $(CORE_STAMP)/place $(CORE_FLOW)/clock.tcl FORCE
 	$(write_stamp)
-$(CORE_STAMP)/grt: $(CORE_STAMP)/cts FORCE
+$(CORE_STAMP)/grt: $(CORE_STAMP)/cts $(CORE_FLOW)/route.mk FORCE
 	$(write_stamp)
 $(CORE_STAMP)/route: $(CORE_STAMP)/grt $(CORE_FLOW)/decap.tcl FORCE
 	$(write_stamp)
@@ -156,3 +156,4 @@ check-floorplan-fault: $(CORE_OUT)/3_place.odb
 -include flow/aradec_top/top.mk
 
 -include checks.mk
+-include flow/check/checks_layout.mk

@@ -57,7 +57,7 @@ signoff-core: gds-core
 signoff-top: gds-top views-core
 	signoff run signoff/aradec_top.toml -j $(SIGNOFF_JOBS)
 
-SIGNOFF_TARGETS = signoff-core signoff-top
+SIGNOFF_TARGETS = signoff-core signoff-top $(LAYOUT_CHECKS) $(LAYOUT_FAULTS)
 
 # Every level rebuilt as needed and judged, then the project's own scripts.
 # A failing target does not stop the others.

@@ -49,3 +49,4 @@ export ABC_CLOCK_PERIOD_IN_PS = 8680
 export REMOVE_ABC_BUFFERS    = 1
 
 include $(BLOCK_DIR)/layout.mk
+include $(BLOCK_DIR)/route.mk

@@ -51,17 +51,3 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
                   -distance_between_buffers 100 -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
-
-# ============================================================================
-# Routing
-# ============================================================================
-
-export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/decap.tcl
-
-# ============================================================================
-# Finishing
-# ============================================================================
-
-# Fillers only, since the decap cells are placed before routing
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export USE_FILL   = 1

@@ -28,6 +28,16 @@ proc diode_beside { name net x y } {
   return 1
 }
 
+# Clock nets get their diodes only once the tree is built, because the
+# tree builder's latency balancing stops on a diode in a clock net
+set tree_built 0
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_* [$inst getName]] } {
+    set tree_built 1
+    break
+  }
+}
+
 set added 0
 foreach core [$block getInsts] {
   if { ![[$core getMaster] isBlock] } {
@@ -37,6 +47,9 @@ foreach core [$block getInsts] {
   foreach iterm [$core getITerms] {
     set net [$iterm getNet]
     if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK RESET} } {
+      continue
+    }
+    if { [$net getSigType] eq "CLOCK" && !$tree_built } {
       continue
     }
 

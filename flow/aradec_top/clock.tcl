@@ -7,6 +7,12 @@
 # the constraints are read again once the tree exists
 set ::clock_tree_built 1
 read_sdc $::env(ARADEC_ROOT)/flow/aradec_top/flow.sdc
+estimate_parasitics -placement
+report_clock_skew
 
+# Functional repair
 repair_timing_helper
 detailed_placement
+
+report_worst_slack -max
+report_worst_slack -min

@@ -4,8 +4,7 @@
 # ----------------------------------------------------------------------------
 
 # Functional mode with scan_en left free, so that placement and repair also
-# see the shift paths through the scan flops. Sign-off reads each mode's own
-# file instead.
+# see the scan enable's paths. Sign-off reads each mode's own file instead.
 source $::env(ARADEC_ROOT)/constraints/aradec_top_func.sdc
 unset_case_analysis [get_ports scan_en]
 
@@ -16,3 +15,8 @@ unset_case_analysis [get_ports scan_en]
 # repaired.
 set_multicycle_path -setup 3 -from [get_ports scan_en]
 set_multicycle_path -hold 2 -from [get_ports scan_en]
+
+# The chains cross clock domains, which only the shift mode's single test
+# clock times correctly. Paths into scan inputs are timed and repaired in a
+# pass with the shift constraints after the clock tree instead.
+set_false_path -to [get_pins -hierarchical */SCD]

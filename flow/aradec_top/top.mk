@@ -70,7 +70,7 @@ $(TOP_STAMP)/floorplan: $(TOP_STAMP)/synth $(TOP_FLOORPLAN) FORCE
 	$(write_stamp)
 $(TOP_STAMP)/place: $(TOP_STAMP)/floorplan $(TOP_PLACE) FORCE
 	$(write_stamp)
-$(TOP_STAMP)/cts: $(TOP_STAMP)/place $(TOP_FLOW)/clock.tcl FORCE
+$(TOP_STAMP)/cts: $(TOP_STAMP)/place $(addprefix $(TOP_FLOW)/,clock.tcl shift_repair.tcl) FORCE
 	$(write_stamp)
 $(TOP_STAMP)/grt: $(TOP_STAMP)/cts FORCE
 	$(write_stamp)
@@ -94,8 +94,11 @@ $(TOP_OUT)/2_floorplan.odb: $(TOP_STAMP)/floorplan | $(TOP_OUT)/1_synth.odb
 $(TOP_OUT)/3_place.odb: $(TOP_STAMP)/place | $(TOP_OUT)/2_floorplan.odb
 	$(TOP_ORFS) do-place
 
+# Hold in shift mode is repaired in a session of its own after the tree
 $(TOP_OUT)/4_cts.odb: $(TOP_STAMP)/cts | $(TOP_OUT)/3_place.odb
-	$(TOP_ORFS) do-4_1_cts do-4_cts
+	$(TOP_ORFS) do-4_1_cts
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/shift_repair.tcl RUN_LOG_NAME_STEM=4_2_shift_repair
+	$(TOP_ORFS) do-4_cts
 
 $(TOP_OUT)/5_1_grt.odb: $(TOP_STAMP)/grt | $(TOP_OUT)/4_cts.odb
 	$(TOP_ORFS) do-5_1_grt

@@ -10,11 +10,23 @@
 # chains. A flop whose name matches a pattern of keep_off stays off the
 # chains. A chain never ends on a flop that matches first_stage, because a
 # scan output port would then read a synchronizer's first stage. Each port
-# gets a buffer of its own.
-proc stitch_chains { enable in_ports out_ports column keep_off first_stage } {
+# gets a buffer of its own. Where domains lists clocks, the flops of each
+# clock are stitched together in that order, ahead of flops of any other.
+proc stitch_chains { enable in_ports out_ports column keep_off first_stage { domains {} } } {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set width [expr {round($column * $dbu)}]
+
+  # Clock of each flop, by the names that the timer gives
+  set clock_of [dict create]
+  if { [llength $domains] } {
+    foreach pin [get_pins -hierarchical */CLK] {
+      set clocks [get_property $pin clocks]
+      if { [llength $clocks] } {
+        dict set clock_of [get_full_name $pin] [get_name [lindex $clocks 0]]
+      }
+    }
+  }
 
   # Chain flops
   set enable_nets [buffered_nets [[$block findBTerm $enable] getNet]]
@@ -30,14 +42,23 @@ proc stitch_chains { enable in_ports out_ports column keep_off first_stage } {
     if { [name_matches [$inst getName] $keep_off] } {
       continue
     }
+    set domain [llength $domains]
+    set pin "[string map {\\ {}} [$inst getName]]/CLK"
+    if { [dict exists $clock_of $pin] } {
+      set index [lsearch -exact $domains [dict get $clock_of $pin]]
+      if { $index >= 0 } {
+        set domain $index
+      }
+    }
     lassign [$inst getLocation] x y
     set slot [expr {$x / $width}]
     set along [expr {$slot % 2 ? $y : -$y}]
-    lappend flops [list $slot $along $inst]
+    lappend flops [list $domain $slot $along $inst]
   }
+  set flops [lsort -integer -index 2 $flops]
   set flops [lsort -integer -index 1 $flops]
   set flops [lsort -integer -index 0 $flops]
-  set flops [lmap flop $flops { lindex $flop 2 }]
+  set flops [lmap flop $flops { lindex $flop 3 }]
 
   set count [llength $in_ports]
   set total [llength $flops]
