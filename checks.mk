@@ -24,8 +24,8 @@ model-check:
 # ============================================================================
 
 bench:
-	signoff run signoff/aradec_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/top.bench
-	signoff run signoff/aradec_core.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/core.bench
+	signoff run signoff/aradec_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/top.bench
+	signoff run signoff/aradec_core.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/core.bench
 
 mutants:
 	signoff run signoff/aradec_top.toml --only mutants -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/top.mutants
@@ -57,7 +57,7 @@ signoff-core: gds-core
 signoff-top: gds-top views-core
 	signoff run signoff/aradec_top.toml -j $(SIGNOFF_JOBS)
 
-SIGNOFF_TARGETS = signoff-core signoff-top $(LAYOUT_CHECKS) $(LAYOUT_FAULTS)
+SIGNOFF_TARGETS = signoff-core signoff-top $(LAYOUT_CHECKS) $(LAYOUT_FAULTS) netlist-sims
 
 # Every level rebuilt as needed and judged, then the project's own scripts.
 # A failing target does not stop the others.
@@ -77,7 +77,8 @@ signoff:
 
 ci:
 	@passed=0; failed=0; \
-	for target in model-check bench mutants ci-flow check-floorplan check-floorplan-fault early-core early-top; do \
+	for target in model-check bench mutants reset-sim reset-sim-fault ci-flow check-floorplan check-floorplan-fault \
+	              scan-sim-placed early-core early-top; do \
 	  echo "=== $$target"; \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED: $$target"; fi; \

@@ -105,3 +105,12 @@ load_ff = 20
 [[timing.port]]
 name = ["dec_clk", "hclk", "tck", "dec_rst_n", "hresetn", "trst_n", "test_mode"]
 driver = "sg13g2_buf_2"
+
+# ============================================================================
+# Coverage exclusions
+# ============================================================================
+
+[[coverage.exclude]]
+module = "mbist_ctrl"
+text   = ["default: begin"]
+reason = "the sequencer loads only its seven named states, so no input reaches code 7 and its default arm"

@@ -331,7 +331,7 @@ module aradec_top_tb;
 
   // Decoded frame for a symbol frame and a configuration, or -1 where no case holds it.
   // A noise frame runs to the limit either way, so EARLY_STOP does not change it.
-  function automatic int expected_frame(input int symbol_frame, input logic [4:0] configuration);
+  function automatic int reference_frame(input int symbol_frame, input logic [4:0] configuration);
     int max_iter;
     bit early_stop;
     max_iter = int'(configuration[3:0]);
@@ -369,6 +369,20 @@ module aradec_top_tb;
       return OUT_R2;
     end
     return -1;
+  endfunction
+
+  // With early stop, a frame that converged within 10 iterations stops in
+  // the same iteration under any higher limit
+  function automatic int expected_frame(input int symbol_frame, input logic [4:0] configuration);
+    int converged;
+    if (configuration[4] && configuration[3:0] > 4'd10) begin
+      converged = reference_frame(symbol_frame, {1'b1, 4'd10});
+      if (converged >= 0 && !vector_fail(converged)) begin
+        return converged;
+      end
+      return -1;
+    end
+    return reference_frame(symbol_frame, configuration);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -506,7 +520,16 @@ module aradec_top_tb;
   int      source_valid_percent = 100;
   int      source_junk_percent  = 0;
   int      source_sof_percent   = 0;
+  int      source_eight_percent = 0;
   realtime source_hold_until    = 0.0;
+
+  // A received -8 is taken as -7, so either may stand for -7
+  function automatic logic [3:0] minus_eight(input logic [3:0] symbol);
+    if (source_eight_percent > 0 && symbol == 4'b1001 && random_below(100) < source_eight_percent) begin
+      return 4'b1000;
+    end
+    return symbol;
+  endfunction
 
   function automatic void source_drive();
     int  frame;
@@ -521,6 +544,8 @@ module aradec_top_tb;
         frame = source_queue[0];
         sym_valid = 1'b1;
         sym_data = symbol_vector[frame * BEATS_IN + source_beat][7:0];
+        sym_data[3:0] = minus_eight(sym_data[3:0]);
+        sym_data[7:4] = minus_eight(sym_data[7:4]);
         sym_sof = source_beat == 0 || random_below(100) < source_sof_percent;
         source_offered_frame = 1'b1;
       end
@@ -1112,6 +1137,96 @@ module aradec_top_tb;
     tap_dr_body(length, data_in, data_out);
   endtask
 
+  // IR scan that rests in Pause-IR after two bits and after the last
+  task automatic tap_ir_paused(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_start();
+
+    // Select-DR, Select-IR, Capture-IR, Shift-IR
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b0, 1'b0);
+    for (int k = 0; k < 4; k++) begin
+      tap_step(k == 1 || k == 3, code[k]);
+      captured[k] = tdo_seen;
+      if (k == 1) begin
+        // Pause-IR twice, Exit2-IR, Shift-IR
+        tap_step(1'b0, 1'b0);
+        tap_step(1'b0, 1'b0);
+        tap_step(1'b1, 1'b0);
+        tap_step(1'b0, 1'b0);
+      end
+    end
+
+    // Pause-IR, Exit2-IR, Update-IR, Run-Test/Idle
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_instruction = code;
+    if (captured !== IR_CAPTURE) begin
+      fail($sformatf("instruction register captured %b through Pause-IR, expected %b", captured, IR_CAPTURE));
+    end
+  endtask
+
+  // IR scan from Capture-IR straight to Exit1-IR, so the captured value is the instruction
+  task automatic tap_ir_unshifted();
+    tap_start();
+
+    // Select-DR, Select-IR, Capture-IR, Exit1-IR, Update-IR, Run-Test/Idle
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_instruction = IR_CAPTURE;
+  endtask
+
+  // DR scan that rests in Pause-DR after split bits and after the last
+  task automatic tap_dr_paused(input int length, input int split, input logic [31:0] data_in, output logic [31:0] data_out);
+    data_out = '0;
+    tap_start();
+
+    // Select-DR, Capture-DR, Shift-DR
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_capture_time = tap_edge;
+    for (int k = 0; k < length; k++) begin
+      tap_step(k == split - 1 || k == length - 1, data_in[k]);
+      data_out[k] = tdo_seen;
+      if (k == split - 1 && k < length - 1) begin
+        // Pause-DR twice, Exit2-DR, Shift-DR
+        tap_step(1'b0, 1'b0);
+        tap_step(1'b0, 1'b0);
+        tap_step(1'b1, 1'b0);
+        tap_step(1'b0, 1'b0);
+      end
+    end
+
+    // Pause-DR, Exit2-DR, Update-DR, Run-Test/Idle
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_update_time = tap_edge + TCK_PERIOD / 2.0;
+    tap_step(1'b0, 1'b0);
+  endtask
+
+  // DR scan from Capture-DR straight to Exit1-DR and Update-DR
+  task automatic tap_dr_unshifted();
+    tap_start();
+
+    // Select-DR, Capture-DR, Exit1-DR, Update-DR, Run-Test/Idle
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_update_time = tap_edge + TCK_PERIOD / 2.0;
+    tap_step(1'b0, 1'b0);
+  endtask
+
   task automatic tap_check_idcode();
     logic [31:0] value;
     tap_select(IR_IDCODE);
@@ -1288,6 +1403,7 @@ module aradec_top_tb;
     source_valid_percent = 90;
     source_junk_percent = 20;
     source_sof_percent = 1;
+    source_eight_percent = 50;
 
     // Slow and fast frames interleaved, so that cores finish out of order
     for (int i = 0; i < 8; i++) begin
@@ -1326,6 +1442,7 @@ module aradec_top_tb;
     int first;
     int latency_10;
     int latency_5;
+    int latency_1;
     int frame_cycles;
     int iteration_cycles;
     watchdog = 70000;
@@ -1340,6 +1457,14 @@ module aradec_top_tb;
     queue_frames(SYM_NOISE, 1);
     wait_idle(12000);
     latency_5 = frame_out_cycle[frame_count - 1] - frame_load_cycle[frame_count - 1];
+    ahb_write(ADDR_CTRL, 32'h11);
+    hclk_wait(21);
+    queue_frames(SYM_NOISE, 1);
+    wait_idle(12000);
+    latency_1 = frame_out_cycle[frame_count - 1] - frame_load_cycle[frame_count - 1];
+    if (5 * (latency_5 - latency_1) != 4 * (latency_10 - latency_5)) begin
+      fail($sformatf("latency %0d cycles at 1 iteration does not fit %0d at 5 and %0d at 10", latency_1, latency_5, latency_10));
+    end
     ahb_write(ADDR_CTRL, 32'h1A);
     hclk_wait(21);
 
@@ -1358,7 +1483,7 @@ module aradec_top_tb;
     // Steady state is one turn of the four cores after the pipeline has filled
     frame_cycles = int'($ceil(real'(frame_start_cycle[first + 11] - frame_start_cycle[first + 7]) / 4.0));
     iteration_cycles = int'($ceil(real'(latency_10 - latency_5) / 5.0));
-    note($sformatf("latency %0d cycles at 10 iterations, %0d at 5", latency_10, latency_5));
+    note($sformatf("latency %0d cycles at 10 iterations, %0d at 5, %0d at 1", latency_10, latency_5, latency_1));
     $display("FIGURE frame_cycles %0d", frame_cycles);
     $display("FIGURE iteration_cycles %0d", iteration_cycles);
     $display("FIGURE steady_from_ns %0.1f", frame_start_time[first + 7]);
@@ -1598,6 +1723,22 @@ module aradec_top_tb;
     ahb_plan.delete();
     ahb_plan.push_back(held);
     ahb_plan.push_back(ahb_read_of(12'h005));
+    held = ahb_write_of(12'h00A, 32'h1234_0077);
+    held.size = 3'b001;
+    ahb_plan.push_back(held);
+    held = ahb_read_of(12'h009);
+    held.size = 3'b000;
+    ahb_plan.push_back(held);
+    held = ahb_read_of(12'h007);
+    held.size = 3'b011;
+    ahb_plan.push_back(held);
+    held = ahb_write_of(12'h005, 32'h0000_0003);
+    held.size = 3'b111;
+    ahb_plan.push_back(held);
+    held = ahb_read_of(12'h002);
+    held.size = 3'b001;
+    ahb_plan.push_back(held);
+    ahb_plan.push_back(ahb_read_of(ADDR_CTRL));
     ahb_burst(1'b0);
 
     // Read-only and unmapped writes change nothing
@@ -1695,6 +1836,7 @@ module aradec_top_tb;
   task automatic test_config();
     realtime written;
     int      first;
+    int      converging;
     watchdog = 40000;
     reset_start();
     first = frame_count;
@@ -1720,6 +1862,21 @@ module aradec_top_tb;
     end
     source_hold_until = written + 20.0 * HCLK_PERIOD;
     queue_frames(SYM_NOISE + 7, 1);
+
+    // MAX_ITER 15 with early stop, on frames that converge within 10
+    converging = SYM_MIXED;
+    while (vector_fail(OUT_MIXED + converging - SYM_MIXED)) begin
+      converging = converging + 1;
+    end
+    while (frame_count < first + 8) begin
+      dec_wait(1);
+    end
+    source_hold_until = 1.0e12;
+    ahb_write(ADDR_CTRL, 32'h1F);
+    written = ahb_address_edge[0] + HCLK_PERIOD;
+    source_hold_until = written + 20.0 * HCLK_PERIOD;
+    queue_frames(SYM_CLEAN + 4, 1);
+    queue_frames(converging, 1);
     wait_idle(30000);
     check_all_matched(first);
 
@@ -1738,6 +1895,11 @@ module aradec_top_tb;
       fail("the first frames were no longer decoding at the write");
     end
     note($sformatf("frame inside the window decoded as %s", frame_matched[first + 6] == OUT_NOISE + 6 ? "10 iterations" : "5 iterations"));
+    for (int i = 8; i < 10; i++) begin
+      if (frame_matched[first + i] < 0) begin
+        fail($sformatf("frame %0d at MAX_ITER 15 did not match its reference at 10 (state %0d)", i, frame_matched[first + i]));
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2137,6 +2299,27 @@ module aradec_top_tb;
         fail($sformatf("instruction %b shifts %b for %b, expected one bypass bit capturing 0", codes[i], value[8:0], pattern));
       end
     end
+
+    // Scans that rest in the pause states
+    tap_ir_paused(IR_IDCODE);
+    tap_dr_paused(32, 13, 32'h0, value);
+    if (value !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE read through Pause-DR reads %h", value));
+    end
+    tap_ir_paused(IR_BIST_STATUS);
+    tap_dr_paused(22, 7, 32'h0, value);
+    if (value[21:0] !== 22'd0) begin
+      fail($sformatf("BIST_STATUS read through Pause-DR is %h before any run", value[21:0]));
+    end
+
+    // An IR scan that skips Shift-IR selects the captured 0101, a BYPASS code
+    tap_ir_unshifted();
+    pattern = 8'(random_next());
+    tap_dr_paused(9, 4, {24'd0, pattern}, value);
+    if (value[8:0] !== {pattern, 1'b0}) begin
+      fail($sformatf("after an IR scan without Shift-IR, %b shifts %b, expected one bypass bit capturing 0", pattern, value[8:0]));
+    end
+
     tap_ir(IR_BIST_CTRL, captured);
     tap_dr(1, 32'd0, value);
     if (value[0] !== 1'b0) begin
@@ -2160,6 +2343,14 @@ module aradec_top_tb;
     serial = frame_count - 1;
     if (frame_start_time[serial] < bist_last_busy - 3.0 * TCK_PERIOD) begin
       fail("a frame was accepted while the BIST ran");
+    end
+
+    // A BIST_CTRL scan that skips Shift-DR writes the captured RUN back
+    tap_select(IR_BIST_CTRL);
+    tap_dr_unshifted();
+    tap_dr(1, 32'd1, value);
+    if (value[0] !== 1'b1) begin
+      fail($sformatf("RUN is %b after a BIST_CTRL scan without Shift-DR, expected 1", value[0]));
     end
 
     // Test-Logic-Reset reached by TMS selects IDCODE and clears RUN, so the

@@ -404,15 +404,18 @@ module aradec_core (
   // ==========================================================================
 
   // The request is registered at the port, because it enables clock gates
-  // whose clock arrives near the root of the tree. The controller leaves
-  // three idle cycles on each side of the march, so one cycle more is free.
-  logic bist_request;
+  // whose clock arrives near the root of the tree. The command is registered
+  // with it, so that the collars see both in step, one cycle late.
+  logic        bist_request;
+  logic [13:0] bist_command;
 
   always_ff @(posedge dec_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_request <= 1'b0;
+      bist_command <= '0;
     end else begin
       bist_request <= bist_en;
+      bist_command <= bist_cmd;
     end
   end
 
@@ -443,7 +446,7 @@ module aradec_core (
       .rst_n       (rst_n),
       .scan_en     (scan_en),
       .bist_en     (bist_request),
-      .bist_cmd    (bist_cmd),
+      .bist_cmd    (bist_command),
       .hold        (hold[m]),
       .bist_enable (bist_enable[m]),
       .a_men       (bist_a_men[m]),

@@ -47,22 +47,22 @@ module jtag_tap (
   // State machine
   always_comb begin
     case (state)
-      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
-      RUN_TEST_IDLE:    state_next = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
-      SELECT_DR_SCAN:   state_next = tms ? SELECT_IR_SCAN   : CAPTURE_DR;
-      CAPTURE_DR:       state_next = tms ? EXIT1_DR         : SHIFT_DR;
-      SHIFT_DR:         state_next = tms ? EXIT1_DR         : SHIFT_DR;
-      EXIT1_DR:         state_next = tms ? UPDATE_DR        : PAUSE_DR;
-      PAUSE_DR:         state_next = tms ? EXIT2_DR         : PAUSE_DR;
-      EXIT2_DR:         state_next = tms ? UPDATE_DR        : SHIFT_DR;
-      UPDATE_DR:        state_next = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
-      SELECT_IR_SCAN:   state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
-      CAPTURE_IR:       state_next = tms ? EXIT1_IR         : SHIFT_IR;
-      SHIFT_IR:         state_next = tms ? EXIT1_IR         : SHIFT_IR;
-      EXIT1_IR:         state_next = tms ? UPDATE_IR        : PAUSE_IR;
-      PAUSE_IR:         state_next = tms ? EXIT2_IR         : PAUSE_IR;
-      EXIT2_IR:         state_next = tms ? UPDATE_IR        : SHIFT_IR;
-      UPDATE_IR:        state_next = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
+      TEST_LOGIC_RESET: state_next = tap_state_t'(tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE);
+      RUN_TEST_IDLE:    state_next = tap_state_t'(tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE);
+      SELECT_DR_SCAN:   state_next = tap_state_t'(tms ? SELECT_IR_SCAN   : CAPTURE_DR);
+      CAPTURE_DR:       state_next = tap_state_t'(tms ? EXIT1_DR         : SHIFT_DR);
+      SHIFT_DR:         state_next = tap_state_t'(tms ? EXIT1_DR         : SHIFT_DR);
+      EXIT1_DR:         state_next = tap_state_t'(tms ? UPDATE_DR        : PAUSE_DR);
+      PAUSE_DR:         state_next = tap_state_t'(tms ? EXIT2_DR         : PAUSE_DR);
+      EXIT2_DR:         state_next = tap_state_t'(tms ? UPDATE_DR        : SHIFT_DR);
+      UPDATE_DR:        state_next = tap_state_t'(tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE);
+      SELECT_IR_SCAN:   state_next = tap_state_t'(tms ? TEST_LOGIC_RESET : CAPTURE_IR);
+      CAPTURE_IR:       state_next = tap_state_t'(tms ? EXIT1_IR         : SHIFT_IR);
+      SHIFT_IR:         state_next = tap_state_t'(tms ? EXIT1_IR         : SHIFT_IR);
+      EXIT1_IR:         state_next = tap_state_t'(tms ? UPDATE_IR        : PAUSE_IR);
+      PAUSE_IR:         state_next = tap_state_t'(tms ? EXIT2_IR         : PAUSE_IR);
+      EXIT2_IR:         state_next = tap_state_t'(tms ? UPDATE_IR        : SHIFT_IR);
+      UPDATE_IR:        state_next = tap_state_t'(tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE);
     endcase
   end
 
