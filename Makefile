@@ -25,8 +25,7 @@ all: place-top
 # A stage's stamp holds the checksums of its inputs and of the stamp of the
 # stage before it, and is rewritten only when they change. A stage is thus
 # redone when the content of an input changes, never for a newer date alone.
-STAMPS = $(ROOT)/build/stamps
-
+# Each level keeps its stamps in its own work folder.
 define write_stamp
 	@mkdir -p $(@D)
 	@sha1sum $(filter-out FORCE,$^) > $@.$$$$; \
@@ -40,9 +39,9 @@ FORCE:
 # Partition aradec_core
 # ============================================================================
 
-CORE_WORK  = $(ROOT)/build/aradec_core
+CORE_WORK ?= $(ROOT)/build/aradec_core
 CORE_OUT   = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/base
-CORE_STAMP = $(STAMPS)/aradec_core
+CORE_STAMP = $(CORE_WORK)/stamps
 CORE_FLOW  = flow/aradec_core
 CORE_ORFS  = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(ROOT)/$(CORE_FLOW)/config.mk WORK_HOME=$(CORE_WORK) NUM_CORES=$(NUM_CORES) \
@@ -157,3 +156,4 @@ check-floorplan-fault: $(CORE_OUT)/3_place.odb
 
 -include checks.mk
 -include flow/check/checks_layout.mk
+-include tb/netlist/netlist.mk

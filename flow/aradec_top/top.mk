@@ -12,7 +12,7 @@
 # gives every view the slow corner's clock-to-output times. VIEWS_SOURCE
 # may name an earlier stage (4_cts) for a trial top before the partition is
 # routed.
-VIEWS_WORK    = $(ROOT)/build/aradec_core_views
+VIEWS_WORK   ?= $(CORE_WORK)_views
 VIEWS_OUT     = $(VIEWS_WORK)/results/$(PLATFORM)/aradec_core/base
 VIEWS_SOURCE ?= 6_final
 VIEWS_CORNERS = fast typ slow
@@ -24,13 +24,15 @@ VIEWS_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 views-core: $(VIEWS_WORK)/aradec_core.lef
 
-$(CORE_STAMP)/views: $(CORE_OUT)/$(VIEWS_SOURCE).odb FORCE
+$(CORE_STAMP)/views: $(CORE_OUT)/$(VIEWS_SOURCE).odb $(CORE_FLOW)/views.tcl FORCE
 	$(write_stamp)
 
 $(VIEWS_WORK)/aradec_core.lef: $(CORE_STAMP)/views
 	mkdir -p $(VIEWS_OUT)
 	cp $(CORE_OUT)/$(VIEWS_SOURCE).odb $(CORE_OUT)/$(VIEWS_SOURCE).sdc $(VIEWS_OUT)/
-	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_ORFS) CORNERS=$(corner) do-generate_abstract && \
+	if [ -f $(CORE_OUT)/$(VIEWS_SOURCE).spef ]; then cp $(CORE_OUT)/$(VIEWS_SOURCE).spef $(VIEWS_OUT)/; fi
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_ORFS) CORNERS=$(corner) \
+	  run RUN_SCRIPT=$(ROOT)/$(CORE_FLOW)/views.tcl RUN_LOG_NAME_STEM=views_$(corner) && \
 	  cp $(VIEWS_OUT)/aradec_core_$(corner).lib $(VIEWS_WORK)/ &&) true
 	cp $(VIEWS_OUT)/aradec_core.lef $(VIEWS_WORK)/
 
@@ -38,9 +40,9 @@ $(VIEWS_WORK)/aradec_core.lef: $(CORE_STAMP)/views
 # Top level
 # ============================================================================
 
-TOP_WORK  = $(ROOT)/build/aradec_top
+TOP_WORK ?= $(ROOT)/build/aradec_top
 TOP_OUT   = $(TOP_WORK)/results/$(PLATFORM)/aradec_top/base
-TOP_STAMP = $(STAMPS)/aradec_top
+TOP_STAMP = $(TOP_WORK)/stamps
 TOP_FLOW  = flow/aradec_top
 TOP_VIEWS ?= $(VIEWS_WORK)
 TOP_ORFS  = $(MAKE) --no-print-directory -C $(FLOW_HOME) \

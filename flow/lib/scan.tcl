@@ -72,11 +72,13 @@ proc stitch_chains { enable in_ports out_ports column keep_off first_stage { dom
     set members [lrange $flops $first $last]
 
     # Chain end
+    # The last flop must have a live reset, so that the scan output is known
+    # once the functional reset has acted, and must not be a first stage
     set end [expr {[llength $members] - 1}]
-    while { $end > 0 && [name_matches [[lindex $members $end] getName] $first_stage] } {
+    while { $end > 0 && ![chain_end_allowed [lindex $members $end] $first_stage] } {
       incr end -1
     }
-    if { $end < 0 || [name_matches [[lindex $members $end] getName] $first_stage] } {
+    if { ![chain_end_allowed [lindex $members $end] $first_stage] } {
       utl::error FLW 911 "Chain $chain has no flop to end on"
     }
     set tail [lindex $members $end]
@@ -122,6 +124,24 @@ proc buffered_nets { net } {
     }
   }
   return $found
+}
+
+# Whether a flop may end a chain: not a first stage, and with a reset pin
+# that a tie cell does not hold
+proc chain_end_allowed { inst first_stage } {
+  if { [name_matches [$inst getName] $first_stage] } {
+    return 0
+  }
+  set reset [$inst findITerm RESET_B]
+  if { $reset eq "NULL" || [$reset getNet] eq "NULL" } {
+    return 0
+  }
+  foreach iterm [[$reset getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc name_matches { name patterns } {

@@ -31,11 +31,11 @@ proc add_spare_groups { prefix box pitch clock_net } {
 
   for { set y [expr {$y0 + $pitch / 2.0}] } { $y < $y1 } { set y [expr {$y + $pitch}] } {
     for { set x [expr {$x0 + $pitch / 2.0}] } { $x < $x1 } { set x [expr {$x + $pitch}] } {
-      set px [expr {round($x * $dbu)}]
-      set py [expr {round($y * $dbu)}]
-      if { ![point_in_rows $block $px $py] } {
+      set point [row_point_near $block $x $y $pitch $dbu]
+      if { $point eq {} } {
         continue
       }
+      lassign $point px py
 
       set group "${prefix}_${added}"
       set low  [odb::dbNet_create $block "${group}_low"]
@@ -71,6 +71,29 @@ proc add_spare_groups { prefix box pitch clock_net } {
   }
   utl::info FLW 903 "Added $added spare groups ($prefix) at a pitch of $pitch um"
   return $added
+}
+
+# The point of the pitch-sized square around {x y} (um) that lies in a
+# placement row and is nearest its centre, in database units, or nothing
+# where the square holds no row. Squares beside a macro halo keep a group
+# this way, though their centre falls in the halo.
+proc row_point_near { block x y pitch dbu } {
+  set offsets {}
+  set step 10.0
+  for { set dy [expr {-$pitch / 2.0}] } { $dy < $pitch / 2.0 } { set dy [expr {$dy + $step}] } {
+    for { set dx [expr {-$pitch / 2.0}] } { $dx < $pitch / 2.0 } { set dx [expr {$dx + $step}] } {
+      lappend offsets [list [expr {$dx * $dx + $dy * $dy}] $dx $dy]
+    }
+  }
+  foreach offset [linsert [lsort -real -index 0 $offsets] 0 {0.0 0.0 0.0}] {
+    lassign $offset distance dx dy
+    set px [expr {round(($x + $dx) * $dbu)}]
+    set py [expr {round(($y + $dy) * $dbu)}]
+    if { [point_in_rows $block $px $py] } {
+      return [list $px $py]
+    }
+  }
+  return {}
 }
 
 # Whether a point (database units) lies in a placement row
