@@ -23,12 +23,13 @@ all: place-top
 # ============================================================================
 
 # A stage's stamp holds the checksums of its inputs and of the stamp of the
-# stage before it, and is rewritten only when they change. A stage is thus
+# stage before it, without their paths, and is rewritten only when they
+# change. A stage is thus
 # redone when the content of an input changes, never for a newer date alone.
 # Each level keeps its stamps in its own work folder.
 define write_stamp
 	@mkdir -p $(@D)
-	@sha1sum $(filter-out FORCE,$^) > $@.$$$$; \
+	@sha1sum $(filter-out FORCE,$^) | cut -d ' ' -f 1 > $@.$$$$; \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "stamp $(@F): inputs changed"; fi
 endef
 

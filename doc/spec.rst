@@ -437,9 +437,16 @@ otherwise capture a value launched by the same edge.
 8 Test
 ======
 
-Full scan covers every register but the TAP's. Each core has 4 chains and
-the top 4, on ``scan_in[19:0]`` and ``scan_out[19:0]``. No chain ends on the
-first stage of a synchronizer. Clock gates are ``sg13g2_slgcp_1`` with their
+Full scan covers every register but the TAP's, which holds its state while
+``scan_en`` is high. Each core has 4 chains and the top 4, on
+``scan_in[19:0]`` and ``scan_out[19:0]``, of equal length to within one
+register and stitched by location. Every chain ends on a register with a
+live reset, so the scan outputs are known after a functional reset, and no
+chain ends on the first stage of a synchronizer. The top's chains run from
+the decode clock's registers to the fabric clock's and then the test
+clock's. In shift mode the tree reaches the decode clock's registers last,
+because it matches the cores' insertion delay there, so this order needs no
+hold repair between the domains. Clock gates are ``sg13g2_slgcp_1`` with their
 test enable on ``scan_en``, behind one wrapper. The BIST is described in the
 interface document, section 6.
 
@@ -449,7 +456,9 @@ interface document, section 6.
 The core is a 1.5:1 landscape rectangle at 50% utilization, where utilization
 is standard-cell area over the core area less the macros and their 20 um
 halos. The macros lie on the edges with their pins facing the lanes, as in the
-following table.
+following table. D keeps one site (0.48 um) from the east edge, because the
+Metal2 track through its pins otherwise falls on a boundary of the global
+routing tiles and its pins' access points land in a tile inside the macro.
 
 ==========  ==========================  ===========  =========
 Macro       Place                       Orientation  Pins face
@@ -457,7 +466,7 @@ Macro       Place                       Orientation  Pins face
 E0, E1      south edge, side by side    FS           north
 E2          north edge, centred         N            south
 L           west edge, upright          W            east
-D           east edge, upright          E            west
+D           east edge, one site in      E            west
 ==========  ==========================  ===========  =========
 
 The core's grid is Metal1 rails, horizontal Metal5 straps and vertical

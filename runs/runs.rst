@@ -15,6 +15,12 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 2     aradec_core, 1cb6261       synthesis    36,696           \-        \-         \-        \-         \-     864,563 um2
 3     aradec_core, 1cb6261       placement    43,538           +0.84     0.00       not run   10.3% est  \-     2109.6 x 1406.2
 4     aradec_top, 4c4fc28        placement    2,566            +0.852    0.00       +0.107    0          \-     3764.6 x 2612.0
+5     aradec_core, e7b5329       clock tree   \-               -0.99     \-         +0.03     \-         \-     2109.6 x 1406.2
+6     aradec_core, 8143666       global rte   \-               -0.65     \-         +0.03     49         \-     2109.6 x 1406.2
+7     aradec_top, 8143666        clock tree   \-               -10.67    \-         -7.85     \-         \-     3764.6 x 2612.0
+8     aradec_top, d0b28fd        global rte   \-               +0.02     \-         +0.03     0          \-     3764.6 x 2612.0
+9     aradec_core, b85a1ab       global rte   \-               +0.077    0.00       +0.03     0          \-     2109.6 x 1406.2
+10    aradec_top, b85a1ab        global rte   \-               +0.06     \-         +0.03     0          \-     3764.6 x 2612.0
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -25,3 +31,20 @@ earlier placed partition (1857.12 x 1236.06 um), so its outline is smaller
 than the one that the partition of run 3 gives. Its hold figure is the fast
 corner's. "Overflow" of run 3 is the global placer's estimate of overflowed
 routing tiles, and of run 4 a trial global route.
+
+Runs 5 to 10 are the first full pass, made on this machine from the named
+commits with uncommitted flow settings that the next commit carries; the
+records say which. Run 5 is the partition's first clock tree with the
+functional constraints, before ``bist_en`` was registered, and run 6 the
+one after; their WNS is after the flow's repair at the clock tree stage,
+and run 6 stopped in global routing with the overflow that
+``aradec_core_route.rst`` explains. Runs 7 and 8 are the top with trial
+views of the partition taken after its clock tree; run 7 stitched the
+chains by location alone, and run 8 stopped in pin access
+(``aradec_top_scan.rst``). Run 9 is the partition placed again with D one
+site in, chains ending on reset registers and the spare squares by nearest
+row; its figures are at global routing after the flow's repair. Run 10 is
+the top with the per-shape partition abstract, which routed globally with
+no overflow; its incremental route after repair stopped (``GRT-0232``),
+and the top now repairs after the clock tree instead. Hold figures from
+run 5 on are after the flow's hold repair at both corners.

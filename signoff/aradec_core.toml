@@ -100,3 +100,12 @@ load_ff = 20
 [[timing.port]]
 name = ["dec_clk"]
 driver = "sg13g2_buf_8"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the top muxes the partition's clock and holds its reset in test mode, so the partition reads no test_mode of its own; the port stays in the interface"

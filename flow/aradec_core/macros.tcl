@@ -37,9 +37,13 @@ place_inst -name [$e2 getName] \
 # LLR and decision memories
 # L stands on the west edge and D on the east edge, both flush with the north
 # edge. L is turned by 90 degrees so that its pins face east, D by 270 degrees
-# so that its pins face west.
+# so that its pins face west. D keeps one site (0.48 um) from the east edge.
+# Flush with it, the Metal2 track through its pins fell on a boundary of the
+# global routing tiles, the pins' access points landed in the tiles inside
+# the macro, and 48 tiles along its pin edge overflowed.
+set site [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 place_inst -name [$l getName] -location [list $west [expr {$north - $llr_long}]] \
   -orientation R90 -status FIRM
 place_inst -name [$d getName] \
-  -location [list [expr {$east - $llr_short}] [expr {$north - $llr_long}]] \
+  -location [list [expr {$east - $llr_short - $site}] [expr {$north - $llr_long}]] \
   -orientation R270 -status FIRM

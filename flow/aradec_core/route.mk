@@ -7,10 +7,6 @@
 # Routing
 # ============================================================================
 
-# Global routing leaves about 45 overflowed tiles, all on the pin edge of
-# D (R270), where L's mirrored edge has none. The cause is not settled. The
-# overflow is left to the detailed router, which works at the pins.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/decap.tcl
 
 # ============================================================================

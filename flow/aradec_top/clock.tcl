@@ -11,6 +11,7 @@ estimate_parasitics -placement
 report_clock_skew
 
 # Functional repair
+repair_design_helper
 repair_timing_helper
 detailed_placement
 

@@ -78,7 +78,9 @@ export MAX_ROUTING_LAYER   = TopMetal1
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY         = 0.50
+# The loader and dispatch cells crowded the west end of the centre channel
+# at 0.50, where the channel's 37.8 um carry every net from the west ports
+export PLACE_DENSITY         = 0.35
 export GPL_TIMING_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(BLOCK_DIR)/chains.tcl
@@ -91,9 +93,12 @@ export TNS_END_PERCENT       = 100
 # Clock tree
 # ============================================================================
 
-# IHP's fanout limit of 8 binds the tree, so leaves hold 8 sinks at most
+# IHP's fanout limit of 8 binds the tree, so leaves hold 8 sinks at most.
+# The clock nets take no wider spacing: the centre channel's west end was
+# one track short in a few routing tiles, where the clock nets run with the
+# loader's.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-                  -distance_between_buffers 100 -balance_levels
+                  -distance_between_buffers 100 -balance_levels -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 
@@ -104,6 +109,14 @@ export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 # The diodes are placed again ahead of global routing, for the gates that
 # the clock tree and timing repair have put on partition outputs
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/antennas.tcl
+
+# The incremental global route after the flow's repair stopped with
+# GRT-0232 though the first route had no overflow. The top repairs slew,
+# capacitance and timing after the clock tree instead, with margins for
+# the longer routed wires.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SLEW_MARGIN             = 30
+export CAP_MARGIN              = 20
 export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/decap.tcl
 
 # ============================================================================

@@ -54,7 +54,12 @@ proc fence { name box units } {
   utl::info FLW 910 "Region $name holds $count cells of [join $units {, }]"
 }
 
+# The loader's stretch starts 150 um in from the west end, which the
+# symbol ports' wires and buffers need: with the loader packed against the
+# edge, the routes there overflowed into the partitions.
 set end_length 500.0
-fence loader_end [list $channel_west $channel_south [expr {$channel_west + $end_length}] $channel_north] {u_loader u_dispatch}
+set port_room  150.0
+fence loader_end [list [expr {$channel_west + $port_room}] $channel_south \
+                       [expr {$channel_west + $port_room + $end_length}] $channel_north] {u_loader u_dispatch}
 fence merger_end [list [expr {$channel_east - $end_length}] $channel_south $channel_east $channel_north] {u_merger}
 fence south_band [list $band_west $band_south $band_east $band_north] {u_ahb u_mbist u_tap}

@@ -21,7 +21,10 @@ report_worst_slack -min
 
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
+
+# The buffers of the scan outputs crowd the narrow south band, where the
+# stock displacement limit left one register unplaced
+detailed_placement -max_displacement {2000 300}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -min

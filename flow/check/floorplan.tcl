@@ -128,7 +128,7 @@ set rules [list \
   u_e2 R0   [expr {[[$e2 getBBox] yMax] == [$core yMax] &&
                    abs(([[$e2 getBBox] xMin] + [[$e2 getBBox] xMax]) / 2.0 - $centre) < $dbu}] "north edge, centred" \
   u_l  R90  [expr {[[$l getBBox] xMin] == [$core xMin] && [[$l getBBox] yMin] >= [[$e0 getBBox] yMax] + 2 * $halo}] "west edge, above E0" \
-  u_d  R270 [expr {[[$d getBBox] xMax] == [$core xMax] && [[$d getBBox] yMin] >= [[$e1 getBBox] yMax] + 2 * $halo}] "east edge, above E1" \
+  u_d  R270 [expr {[$core xMax] - [[$d getBBox] xMax] <= 1000 && [[$d getBBox] yMin] >= [[$e1 getBBox] yMax] + 2 * $halo}] "east edge, above E1" \
 ]
 foreach {wrapper orient placed side} $rules {
   set inst [dict get $macros $wrapper]
