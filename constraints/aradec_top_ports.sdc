@@ -47,11 +47,13 @@ set_input_delay  {*}$test_outside -min 0.0  $scan_inputs
 set_output_delay {*}$test_outside -max 25.0 $scan_outputs
 set_output_delay {*}$test_outside -min 0.0  $scan_outputs
 
-# With test_mode at 0 the scan pins carry nothing, and the scan path into
-# each partition would only show as a false crossing from tck
+# With test_mode at 0 the scan pins carry nothing. The scan inputs are held
+# at 0 there, because the partitions' timing views check their scan inputs
+# against the decode clock, and the path from these pins would show as an
+# unbounded crossing from tck. The scan outputs are not read.
 if { $port_mode eq "func" } {
-  set_false_path -from $scan_inputs
-  set_false_path -to   $scan_outputs
+  set_case_analysis 0 [get_ports {scan_in[*]}]
+  set_false_path -to $scan_outputs
 }
 
 if { $port_mode eq "func" } {

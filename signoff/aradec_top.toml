@@ -5,6 +5,10 @@
 include = "signoff/aradec_top.limits.toml"
 design = "designs/aradec_top.json"
 
+# Four partitions of 50,000 cells each are read flat, so every tool gets
+# three times its usual time
+patience = 3
+
 [files]
 synth = "build/aradec_top/results/ihp-sg13g2/aradec_top/base/1_2_yosys.v"
 odb   = "build/aradec_top/results/ihp-sg13g2/aradec_top/base/6_final.odb"

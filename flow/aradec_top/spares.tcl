@@ -39,8 +39,10 @@ proc tie_inputs { inst x y } {
     if { ![llength $pins] } {
       continue
     }
+    # The tie and its net take different names, since a netlist cannot
+    # hold a cell and a wire of one name
     set driver [spare_cell ${name}_$value $tie $x $y]
-    set net    [odb::dbNet_create $block ${name}_$value]
+    set net    [odb::dbNet_create $block ${name}_${value}_net]
     [$driver findITerm $value] connect $net
     foreach iterm $pins {
       $iterm connect $net

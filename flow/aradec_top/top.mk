@@ -111,5 +111,6 @@ $(TOP_OUT)/5_route.odb: $(TOP_STAMP)/route | $(TOP_OUT)/5_1_grt.odb
 $(TOP_OUT)/6_final.odb: $(TOP_STAMP)/final | $(TOP_OUT)/5_route.odb
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
+# The partitions' layout comes from the partition's own final GDS
 $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(CORE_OUT)/6_final.gds
-	$(TOP_ORFS) do-gds
+	$(TOP_ORFS) ADDITIONAL_GDS=$(CORE_OUT)/6_final.gds do-gds
