@@ -5,8 +5,8 @@ aradec design review
 The architecture plan was reviewed twice before design work, each time by
 reading it against the requirements and working concrete cases through it.
 The following table keeps every fault that was shown, its severity, the fix
-that the specification carries, and the test or run that covers it. Where a
-run has not been made yet, the row says so.
+that the specification carries, and the test or run that covers it. Runs are
+numbered as in the run table.
 
 =====  =========================================================  ========  ==============================================  =============================================
 Case   Failing case                                               Severity  Fix                                             Covered by
@@ -24,17 +24,17 @@ R4     BIST entry switched BIST_EN with functional enables        serious   BIST
        active, and BIST_CLK on its own gate misclocked reads.               keeps an idle cycle around every BIST_EN edge;  run ``bist`` with a request during traffic.
                                                                             CLK and BIST_CLK share one net.
 R5     The first iteration read stale or random memory, so        serious   Every stored value reads as 0 in a frame's      Sign-off gate simulation from random and
-       gate-level runs diverged from the model.                             first iteration (specification 5.5).            all-ones memory (not run yet); bench runs
-                                                                                                                            with back-to-back frames on every core.
+       gate-level runs diverged from the model.                             first iteration (specification 5.5).            all-ones memory: partition run 11, 24 items
+                                                                                                                            passed; bench runs with back-to-back frames.
 R6     A reset of one domain alone made phantom events or stale   serious   Receivers watch the sender's reset and reload   Bench runs ``reset_dec``, ``reset_h``,
        configuration in the crossings.                                      on their own release; configuration latched     ``reset_t`` and ``config``.
                                                                             at a frame's first beat.
 R7     Synchronized hresetn and trst_n left ports deaf after      serious   hresetn is used as delivered with its removal   Bench runs ``reset_h`` and ``reset_t`` with an
        release.                                                             timed; trst_n is the TAP's own reset.           access in the first cycle after release.
 R8     The 12-lane fallback did not fit the code or the macros.   serious   Sixteen lanes, fixed.                           First-synthesis cell count in the run records.
-R9     The top's TopMetal2 mesh could not exist and part of the   serious   Vertical TopMetal2 lines on the core straps     Sign-off ir at both levels (not run yet).
-       drop went unmeasured.                                                with TopVia2 along the overlap.
-R10    SRAM power was counted twice.                              serious   SRAM power from Liberty only.                   Sign-off power report (not run yet).
+R9     The top's TopMetal2 mesh could not exist and part of the   serious   Vertical TopMetal2 lines on the core straps     Sign-off ``ir``: partition passed in run 11,
+       drop went unmeasured.                                                with TopVia2 along the overlap.                 top in run 12.
+R10    SRAM power was counted twice.                              serious   SRAM power from Liberty only.                   Sign-off ``power``, partition run 11 (passed).
 R11    L and D supply bars run along the Metal5 straps after      minor     TopMetal1 straps cross them with via stacks.    Floorplan check counts vias on every macro
        their turn.                                                                                                          supply bar.
 R12    The D port stalled the precoder layer for 10 cycles.       minor     No longer applies: the p values live in the     ``FIGURE iteration_cycles``.
@@ -55,7 +55,7 @@ S3     A BIST request during loading blocked the loading frame,   serious   Disp
 S4     A reset of the sending domain alone created a false event  serious   Each receiver synchronizes the sender's reset,  Bench runs ``reset_dec`` and ``reset_h``.
        or left old configuration in use.                                    ignores it while asserted, and takes the
                                                                             sender's reset state as its reference.
-S5     Scan capture between the former clock domains was not      serious   Mode ``capture`` (test_mode 1, scan_en 0,       Sign-off timing in mode ``capture`` at both
-       timed, so hold could fail on the tester.                             every register on tck) without the functional   corners (not run yet).
-                                                                            crossing exceptions.
+S5     Scan capture between the former clock domains was not      serious   Mode ``capture`` (test_mode 1, scan_en 0,       Sign-off timing in mode ``capture``: run 11
+       timed, so hold could fail on the tester.                             every register on tck) without the functional   leaves partition hold misses of up to
+                                                                            crossing exceptions.                            0.149 ns on scan inputs (open); top run 12.
 =====  =========================================================  ========  ==============================================  =============================================

@@ -21,6 +21,8 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 8     aradec_top, d0b28fd        global rte   \-               +0.02     \-         +0.03     0          \-     3764.6 x 2612.0
 9     aradec_core, b85a1ab       global rte   \-               +0.077    0.00       +0.03     0          \-     2109.6 x 1406.2
 10    aradec_top, b85a1ab        global rte   \-               +0.06     \-         +0.03     0          \-     3764.6 x 2612.0
+11    aradec_core, 7e87d6c       sign-off     36,858 synth     -0.769    -15.87     -0.188    0          0 rte  2109.6 x 1406.2
+12    aradec_top, 63c375e        sign-off     \-               -9.193    -22.86     -2.956    0          0 rte  4269.6 x 2952.2
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -37,14 +39,30 @@ commits with uncommitted flow settings that the next commit carries; the
 records say which. Run 5 is the partition's first clock tree with the
 functional constraints, before ``bist_en`` was registered, and run 6 the
 one after; their WNS is after the flow's repair at the clock tree stage,
-and run 6 stopped in global routing with the overflow that
-``aradec_core_route.rst`` explains. Runs 7 and 8 are the top with trial
+and run 6 stopped in global routing with the overflow that the record
+"Partition global routing" explains. Runs 7 and 8 are the top with trial
 views of the partition taken after its clock tree; run 7 stitched the
-chains by location alone, and run 8 stopped in pin access
-(``aradec_top_scan.rst``). Run 9 is the partition placed again with D one
+chains by location alone, and run 8 stopped in pin access (record "Top
+scan chains and shift-mode hold"). Run 9 is the partition placed again with D one
 site in, chains ending on reset registers and the spare squares by nearest
 row; its figures are at global routing after the flow's repair. Run 10 is
 the top with the per-shape partition abstract, which routed globally with
 no overflow; its incremental route after repair stopped (``GRT-0232``),
 and the top now repairs after the clock tree instead. Hold figures from
 run 5 on are after the flow's hold repair at both corners.
+
+Runs 11 and 12 are the first full pass to a filled GDS, judged by a full
+``signoff run`` of each level; their timing figures are sign-off's, with
+extracted parasitics, at the slow corner for setup and the worst corner and
+mode for hold, and "DRC" is the router's own count. Run 11 is run 9
+continued through detailed routing (54 minutes on 10 threads, three
+iterations to no violation, then three rounds of antenna repair), fill and
+GDS. Its sign-off misses are setup in the functional and BIST modes, hold on
+scan inputs, a few slew and capacitance pins and the skew of one port
+register (``signoff/pending``). Run 12 is the top with views of run 11;
+its setup figure is a scan link between clock domains that the functional
+mode times through the scan data pin, and its hold figure is the shift
+mode's (record "Top routing, first full pass"). The records "Partition
+clock tree, first full pass", "Partition global routing", "Top scan chains
+and shift-mode hold" and "Top routing, first full pass" explain the runs of
+this pass.

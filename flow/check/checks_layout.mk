@@ -137,6 +137,9 @@ FLAT_CORE_SIGNOFF ?= $(ROOT)/build/signoff/aradec_core
 FLAT_TOP_SIGNOFF  ?= $(ROOT)/build/signoff/aradec_top
 FLAT_CORE_NETLIST ?= $(FLAT_CORE_SIGNOFF)/layout/final.v
 FLAT_TOP_NETLIST  ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
+# Sign-off names its parasitics after the corner's Liberty
+SPEF_CORNER_slow   = slow_1p08V_125C
+SPEF_CORNER_fast   = fast_1p32V_m40C
 FLAT_CORE_SPEF    ?= $(FLAT_CORE_SIGNOFF)/parasitics/CORNER.spef
 FLAT_TOP_SPEF     ?= $(FLAT_TOP_SIGNOFF)/parasitics/CORNER.spef
 FLAT_PARASITICS   ?= spef
@@ -154,7 +157,8 @@ define flat_session
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" \
   FLAT_SDC=$(ROOT)/constraints/aradec_top_$(1).sdc \
   FLAT_CORE_NETLIST=$(FLAT_CORE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-  FLAT_CORE_SPEF=$(subst CORNER,$(2),$(FLAT_CORE_SPEF)) FLAT_TOP_SPEF=$(subst CORNER,$(2),$(FLAT_TOP_SPEF)) \
+  FLAT_CORE_SPEF=$(subst CORNER,$(SPEF_CORNER_$(2)),$(FLAT_CORE_SPEF)) \
+  FLAT_TOP_SPEF=$(subst CORNER,$(SPEF_CORNER_$(2)),$(FLAT_TOP_SPEF)) \
   FLAT_PARASITICS=$(FLAT_PARASITICS) $(3) \
   sta -no_splash -threads $(NUM_CORES) -exit $(ROOT)/flow/check/flat_timing.tcl > $(FLAT_OUT)/$(1)_$(2)$(4).log 2>&1
 endef

@@ -1,0 +1,42 @@
+==========
+RTL freeze
+==========
+
+The RTL is frozen at commit 47a4180. The last changes before it were called
+for by the first full pass: the partition registers ``bist_en`` and
+``bist_cmd`` at its port (a clock gate enable missed setup by 2.26 ns, run
+5, and the coverage run then showed the clear command missed), and the TAP's
+next-state assignments carry explicit casts, which the four-state reset
+simulation in Icarus needs. Later RTL changes need a reason from a report, a
+review or a failing test.
+
+Outlines
+========
+
+The outlines below follow from the partition's run 11, the first to reach a
+routed, filled GDS. In it the partition's final standard cells (fillers and
+decap aside, clock tree, repair buffers, ties and spares included) take
+1,307,598 um2, which is 58.9% of the 2,220,470 um2 of placement rows that
+the 2109.60 x 1406.16 um outline leaves beside the macros and their halos.
+At 50% the rows must hold 2,615,196 um2, so the core grows by 394,726 um2
+while the macros and halos stay as they are. At 1.5:1, snapped to the
+0.48 um site and the 3.78 um row, that is 2245.44 x 1496.88 um.
+
+The top's outline follows from the partition's by the top floorplan
+(``flow/aradec_top/outline.tcl``): two partitions side by side with a
+39.84 um channel, 5.28 um margins, the south band and the TopMetal2 bars.
+
+The following table gives the outlines of run 11 and run 12 and the ones
+frozen for the next pass.
+
+=============  ==========================  =========  ===========================  =========
+Level          Run 11 and 12 (um)          mm2        Frozen (um)                  mm2
+=============  ==========================  =========  ===========================  =========
+aradec_core    2109.60 x 1406.16           2.966      2245.44 x 1496.88            3.361
+aradec_top     4269.60 x 2952.18           12.605     4541.28 x 3133.62            14.231
+=============  ==========================  =========  ===========================  =========
+
+The flow settings (``flow/aradec_core/layout.mk``) still give run 11's
+outline; the frozen one replaces it at the start of the next pass, together
+with the floorplan check's utilization bounds, which count placed cells
+before the clock tree and repair add about 20% to them.
