@@ -34,11 +34,17 @@ and sign-off figures are from runs 11 (partition, commit `7e87d6c`) and 12
 | Partition setup WNS, slow corner | >= 0 | -0.769 ns (open) | sign-off `slack`, run 11 |
 | Partition hold WNS, all corners | >= 0 | -0.188 ns (open) | sign-off `slack`, run 11 |
 | Partition outline and utilization | 1.5:1 at 50% | 1.500:1, 58.9% of the rows (open) | `make check-clock-tree`, run 11 |
-| Partition routing and antennas | clean | 0 router violations, 0 antenna faults | run 9 |
+| Partition routing and antennas | clean | 0 router violations, 0 antenna faults | run 11 |
 | Partition DRC / LVS | clean | not finished when these figures were taken | sign-off `drc`, `lvs`, run 11 |
 | Top setup / hold WNS | >= 0 | -9.19 ns / -2.96 ns (open) | sign-off `slack`, run 12 |
 | Top DRC / LVS | clean | not finished when these figures were taken | sign-off `drc`, `lvs`, run 12 |
-| Decap share, both levels | >= 4% of cell area | 4.5% (partition), 4.49% (top) | `make check-decap` |
+| Decap share, both levels | >= 4% of cell area | 4.50% (partition), 4.49% (top) | `make check-decap`, runs 11 and 12 |
+| Spare groups, one per 150 um square | every square served | 110 (partition), 21 (top), all served | `make check-spares` |
+| TopMetal2 side-by-side spacing (TM2.bR) | >= 5 um | no violation | `make check-tm2`, run 12 |
+| Flat timing across the hierarchy | >= 0 | setup -9.19 ns, hold -0.99 ns (func, slow) | `make check-flat-timing`, runs 11 and 12 |
+| Scan shift through every partition chain | all chains | 4 chains, 11,549 flops, pass | `make scan-sim-core`, run 11 |
+| Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 11 and 12 |
+| BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles | `make bist-netlist`, runs 11 and 12 |
 | Sign-off, every level | SIGNOFF PASS | not reached | `make signoff` |
 
 ## RTL freeze
@@ -59,16 +65,21 @@ the next pass.
 Closed: the specification and interface documents, the reference model and
 its vectors, the RTL of every unit, the testbench and its coverage, the
 constraints of all four modes at both levels, scan stitching, clock trees,
-routing, fill and GDS of both levels, and the project's own checks (below),
+routing and GDS of both levels, and the project's own checks (below),
 each with a target that must fail on a damaged input.
 
-Open (each is a row of `signoff/pending` or `tb/pending`): setup and hold
+Open (each is a row of `signoff/pending`): setup and hold
 misses of the partition after extraction, which need an ECO stage on the
 routed database; slew and capacitance on a few partition nets; the skew
 between the partition's gated clock branches (1.7 to 4.7 ns of latency);
-and the metal-only ECO of the late change, which is not started. The
-project's own checks have run on the placed and clock-tree databases; on
-the final databases they run in `make signoff`.
+the partition's density fill, which misses the kit's 35% global metal
+density; the top's timing (a scan link between clock domains, input hold,
+shift hold), its electrical misses on the BIST broadcast nets and its
+[[allow]] and [[crossing]] lists; the partition's utilization (58.9%
+against 50%, which the frozen outline fixes); and the metal-only ECO of the
+late change, which is not started. The top's chains have not been
+simulated yet. The sign-off decks (DRC and LVS) of both levels had not
+finished when these figures were taken.
 
 ## Use
 
