@@ -131,10 +131,15 @@ class Tracer:
         self.loads = defaultdict(list)
         self.scan_flops = set()
         self.tied = set()
+        self.held = set()
         tie_nets = set()
         for name, (cell, pins) in module.cells.items():
             if cell in TIES:
                 tie_nets.update(pins.get(TIES[cell], []))
+        buffered_from = {}
+        for name, (cell, pins) in module.cells.items():
+            if cell.startswith(BUFFERS) and pins.get("A") and pins.get("X"):
+                buffered_from[pins["X"][0]] = pins["A"][0]
         for name, (cell, pins) in module.cells.items():
             if cell.startswith(BUFFERS) or cell.startswith(INVERTERS):
                 for net in pins.get("A", []):
@@ -143,6 +148,16 @@ class Tracer:
                 scan_data = pins.get("SCD", [None])[0]
                 if scan_data is None or scan_data.startswith("1'b") or scan_data in tie_nets:
                     self.tied.add(name)
+                    continue
+                # A flop whose scan input is its own output holds its state
+                # while scan_en is high and belongs to no chain (the TAP)
+                source = scan_data
+                for _ in range(8):
+                    if source in pins.get("Q", []) or source not in buffered_from:
+                        break
+                    source = buffered_from[source]
+                if source in pins.get("Q", []):
+                    self.held.add(name)
                     continue
                 self.scan_flops.add(name)
                 self.loads[scan_data].append(("flop", name, cell))
@@ -316,7 +331,8 @@ def main():
         if None in core_lengths:
             raise SystemExit("SCAN TRACE FAIL: the partition's chains are broken")
         _, top, lengths, errors = trace(args.top, "aradec_top", {"aradec_core": core_lengths})
-        print(f"aradec_top: {top.flops} flops of its own, {len(top.scan_flops)} on chains, {len(top.tied)} scan flops with SCD tied")
+        print(f"aradec_top: {top.flops} flops of its own, {len(top.scan_flops)} on chains, {len(top.tied)} scan flops with SCD tied, "
+              f"{len(top.held)} holding their own output")
         for message in errors:
             print(f"FAIL  aradec_top {message}")
         failed |= bool(errors)
