@@ -42,7 +42,7 @@ and sign-off figures are from runs 11 (partition, commit `7e87d6c`) and 12
 | Spare groups, one per 150 um square | every square served | 110 (partition), 21 (top), all served | `make check-spares` |
 | TopMetal2 side-by-side spacing (TM2.bR) | >= 5 um | no violation | `make check-tm2`, run 12 |
 | Flat timing across the hierarchy | >= 0 | setup -9.19 ns, hold -0.99 ns (func, slow) | `make check-flat-timing`, runs 11 and 12 |
-| Scan shift through every partition chain | all chains | 4 chains, 11,549 flops, pass | `make scan-sim-core`, run 11 |
+| Scan shift through every chain | all chains | 20 chains through the top, 46,597 flops, pass | `make scan-sim-top`, runs 11 and 12 |
 | Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 11 and 12 |
 | BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles | `make bist-netlist`, runs 11 and 12 |
 | Sign-off, every level | SIGNOFF PASS | not reached | `make signoff` |
@@ -77,8 +77,7 @@ density; the top's timing (a scan link between clock domains, input hold,
 shift hold), its electrical misses on the BIST broadcast nets and its
 [[allow]] and [[crossing]] lists; the partition's utilization (58.9%
 against 50%, which the frozen outline fixes); and the metal-only ECO of the
-late change, which is not started. The top's chains have not been
-simulated yet. The sign-off decks (DRC and LVS) of both levels had not
+late change, which is not started. The sign-off decks (DRC and LVS) of both levels had not
 finished when these figures were taken.
 
 ## Use
