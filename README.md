@@ -77,8 +77,8 @@ density; the top's timing (a scan link between clock domains, input hold,
 shift hold), its electrical misses on the BIST broadcast nets and its
 [[allow]] and [[crossing]] lists; the partition's utilization (58.9%
 against 50%, which the frozen outline fixes); and the metal-only ECO of the
-late change, which is not started. The sign-off decks (DRC and LVS) of both levels had not
-finished when these figures were taken.
+late change, which is not started. The sign-off decks (DRC and LVS) of
+both levels had not finished when these figures were taken.
 
 ## Use
 
