@@ -57,9 +57,11 @@ extracted parasitics, at the slow corner for setup and the worst corner and
 mode for hold, and "DRC" is the router's own count. Run 11 is run 9
 continued through detailed routing (54 minutes on 10 threads, three
 iterations to no violation, then three rounds of antenna repair), fill and
-GDS. Its sign-off misses are setup in the functional and BIST modes, hold on
-scan inputs, a few slew and capacitance pins and the skew of one port
-register (``signoff/pending``). Run 12 is the top with views of run 11;
+GDS. Its full sign-off run took 122 minutes at 6 jobs. Its misses are setup
+in the functional and BIST modes, hold on scan inputs, a few slew and
+capacitance pins, the skew of one port register and the metal densities of
+the kit's deck (every other rule is clean, and LVS matches); the open-items
+list gives the figures. Run 12 is the top with views of run 11;
 its setup figure is a scan link between clock domains that the functional
 mode times through the scan data pin, and its hold figure is the shift
 mode's (record "Top routing, first full pass"). The records "Partition

@@ -35,7 +35,7 @@ and sign-off figures are from runs 11 (partition, commit `7e87d6c`) and 12
 | Partition hold WNS, all corners | >= 0 | -0.188 ns (open) | sign-off `slack`, run 11 |
 | Partition outline and utilization | 1.5:1 at 50% | 1.500:1, 58.9% of the rows (open) | `make check-clock-tree`, run 11 |
 | Partition routing and antennas | clean | 0 router violations, 0 antenna faults | run 11 |
-| Partition DRC / LVS | clean | not finished when these figures were taken | sign-off `drc`, `lvs`, run 11 |
+| Partition DRC / LVS | clean | DRC: density rules only (M1 to M5 under 35%); LVS clean | sign-off `drc`, `lvs`, run 11 |
 | Top setup / hold WNS | >= 0 | -9.19 ns / -2.96 ns (open) | sign-off `slack`, run 12 |
 | Top DRC / LVS | clean | not finished when these figures were taken | sign-off `drc`, `lvs`, run 12 |
 | Decap share, both levels | >= 4% of cell area | 4.50% (partition), 4.49% (top) | `make check-decap`, runs 11 and 12 |
@@ -77,8 +77,8 @@ density; the top's timing (a scan link between clock domains, input hold,
 shift hold), its electrical misses on the BIST broadcast nets and its
 [[allow]] and [[crossing]] lists; the partition's utilization (58.9%
 against 50%, which the frozen outline fixes); and the metal-only ECO of the
-late change, which is not started. The sign-off decks (DRC and LVS) of
-both levels had not finished when these figures were taken.
+late change, which is not started. The top's sign-off decks (DRC and LVS)
+had not finished when these figures were taken.
 
 ## Use
 
