@@ -64,9 +64,9 @@ the kit's deck (every other rule is clean, and LVS matches); the open-items
 list gives the figures. Run 12 is the top with views of run 11, built with
 the spare tie nets of 63c375e but still the port constraints of 7e87d6c
 (scan inputs false-pathed rather than held at 0 in the functional mode);
-its sign-off read the constraints of 63c375e. Its setup figure is a scan link between clock domains that the functional
-mode times through the scan data pin, and its hold figure is the shift
-mode's (record "Top routing, first full pass"). The records "Partition
+its sign-off read the constraints of 63c375e. Its setup figure is a scan
+link between clock domains that the functional mode times through the scan
+data pin, and its hold figure is the shift mode's (record "Top routing, first full pass"). The records "Partition
 clock tree, first full pass", "Partition global routing", "Top scan chains
 and shift-mode hold" and "Top routing, first full pass" explain the runs of
 this pass.
