@@ -1476,6 +1476,10 @@ module aradec_top_tb;
     watchdog = 70000;
     reset_start();
 
+    // Half of the -7 symbols are sent as -8. A noise frame at the limit
+    // depends on every symbol, so a -8 taken as anything but -7 shows.
+    source_eight_percent = 50;
+
     // Latency of one noise frame on an idle decoder, at 10 and at 5 iterations
     queue_frames(SYM_NOISE, 1);
     wait_idle(12000);
