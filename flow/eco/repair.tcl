@@ -3,8 +3,12 @@
 # Timing and electrical repair of a routed level
 # ----------------------------------------------------------------------------
 
+# A round reads the routed database ECO_IN and writes ECO_OUT. The first
+# reads the flow's routed partition, the second the first round's routing,
+# whose extracted wires show the nets that the first round added and could
+# judge only without wire (EST-0027).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_0_routed.odb 5_0_routed.sdc
+load_design $::env(ECO_IN).odb 5_0_routed.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -17,7 +21,7 @@ source $::env(ARADEC_ROOT)/flow/eco/parasitics.tcl
 
 # Timing is read from parasitics extracted from the routed wires, as the
 # final report does, so that the repair sees what sign-off sees
-extract_and_report 5_0_routed
+extract_and_report $::env(ECO_IN)
 
 # ============================================================================
 # Room for repair
@@ -40,8 +44,8 @@ foreach inst [$block getInsts] {
 }
 
 
-# Edits of the level's own, ahead of the repair
-if { [info exists ::env(ECO_EDITS_TCL)] } {
+# Edits of the level's own, ahead of the first round's repair
+if { [info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne "" } {
   source $::env(ECO_EDITS_TCL)
 }
 
@@ -124,4 +128,4 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 941 "[dict size $touched] nets to route again"
 
-write_db $::env(RESULTS_DIR)/5_1_eco.odb
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_eco.odb 5_0_routed.sdc
+load_design $::env(ECO_IN).odb 5_0_routed.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source $::env(ARADEC_ROOT)/flow/eco/parasitics.tcl
@@ -26,16 +26,16 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 global_route -verbose
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_0_eco_drc.rpt -or_seed 7 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt -or_seed 7 -droute_end_iter 64 -verbose 1
 
 # Antennas of the rerouted nets
 set round 0
 while { [check_antennas] && $round < 3 } {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_0_eco_drc.rpt -or_seed 7 -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt -or_seed 7 -droute_end_iter 64 -verbose 1
   incr round
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_0_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUT)_antennas.log
 global_connect
 
 # ============================================================================
@@ -45,5 +45,5 @@ global_connect
 # The database is written ahead of the extraction, which drops the router's
 # patch wires. Written after it in run 13, the partition lost every patch
 # and sign-off counted 19,477 Metal2 to Metal4 minimum-area faults.
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-extract_and_report 5_0_eco
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
+extract_and_report $::env(ECO_OUT)
