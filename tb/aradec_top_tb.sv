@@ -1391,7 +1391,9 @@ module aradec_top_tb;
   // first decode clock edge, they left a partition out of reset in the
   // gate-level runs' random start states, and its write-back assertion
   // fired. A falling edge is given, since a register with an asynchronous
-  // reset is cleared on the edge, whatever level the reset starts at.
+  // reset is cleared on the edge in simulation, whatever level the reset
+  // starts at. The partitions see the reset synchronizer's output instead,
+  // which reset_start() releases and asserts again for the same reason.
   initial begin : power_up
     dec_rst_n = 1'b1;
     hresetn = 1'b1;
@@ -1404,6 +1406,14 @@ module aradec_top_tb;
 
   task automatic reset_start();
     #(5.0);
+
+    // Release dec_rst_n for two decode edges and assert it again before the
+    // third, so that the reset synchronizer's output rises and falls. Left
+    // low from the start, it gives the partitions no falling edge, and a
+    // register whose clock is gated off in reset keeps its start value.
+    dec_rst_n = 1'b1;
+    dec_wait(2);
+
     tms = 1'b1;
     fork
       dec_reset_now(RESET_LENGTH);
