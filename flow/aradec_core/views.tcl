@@ -31,8 +31,11 @@ set_drive 0 [all_inputs]
 write_timing_model -scene $::env(CORNERS) $::env(RESULTS_DIR)/aradec_core_$::env(CORNERS).lib
 
 # Abstract
-# Obstructions follow the partition's own shapes, bloated by one spacing.
-# One obstruction over all of an occupied layer also covered the north
-# edge pins and their surroundings, and the top's router then found no
-# access to bist_cmd[0] of two of the four instances.
+# Metal1 to Metal5 are covered whole but for a window at each pin, so that
+# the abstract does not change when the partition is routed again and the
+# top neither routes nor fills over it. One obstruction over each occupied
+# layer, with no windows, left bist_cmd[0] of two instances without access.
+# TopMetal1 keeps the supply straps' own shapes, bloated by one spacing.
 write_abstract_lef -bloat_factor 1 $::env(RESULTS_DIR)/aradec_core.lef
+exec python3 $::env(ARADEC_ROOT)/flow/lib/abstract.py $::env(RESULTS_DIR)/aradec_core.lef \
+  --layers Metal1 Metal2 Metal3 Metal4 Metal5 >@ stdout

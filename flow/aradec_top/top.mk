@@ -25,7 +25,7 @@ VIEWS_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 views-core: $(VIEWS_WORK)/aradec_core.lef
 
-$(CORE_STAMP)/views: $(VIEWS_FROM)/$(VIEWS_SOURCE).odb $(CORE_FLOW)/views.tcl FORCE
+$(CORE_STAMP)/views: $(VIEWS_FROM)/$(VIEWS_SOURCE).odb $(CORE_FLOW)/views.tcl flow/lib/abstract.py FORCE
 	$(write_stamp)
 
 $(VIEWS_WORK)/aradec_core.lef: $(CORE_STAMP)/views
@@ -73,7 +73,7 @@ $(TOP_STAMP)/floorplan: $(TOP_STAMP)/synth $(TOP_FLOORPLAN) FORCE
 	$(write_stamp)
 $(TOP_STAMP)/place: $(TOP_STAMP)/floorplan $(TOP_PLACE) FORCE
 	$(write_stamp)
-$(TOP_STAMP)/cts: $(TOP_STAMP)/place $(addprefix $(TOP_FLOW)/,clock.tcl shift_repair.tcl) FORCE
+$(TOP_STAMP)/cts: $(TOP_STAMP)/place $(addprefix $(TOP_FLOW)/,clock.tcl balance.tcl shift_repair.tcl) FORCE
 	$(write_stamp)
 $(TOP_STAMP)/grt: $(TOP_STAMP)/cts FORCE
 	$(write_stamp)
