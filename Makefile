@@ -140,15 +140,11 @@ $(3)/5_1_eco.odb: $(1)/eco | $(2)/6_final.odb
 	cp $(2)/6_final.sdc $(3)/5_1_grt.sdc
 	$(4) run RUN_SCRIPT=$(ROOT)/flow/eco/repair.tcl RUN_LOG_NAME_STEM=5_0_eco ECO_IN=5_0_routed ECO_OUT=5_1_eco
 
-$(3)/5_1_route.odb: $(1)/eco_route | $(3)/5_1_eco.odb
-	$(4) run RUN_SCRIPT=$(ROOT)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_1_eco_route ECO_IN=5_1_eco ECO_OUT=5_1_route
-
-# A second round from the first round's extracted wires, without the edits
-$(3)/5_1_eco2.odb: $(1)/eco_route | $(3)/5_1_route.odb
-	$(4) run RUN_SCRIPT=$(ROOT)/flow/eco/repair.tcl RUN_LOG_NAME_STEM=5_1_eco2 ECO_IN=5_1_route ECO_OUT=5_1_eco2 ECO_EDITS_TCL=
-
-$(3)/5_2_route.odb: $(1)/eco_route | $(3)/5_1_eco2.odb
-	$(4) run RUN_SCRIPT=$(ROOT)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_1_eco2_route ECO_IN=5_1_eco2 ECO_OUT=5_2_route
+# One round. A second round from the first round's extracted wires (run
+# 15) judged its own new cells without wire again, and the full route that
+# followed changed every other net: setup went from -0.32 to -0.78 ns.
+$(3)/5_2_route.odb: $(1)/eco_route | $(3)/5_1_eco.odb
+	$(4) run RUN_SCRIPT=$(ROOT)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_1_eco_route ECO_IN=5_1_eco ECO_OUT=5_2_route
 
 $(1)/eco_fill: $(1)/eco_route $(ECO_FILL_RULES) flow/eco/fill_clear.tcl FORCE
 	$$(write_stamp)
