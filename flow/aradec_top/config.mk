@@ -131,4 +131,7 @@ export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL   = 1
 
+# The fill tool does not see the supply lines' via stacks
+export POST_DENSITY_FILL_TCL = $(BLOCK_DIR)/fill_supply.tcl
+
 export SKIP_REPORT_METRICS = 1

@@ -79,7 +79,7 @@ $(TOP_STAMP)/grt: $(TOP_STAMP)/cts FORCE
 	$(write_stamp)
 $(TOP_STAMP)/route: $(TOP_STAMP)/grt $(TOP_FLOW)/decap.tcl FORCE
 	$(write_stamp)
-$(TOP_STAMP)/final: $(TOP_STAMP)/route FORCE
+$(TOP_STAMP)/final: $(TOP_STAMP)/route $(TOP_FLOW)/fill_supply.tcl FORCE
 	$(write_stamp)
 
 $(filter %.lib,$(TOP_CORE)): $(TOP_VIEWS)/aradec_core.lef
