@@ -118,3 +118,32 @@ had extracted parasitics before writing its database, and the extraction
 drops the router's patch wires. The session now writes the database first;
 run 13's routing stage has to run again for a clean partition. The
 port-register skew of run 11 is gone (clocks pass).
+
+Run 15
+======
+
+Run 15 repeats the ECO stage from commit ``1d5cb56``, with the routing
+session writing its database ahead of the extraction, so that the router's
+patch wires are kept. Its repair and first route are run 13's again, to the
+same figures (setup -0.32 ns, TNS -5.86 ns, hold -0.01 ns from the flow's
+extraction). A second round was tried in the same run and discarded. It
+repaired the first route from its extracted wires (74 setup endpoints, 79
+hold endpoints, 28 buffers, to +0.13 ns and +0.05 ns) and routed the
+partition again, which came out worse, because the repair again judged the
+241 nets that it touched without wire, and the full route changed every
+other net.
+
+======================  ==================  ==================
+Flow extraction         One round (run 15)  Second round
+======================  ==================  ==================
+Setup WNS / TNS         -0.32 / -5.86 ns    -0.78 / -9.26 ns
+Hold WNS                -0.01 ns            +0.03 ns
+Pins over slew          7                   15
+Pins over capacitance   8                   5
+======================  ==================  ==================
+
+The partition keeps the single round. A repair that holds its gains needs
+either the flow's own repair to see the slow corner's 12% more wire
+capacitance before the first route, or an ECO route that keeps the global
+routing of the nets it does not touch, so that their parasitics stay as
+the repair read them.

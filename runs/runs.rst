@@ -25,6 +25,8 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 12    aradec_top, 63c375e        sign-off     \-               -9.193    -22.86     -2.956    0          0 rte  4269.6 x 2952.2
 13    aradec_core, ce70d89       ECO          \-               -0.319    -5.86      -0.015    0          0 rte  2109.6 x 1406.2
 14    aradec_top, 7dcffbd        sign-off     \-               -3.394    -8.75      -1.430    0          0 rte  4269.6 x 2952.2
+15    aradec_core, 1d5cb56       ECO          \-               -0.319    -5.86      -0.015    0          0 rte  2109.6 x 1406.2
+16    aradec_top, 9f40fe4        sign-off     \-               -0.930    -2.53      -0.613    0          0 rte  4269.6 x 2952.2
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -84,3 +86,14 @@ judged with run 13's (record "Top, run 14: chains and test clock"); its
 sign-off left out the DRC and LVS decks and the mutants for time. Its TNS
 is the functional mode's setup total, and its hold figure is the capture
 mode's.
+
+Run 15 is the partition's ECO stage again, with the routing session
+writing its database before the extraction, so that the router's patch
+wires are kept (record "Partition ECO, run 13", section "Run 15"); a
+second repair round tried in the same run was discarded. Its figures are
+sign-off's. Run 16 is the top built again from synthesis at commit
+1b3cfc7, with the fill stage run again at 9f40fe4, on run 13's partition
+Liberty and the routing-independent abstract, and judged with run 15's
+views (record "Top, run 14: chains and test clock", section "Run 16");
+its sign-off left out the DRC deck and the mutants. Its TNS is the
+functional mode's setup total, and its hold figure is the capture mode's.
