@@ -147,3 +147,10 @@ either the flow's own repair to see the slow corner's 12% more wire
 capacitance before the first route, or an ECO route that keeps the global
 routing of the nets it does not touch, so that their parasitics stay as
 the repair read them.
+
+A full ``signoff run`` of run 15 (with ``--record``, 2 hours 15 minutes at
+5 jobs beside other runs) found the routing clean, with the patch wires in
+place, and the kit's decks clean but for the TopMetal1 and TopMetal2
+global densities (TM1.c, TM2.c). Setup (-0.319 ns), hold (-0.015 ns), slew
+and capacitance are as in run 13; LVS, clocks, static drop, gate-level
+runs (24 of 24) and mutants pass.

@@ -12,19 +12,20 @@ JTAG TAP.
 
 The design is not signed off. Both levels were taken to a routed, filled GDS
 in a first full pass (runs 11 and 12) and judged by `signoff`. Since then the
-partition has been repaired on its routed database by an ECO stage and filled
-to the kit's densities on Metal1 to Metal5 (run 13), and the top has been built again with
-single-clock scan chains and new test-mode constraints (run 14). The checks
-that still miss are listed in `signoff/pending` with their figures. The RTL
-is frozen (section below).
+partition has been repaired on its routed database by an ECO stage and
+filled to the kit's densities on Metal1 to Metal5 (runs 13 and 15), and the
+top has been built again with single-clock scan chains, new test-mode
+constraints (run 14), clock latency trims, a partition abstract that no
+longer follows the partition's routing, and a wider supply in its vertical
+channel (run 16). The checks that still miss are listed in
+`signoff/pending` with their figures. The RTL is frozen (section below).
 
 ## Targets and results
 
-Bench figures are from `signoff run --only bench` alongside runs 13 and
-14, and the mutant figures from `make mutants` on commit `ac1bed0`. Layout
-and sign-off figures are from runs 13 (partition, commit `ce70d89`) and 14 (top, commit
-`7dcffbd`) of the run table in `runs/`; rows that name runs 11 and 12 were
-not run again.
+Bench and mutant figures are from the clean-checkout CI run of commit
+`1d5cb56`. Layout and sign-off figures are from runs 15 (partition, commit
+`1d5cb56`) and 16 (top, commits `1b3cfc7` and `9f40fe4`) of the run table in
+`runs/`; rows that name earlier runs were not run again.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,27 +33,29 @@ not run again.
 | Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles` |
 | Decoded throughput | >= 73.7 Mb/s | 91.2 Mb/s | 1,024 bits / 1,293 cycles at 115.2 MHz |
 | Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles` |
-| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition) | `make bench` |
-| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench) | `make bench` |
-| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 28, 20 / 27, 19 | `make mutants` |
-| Gate-level bench, top | all pass | 20 of 24 (open: 4 final-netlist runs from one start state) | sign-off `gatesim`, run 14 with the bench's power-up reset |
-| Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,858 | sign-off `size`, run 13 |
-| Partition setup WNS, slow corner | >= 0 | -0.319 ns, 47 endpoints (open; -0.769 in run 11) | sign-off `slack`, run 13 |
-| Partition hold WNS, all corners | >= 0 | -0.015 ns, 1 endpoint (open; -0.188 in run 11) | sign-off `slack`, run 13 |
-| Partition slew / capacitance | within limits | 7 / 8 pins over (open) | sign-off `electrical`, run 13 |
+| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition) | sign-off `bench`, commit `0571248` |
+| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench) | `make ci` |
+| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 29, 20 / 27, 19 | `make ci` |
+| Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 16 and 15 |
+| Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,853 | sign-off `size`, run 15 |
+| Partition setup WNS, slow corner | >= 0 | -0.319 ns, 47 endpoints (open) | sign-off `slack`, run 15 |
+| Partition hold WNS, all corners | >= 0 | -0.015 ns, 1 endpoint (open) | sign-off `slack`, run 15 |
+| Partition slew / capacitance | within limits | 7 / 8 pins over (open) | sign-off `electrical`, run 15 |
 | Partition outline and utilization | 1.5:1 at 50% | 1.500:1, 58.9% of the rows (open) | `make check-clock-tree`, run 11 |
-| Partition routing and antennas | clean | antennas clean; 19,477 minimum-area and 4 spacing faults, the router's patches lost before the database was written (open, flow fixed) | sign-off `routing`, `antenna`, run 13 |
-| Partition DRC / LVS | clean | run 13: Metal1 to Metal5 densities met, TopMetal1/2 under 25% (open), main deck not finished at this commit (run 11: clean but for density); LVS clean | sign-off `drc`, `lvs`, run 13 |
-| Top setup / hold WNS | >= 0 | -3.394 ns / -1.430 ns (open; -9.19 / -2.96 in run 12) | sign-off `slack`, run 14 |
-| Top structure and crossings | pass | pass | sign-off, run 14 |
-| Top DRC / LVS | clean | run 12: DRC deck killed for memory; LVS of the top clean, partition not yet shown clean | sign-off `drc`, `lvs`, run 12 |
+| Partition routing and antennas | clean | clean (patch wires kept; antennas clean) | sign-off `routing`, `antenna`, run 15 |
+| Partition DRC / LVS | clean | TopMetal1/2 under their 25% global density (open), every other rule clean; LVS clean | sign-off `drc`, `lvs`, run 15 |
+| Top setup / hold WNS | >= 0 | -0.930 ns / -0.613 ns (open; -3.394 / -1.430 in run 14) | sign-off `slack`, run 16 |
+| Top clocks | pass | test-mode port skew 1.178 ns (pass, was 5.068); decode port skew 0.761 ns and clock-pin slew 403 ps (open) | sign-off `clocks`, run 16 |
+| Top slew, capacitance, static drop | within limits | pass; drop 0.87% VDD, 0.91% VSS (limit 0.96%) | sign-off `electrical`, `ir`, run 16 |
+| Top structure, crossings, macros, routing | pass | pass | sign-off, run 16 |
+| Top DRC / LVS | clean | DRC: no verdict, one deck killed for memory; the finished decks found fill-rule markers where the top's fill met the partition's, 8 Metal2 spacing faults of the partition of run 13, and TopMetal1 and Activ global density under their limits (open); LVS: the top compares clean (67,888 instances), the partition not yet shown clean (open) | sign-off `drc` run 14, `lvs` run 16 |
 | Decap share, both levels | >= 4% of cell area | 4.50% (partition), 4.49% (top) | `make check-decap`, runs 11 and 12 |
 | Spare groups, one per 150 um square | every square served | 110 (partition), 21 (top), all served | `make check-spares`, runs 11 and 12 |
 | TopMetal2 side-by-side spacing (TM2.bR) | >= 5 um | no violation | `make check-tm2`, run 12 |
-| Flat timing across the hierarchy | >= 0 | setup -3.411 ns, hold -1.644 ns (func, slow) | `make check-flat-timing`, runs 13 and 14 |
-| Scan shift through every chain | all chains | 20 chains, 46,597 flops, pass, functional inputs toggling | `make scan-sim-top`, runs 13 and 14 |
-| Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 13 and 14 |
-| BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles | `make bist-netlist`, runs 13 and 14 |
+| Flat timing across the hierarchy | >= 0 | setup -0.311 ns, hold -0.966 ns (func, slow), hold -1.006 ns (shift, slow) (open) | `make check-flat-timing`, runs 15 and 16 |
+| Scan shift through every chain | all chains | 20 chains, 46,597 flops, pass | `make scan-sim-top`, runs 15 and 16 |
+| Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 15 and 16 |
+| BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles | `make bist-netlist`, runs 15 and 16 |
 | Sign-off, every level | SIGNOFF PASS | not reached | `make signoff` |
 
 ## RTL freeze
@@ -64,7 +67,7 @@ The outlines below are derived in the same record from run 11, whose
 partition filled 58.9% of its placement rows; the frozen ones give 50% and
 replace run 11's at the start of the next pass.
 
-| Level | Run 11 to 14 outline (um) | Die (mm2) | Frozen outline (um) | Die (mm2) |
+| Level | Run 11 to 16 outline (um) | Die (mm2) | Frozen outline (um) | Die (mm2) |
 |---|---|---|---|---|
 | `aradec_core` | 2109.60 x 1406.16 | 2.966 | 2245.44 x 1496.88 | 3.361 |
 | `aradec_top` | 4269.60 x 2952.18 | 12.605 | 4541.28 x 3133.62 | 14.231 |
@@ -74,34 +77,41 @@ replace run 11's at the start of the next pass.
 Closed: the specification and interface documents, the reference model and
 its vectors, the RTL of every unit, the testbench and its coverage, the
 constraints of all four modes at both levels, scan stitching with one clock
-per chain, clock trees, routing and GDS of both levels, the partition's ECO
-stage and its density fill, the top's [[allow]] and [[crossing]] lists, and
-the project's own checks (below), each with a target that must fail on a
-damaged input.
+per chain, clock trees with latency trims at the top, routing and GDS of
+both levels, the partition's ECO stage and its density fill, a partition
+abstract that does not change with the partition's routing, the top's
+[[allow]] and [[crossing]] lists, the top's slew, capacitance, static drop,
+routing and gate-level runs, and the project's own checks (below), each
+with a target that must fail on a damaged input.
 
 Open (each is a row of `signoff/pending`): the partition's last setup,
-hold, slew and capacitance misses after one ECO round, whose repair judged
-new nets without wires; its routing, which lost the router's patch wires
-to an extraction ahead of the database write (the flow is fixed, the stage
-must run again); its TopMetal densities, which need fill that the
-top can see; the partition's utilization (58.9% against 50%,
-which the frozen outline fixes); at the top, the test clock's skew between
-the clock domains in the test modes (the TAP's registers are clocked 5 to
-7 ns ahead of the decode clock's), which causes most of its slack and clock
-misses, the loader's late clock, slew on the test_mode branches, static
-drop just over its limit, four gate-level runs from one start state, and
-the partition views it was built with; the
-top's DRC and LVS (the deck run of run 12 was killed for memory), flat
-timing across both levels, the records in `runs/signoff.csv`, and the
+hold, slew and capacitance misses after one ECO round (a second round from
+the extracted wires made setup worse, -0.78 ns, since its full route moved
+every other net); its TopMetal densities (TopMetal2 is met at the top by
+its supply lines, TopMetal1 fill is missing at both levels); the partition's utilization (58.9% against 50%, which the
+frozen outline fixes); at the top, a setup miss on an input path into the
+merger, hold misses into the merger's clock gates and from the AHB inputs
+in the capture mode, the decode clock's port skew after routing (the trims
+are made at placement) and the clock-pin slew of one gated BIST branch;
+the top's DRC, whose deck needs more memory than the machine had beside
+other runs; the top's levels and LVS items, which wait for the partition's
+own sign-off; flat timing across both levels, whose port-path hold misses
+come from a reference mean that counts the partitions' registers; and the
 metal-only ECO of the late change, which is not started.
 
-Known weaknesses: four partition mutants survive (a BIST collar range flip
-that only a partition-level bench can see, and three, a row-map slot bit,
-the APP write group's reset and the LLR loader's shift enable, that
-lockstep runs of the whole bench found to change no port, which is
-evidence, not a proof), and two top mutants (the clamp of the soft symbol -8, which no bench frame
-contains, and the CTRL hold register's reset, which is reloaded before it
-is ever sampled); the netlist benches repeat declarations of the main bench.
+Known weaknesses: four partition mutants survive (a BIST collar range flip,
+which moves D's sweep by 256 steps with the same operations, reads and
+fail bit at the top's ports, and three, a row-map slot bit, the APP write
+group's reset and the LLR loader's shift enable, that lockstep runs of the
+whole bench found to change no port, which is evidence, not a proof), and
+one top mutant (the CTRL hold register's reset): a formal equivalence run
+of the real and mutated `cfg_sync` (SymbiYosys, PDR), made outside the
+repository, proved them equal while `test_mode` is constant and found a
+difference only when `test_mode` toggles during a reset, which the
+interface forbids. The top's gate-level runs simulate the partitions by
+their RTL, since the partition has no netlist model in the top's sign-off
+configuration; the partition's own gate-level runs cover its netlist. The
+netlist benches repeat declarations of the main bench.
 
 ## Use
 
