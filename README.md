@@ -41,7 +41,7 @@ Bench and mutant figures are from the clean-checkout CI run of commit
 | Partition setup WNS, slow corner | >= 0 | -0.319 ns, 47 endpoints (open) | sign-off `slack`, run 15 |
 | Partition hold WNS, all corners | >= 0 | -0.015 ns, 1 endpoint (open) | sign-off `slack`, run 15 |
 | Partition slew / capacitance | within limits | 7 / 8 pins over (open) | sign-off `electrical`, run 15 |
-| Partition outline and utilization | 1.5:1 at 50% | 1.500:1, 58.9% of the rows (open) | `make check-clock-tree`, run 11 |
+| Partition outline and utilization | 1.5:1 at 50% | 1.500:1, 59.2% of the rows (open) | `make check-clock-tree`, run 15 |
 | Partition routing and antennas | clean | clean (patch wires kept; antennas clean) | sign-off `routing`, `antenna`, run 15 |
 | Partition DRC / LVS | clean | TopMetal1/2 under their 25% global density (open), every other rule clean; LVS clean | sign-off `drc`, `lvs`, run 15 |
 | Top setup / hold WNS | >= 0 | -0.930 ns / -0.613 ns (open; -3.394 / -1.430 in run 14) | sign-off `slack`, run 16 |
@@ -49,9 +49,9 @@ Bench and mutant figures are from the clean-checkout CI run of commit
 | Top slew, capacitance, static drop | within limits | pass; drop 0.87% VDD, 0.91% VSS (limit 0.96%) | sign-off `electrical`, `ir`, run 16 |
 | Top structure, crossings, macros, routing | pass | pass | sign-off, run 16 |
 | Top DRC / LVS | clean | DRC: no verdict, one deck killed for memory; the finished decks found fill-rule markers where the top's fill met the partition's, 8 Metal2 spacing faults of the partition of run 13, and TopMetal1 and Activ global density under their limits (open); LVS: the top compares clean (67,888 instances), the partition not yet shown clean (open) | sign-off `drc` run 14, `lvs` run 16 |
-| Decap share, both levels | >= 4% of cell area | 4.50% (partition), 4.49% (top) | `make check-decap`, runs 11 and 12 |
-| Spare groups, one per 150 um square | every square served | 110 (partition), 21 (top), all served | `make check-spares`, runs 11 and 12 |
-| TopMetal2 side-by-side spacing (TM2.bR) | >= 5 um | no violation | `make check-tm2`, run 12 |
+| Decap share, both levels | >= 4% of cell area | 4.47% (partition), 4.51% (top) | `make check-decap`, runs 15 and 16 |
+| Spare groups, one per 150 um square | every square served | 110 (partition), 21 (top), all served | `make check-spares`, runs 15 and 16 |
+| TopMetal2 side-by-side spacing (TM2.bR) | >= 5 um | no violation | `make check-tm2`, runs 15 and 16 |
 | Flat timing across the hierarchy | >= 0 | setup -0.311 ns, hold -0.966 ns (func, slow), hold -1.006 ns (shift, slow) (open) | `make check-flat-timing`, runs 15 and 16 |
 | Scan shift through every chain | all chains | 20 chains, 46,597 flops, pass | `make scan-sim-top`, runs 15 and 16 |
 | Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 15 and 16 |
@@ -88,7 +88,7 @@ Open (each is a row of `signoff/pending`): the partition's last setup,
 hold, slew and capacitance misses after one ECO round (a second round from
 the extracted wires made setup worse, -0.78 ns, since its full route moved
 every other net); its TopMetal densities (TopMetal2 is met at the top by
-its supply lines, TopMetal1 fill is missing at both levels); the partition's utilization (58.9% against 50%, which the
+its supply lines, TopMetal1 fill is missing at both levels); the partition's utilization (59.2% against 50%, which the
 frozen outline fixes); at the top, a setup miss on an input path into the
 merger, hold misses into the merger's clock gates and from the AHB inputs
 in the capture mode, the decode clock's port skew after routing (the trims
