@@ -23,7 +23,7 @@ channel (run 16). The checks that still miss are listed in
 ## Targets and results
 
 Bench and mutant figures are from the clean-checkout CI run of commit
-`1d5cb56`. Layout and sign-off figures are from runs 15 (partition, commit
+`0571248` (11 of 11 targets passed). Layout and sign-off figures are from runs 15 (partition, commit
 `1d5cb56`) and 16 (top, commits `1b3cfc7` and `9f40fe4`) of the run table in
 `runs/`; rows that name earlier runs were not run again.
 
@@ -33,7 +33,7 @@ Bench and mutant figures are from the clean-checkout CI run of commit
 | Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles` |
 | Decoded throughput | >= 73.7 Mb/s | 91.2 Mb/s | 1,024 bits / 1,293 cycles at 115.2 MHz |
 | Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles` |
-| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition) | sign-off `bench`, commit `0571248` |
+| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition) | `make ci` |
 | RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench) | `make ci` |
 | Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 29, 20 / 27, 19 | `make ci` |
 | Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 16 and 15 |
