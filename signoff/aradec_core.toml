@@ -5,10 +5,14 @@
 include = "signoff/aradec_core.limits.toml"
 design = "designs/aradec_core.json"
 
+# Build folders, which a run may point elsewhere (-D core=...)
+[vars]
+core = "build/aradec_core"
+
 [files]
-synth = "build/aradec_core/results/ihp-sg13g2/aradec_core/base/1_2_yosys.v"
-odb   = "build/aradec_core/results/ihp-sg13g2/aradec_core/eco/6_final.odb"
-gds   = "build/aradec_core/results/ihp-sg13g2/aradec_core/eco/6_final.gds"
+synth = "$core/results/ihp-sg13g2/aradec_core/base/1_2_yosys.v"
+odb   = "$core/results/ihp-sg13g2/aradec_core/eco/6_final.odb"
+gds   = "$core/results/ihp-sg13g2/aradec_core/eco/6_final.gds"
 
 [[macro]]
 name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -9,16 +9,29 @@ design = "designs/aradec_top.json"
 # three times its usual time
 patience = 3
 
+# Build folders, which a run may point elsewhere (-D core=...)
+[vars]
+top = "build/aradec_top"
+core = "build/aradec_core"
+views = "build/aradec_core_views"
+
 [files]
-synth = "build/aradec_top/results/ihp-sg13g2/aradec_top/base/1_2_yosys.v"
-odb   = "build/aradec_top/results/ihp-sg13g2/aradec_top/base/6_final.odb"
-gds   = "build/aradec_top/results/ihp-sg13g2/aradec_top/base/6_final.gds"
+synth = "$top/results/ihp-sg13g2/aradec_top/base/1_2_yosys.v"
+odb   = "$top/results/ihp-sg13g2/aradec_top/base/6_final.odb"
+gds   = "$top/results/ihp-sg13g2/aradec_top/base/6_final.gds"
+
+# The kit's extra rules (latch-up and well rules, which the decks run flat)
+# are left out, as the release bar leaves them out over 10,000 cells. Flat,
+# they took over 25 GB each on this die and were killed for memory in runs
+# 14 and 16. The partition's own sign-off runs them on its GDS.
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "aradec_core"
-lef  = "build/aradec_core_views/aradec_core.lef"
-gds  = "build/aradec_core/results/ihp-sg13g2/aradec_core/eco/6_final.gds"
-lib  = { slow = "build/aradec_core_views/aradec_core_slow.lib", typical = "build/aradec_core_views/aradec_core_typ.lib", fast = "build/aradec_core_views/aradec_core_fast.lib" }
+lef  = "$views/aradec_core.lef"
+gds  = "$core/results/ihp-sg13g2/aradec_core/eco/6_final.gds"
+lib  = { slow = "$views/aradec_core_slow.lib", typical = "$views/aradec_core_typ.lib", fast = "$views/aradec_core_fast.lib" }
 
 [[macro]]
 name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
