@@ -36,10 +36,10 @@ aradec_core    2109.60 x 1406.16           2.966      2245.44 x 1496.88         
 aradec_top     4269.60 x 2952.18           12.605     4541.28 x 3133.62            14.231
 =============  ==========================  =========  ===========================  =========
 
-The flow settings (``flow/aradec_core/layout.mk``) still give run 11's
-outline; the frozen one replaces it at the start of the next pass, together
-with the floorplan check's utilization bounds, which count placed cells
-before the clock tree and repair add about 20% to them.
+The flow settings (``flow/aradec_core/layout.mk``) give the frozen outline
+from run 17 on. The floorplan check counts placed cells, before the clock
+tree and repair add about 20% to them, so it holds the placed share to
+41.5% within 3 points.
 
 Changes after the freeze
 ========================

@@ -7,12 +7,13 @@
 # Floorplan
 # ============================================================================
 
-# Outline from the first synthesis, as outline.tcl derives it: 1,024,000 um2
-# of cells after scan replacement grow by 6% when placed, as the first
-# placement measured, to 1,085,000 um2, which fills 49% of the core less the
-# SRAMs and their halos (739,000 um2)
-export CORE_WIDTH  = 2109.60
-export CORE_HEIGHT = 1406.16
+# Outline frozen at the RTL freeze from run 11, the first routed partition:
+# its final standard cells (1,307,598 um2 with the clock tree, repair
+# buffers, ties and spares) fill 50% of the placement rows that this
+# outline leaves beside the SRAMs and their halos (2,615,196 um2), at 1.5:1
+# on the site and row grid (run record "RTL freeze", section "Outlines")
+export CORE_WIDTH  = 2245.44
+export CORE_HEIGHT = 1496.88
 export DIE_AREA    = 0 0 $(CORE_WIDTH) $(CORE_HEIGHT)
 export CORE_AREA   = 0 0 $(CORE_WIDTH) $(CORE_HEIGHT)
 
@@ -36,8 +37,17 @@ export PLACE_DENSITY         = 0.60
 export PRE_DETAIL_PLACE_TCL  = $(BLOCK_DIR)/scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/detail_place.tcl
-export SETUP_SLACK_MARGIN    = 0.0
-export HOLD_SLACK_MARGIN     = 0.03
+# Repair works against estimates scaled per corner as sign-off scales its
+# extracted wires (rc.tcl). Run 9 met setup by 0.077 ns at global route and
+# its routed, extracted run 11 missed by 0.769 ns; the scaling is about a
+# fifth of that, so repair keeps 0.2 ns of setup margin besides, and the ECO
+# stage takes what is left. A hold margin of 0.03 ns left one scan input at
+# -0.015 ns (run 15).
+export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/rc.tcl
+export SETUP_SLACK_MARGIN    = 0.2
+export HOLD_SLACK_MARGIN     = 0.05
+export SLEW_MARGIN           = 10
+export CAP_MARGIN            = 10
 export TNS_END_PERCENT       = 100
 
 # ============================================================================

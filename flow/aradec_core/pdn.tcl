@@ -24,11 +24,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Metal1 rails under vertical TopMetal1 straps, which are the supply pins of
 # the partition. Metal5 is left to signals here: straps on it over the whole
-# core stall the via stacks from Metal1 to TopMetal1.
+# core stall the via stacks from Metal1 to TopMetal1. The straps are 6 um
+# wide, so that they alone give TopMetal1 30% of the area, above the kit's
+# 25% minimum density (TM1.c), where 4 um straps gave 19.9% (run 15).
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -pitch 40.0 -spacing 16.0 -offset 10.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.00 -pitch 40.0 -spacing 14.0 -offset 10.0
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 

@@ -79,7 +79,11 @@ if { abs($ratio - 1.5) > 0.01 } {
 # Utilization
 # ============================================================================
 
-# Standard cell area over the core less the macros and their halos
+# Standard cell area over the core less the macros and their halos. The
+# final partition fills 50% of it, decap and fillers aside. The clock tree
+# and repair buffers add 20% to the placed cells (run 11: 1,086,612 placed,
+# 1,307,598 um2 final), so the placed share is held to 41.5%, within 3 points.
+set placed_target 41.5
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -105,8 +109,8 @@ set free [expr {[overlap_area $core_box $core_box] - $blocked}]
 set utilization [expr {100.0 * $cell_area / $free}]
 set cell_um2 [format %.0f [expr {$cell_area / $dbu / $dbu}]]
 set free_um2 [format %.0f [expr {$free / $dbu / $dbu}]]
-if { abs($utilization - 50.0) > 3.0 } {
-  fail "utilization [format %.1f $utilization]% ($cell_um2 of $free_um2 um2) is outside 47 to 53%"
+if { abs($utilization - $placed_target) > 3.0 } {
+  fail "utilization [format %.1f $utilization]% ($cell_um2 of $free_um2 um2) is outside [expr {$placed_target - 3}] to [expr {$placed_target + 3}]%"
 } else {
   pass "utilization [format %.1f $utilization]% ($cell_um2 of $free_um2 um2)"
 }
