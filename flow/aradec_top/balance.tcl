@@ -8,16 +8,21 @@
 # their mean in every mode, and in the test modes one test clock runs all
 # three trees through the root muxes. Delay cells are put in front of the
 # early branches, before a leaf driver so that the leaves keep their slew.
-# Arrivals are read at the slow corner from placement parasitics.
+# Arrivals are read from placement parasitics.
 
 set ::balance_count 0
 
+# An arrival is the mean of the slow corner's late and the fast corner's
+# early arrival. Long clock wires scale less between the corners than the
+# cells do, and trims at the slow corner alone left the merger's pointer
+# registers 0.59 ns late against the mean at the fast corner in a trial.
 proc balance_arrival { pin } {
-  set arrival [get_property $pin arrival_max_rise]
-  if { $arrival in {"" INF -INF} } {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if { $late in {"" INF -INF} || $early in {"" INF -INF} } {
     return ""
   }
-  return $arrival
+  return [expr {($late + $early) / 2.0}]
 }
 
 proc balance_mean { values } {
@@ -139,53 +144,221 @@ proc balance_driver_input { pin } {
 }
 
 # ============================================================================
+# Long clock wires
+# ============================================================================
+
+# Nets of a clock's tree below a net, through buffers, gates and muxes
+proc balance_tree_nets { net } {
+  set nets [list $net]
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if { ![$load isInputSignal] || [[$inst getMaster] isBlock] || [balance_is_register $inst] } {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+      lappend nets {*}[balance_tree_nets [$output getNet]]
+    }
+  }
+  return $nets
+}
+
+# Repeaters evenly spaced from a driver's location to a load pin, each
+# segment at most a length long
+proc balance_repeaters { driver_x driver_y load x y length } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+  set segments [expr {int(ceil($distance / $length))}]
+  for { set step [expr {$segments - 1}] } { $step >= 1 } { incr step -1 } {
+    set share [expr {double($step) / $segments}]
+    incr ::balance_count
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $load \
+      -location [list [expr {($driver_x + $share * ($x - $driver_x)) / $dbu}] \
+                      [expr {($driver_y + $share * ($y - $driver_y)) / $dbu}]] \
+      -buffer_name clock_wire_$::balance_count -net_name clock_wire_net_$::balance_count
+    set load [get_pins clock_wire_$::balance_count/A]
+  }
+  return [expr {$segments - 1}]
+}
+
+# The tree builder legalizes its buffers into the channels, up to 1.5 mm
+# from the registers in the south band, where the BIST controller's clock
+# pins saw 403 ps of slew at the typical corner in run 16. Registers
+# farther than a length from their driver get a buffer next to them, and
+# longer runs to other loads are split into equal segments.
+proc balance_long_wires { clock length } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set root [$block findNet $clock]
+  set buffers 0
+  foreach net [balance_tree_nets $root] {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] } {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load [$net getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      set inst [$load getInst]
+      lassign [$load getAvgXY] found x y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      set pin [get_pins [$inst getName]/[[$load getMTerm] getName]]
+      if { [balance_is_register $inst] } {
+        if { $distance > $length } {
+          lappend far $pin
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+      } elseif { $distance > 2 * $length } {
+        incr buffers [balance_repeaters $driver_x $driver_y $pin $x $y [expr {2 * $length}]]
+      }
+    }
+    if { [llength $far] == 0 } {
+      continue
+    }
+
+    # Local buffer
+    set x [expr {$sum_x / [llength $far]}]
+    set y [expr {$sum_y / [llength $far]}]
+    incr ::balance_count
+    incr buffers
+    set name clock_leaf_$::balance_count
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $far \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name $name -net_name clock_leaf_net_$::balance_count
+    incr buffers [balance_repeaters $driver_x $driver_y [get_pins $name/A] $x $y [expr {2 * $length}]]
+  }
+  utl::info FLW 957 "$clock: $buffers buffers on clock wires over $length um"
+  estimate_parasitics -placement
+}
+
+# ============================================================================
 # Port registers of one clock
 # ============================================================================
 
-# Leaves whose port registers arrive early get delay ahead of their driver,
-# up to the latest leaf's mean less a tolerance, in two rounds
+# Clock-pin arrivals of the clock's registers below a net, and whether a
+# partition hangs below it
+proc balance_below { net registers } {
+  set arrivals {}
+  set macro 0
+  foreach load [$net getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    set inst [$load getInst]
+    if { [[$inst getMaster] isBlock] } {
+      set macro 1
+    } elseif { [balance_is_register $inst] } {
+      set name [get_full_name [get_pins [$inst getName]/[[$load getMTerm] getName]]]
+      if { [dict exists $registers $name] } {
+        set arrival [balance_arrival [dict get $registers $name]]
+        if { $arrival ne "" } {
+          lappend arrivals $arrival
+        }
+      }
+    } else {
+      set output [$inst getFirstOutput]
+      if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+        lassign [balance_below [$output getNet] $registers] more below
+        lappend arrivals {*}$more
+        set macro [expr {$macro || $below}]
+      }
+    }
+  }
+  return [list $arrivals $macro]
+}
+
+# From the root down, each branch without a partition whose latest register
+# is early gets delay at its input, so that branch's latest register lands
+# on the target, and the branches below it are then trimmed the same way
+proc balance_branches { net registers target } {
+  set cells 0
+  foreach load [$net getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    set inst [$load getInst]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$load getMTerm] getName]]
+    if { [balance_is_register $inst] } {
+      if { [dict exists $registers [get_full_name $pin]] } {
+        set arrival [balance_arrival $pin]
+        if { $arrival ne "" && $arrival < $target - 0.15 } {
+          incr cells [balance_delay $pin [expr {$target - $arrival}]]
+        }
+      }
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+      continue
+    }
+    lassign [balance_below [$output getNet] $registers] arrivals macro
+    if { [llength $arrivals] == 0 } {
+      continue
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    if { !$macro && $latest < $target - 0.15 } {
+      incr cells [balance_delay $pin [expr {$target - $latest}]]
+    }
+    incr cells [balance_branches [$output getNet] $registers $target]
+  }
+  return $cells
+}
+
+# Every register of the clock is trimmed to within a tolerance of its
+# latest port leaf, in two rounds. Sign-off holds the port registers to
+# the mean of all the clock's registers, and run 16 trimmed the port
+# leaves alone: the early half of the tree then pulled that mean 0.76 ns
+# below the merger's output registers, and left 1.5 ns of skew between
+# the merger's clock gates and its own pointer registers.
 proc balance_port_leaves { clock inputs outputs tolerance } {
+  set registers [dict create]
+  foreach pin [balance_register_pins $clock] {
+    dict set registers [get_full_name $pin] $pin
+  }
+  set root [[ord::get_db_block] findNet $clock]
   for { set round 1 } { $round <= 2 } { incr round } {
     estimate_parasitics -placement
+    set latest 0.0
     set leaves [dict create]
     foreach pin [balance_port_pins $clock $inputs $outputs] {
       set arrival [balance_arrival $pin]
       set input [balance_driver_input $pin]
-      if { $arrival eq "" || $input eq "" } {
-        continue
+      if { $arrival ne "" && $input ne "" } {
+        dict lappend leaves [get_full_name $input] $arrival
       }
-      dict lappend leaves [get_full_name $input] $arrival
-      dict set inputs_of [get_full_name $input] $input
     }
     if { [dict size $leaves] == 0 } {
       utl::warn FLW 950 "$clock: no port registers found"
       return
     }
-    set means [dict create]
-    set latest 0.0
     dict for {name arrivals} $leaves {
-      set mean [balance_mean $arrivals]
-      dict set means $name $mean
-      set latest [expr {max($latest, $mean)}]
+      set latest [expr {max($latest, [balance_mean $arrivals])}]
     }
 
-    # The target stays that of the first round, since a trimmed driver can
-    # feed another leaf's driver
+    # The target stays that of the first round
     if { $round == 1 } {
       set target [expr {$latest - $tolerance}]
     }
-    set added 0
-    dict for {name mean} $means {
-      set cells 0
-      if { $mean < $target - 0.15 } {
-        set cells [balance_delay [dict get $inputs_of $name] [expr {$target - $mean}]]
-        incr added $cells
+    set cells [balance_branches $root $registers $target]
+    set arrivals {}
+    foreach pin [dict values $registers] {
+      set arrival [balance_arrival $pin]
+      if { $arrival ne "" } {
+        lappend arrivals $arrival
       }
-      utl::info FLW 956 [format "%s round %d: %-50s %3d registers %.3f ns, %d cells" \
-        $clock $round $name [llength [dict get $leaves $name]] $mean $cells]
     }
-    utl::info FLW 951 [format "%s round %d: %d port leaves, latest %.3f ns, target %.3f ns, %d delay cells" \
-      $clock $round [dict size $leaves] $latest $target $added]
+    utl::info FLW 951 [format "%s round %d: %d port leaves, latest %.3f ns, target %.3f ns, %d delay cells, registers %.3f to %.3f ns, mean %.3f ns" \
+      $clock $round [dict size $leaves] $latest $target $cells [tcl::mathfunc::min {*}$arrivals] \
+      [tcl::mathfunc::max {*}$arrivals] [balance_mean $arrivals]]
   }
 }
 

@@ -10,13 +10,19 @@ read_sdc $::env(ARADEC_ROOT)/flow/aradec_top/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Latency trims
-# Port registers of each clock to within 0.2 ns of their latest leaf, then
-# the test clock's own registers and the fabric tree's test input to the
-# decode tree's median in the test modes. Run 14 clocked the TAP 7 ns and
-# the bus registers 4.8 ns ahead of the decode registers there, and the
-# loader's input registers 1 ns behind the merger's output registers.
 source $::env(ARADEC_ROOT)/flow/aradec_top/balance.tcl
+
+# Long clock wires
+balance_long_wires dec_clk 250
+balance_long_wires hclk 250
+balance_long_wires tck 250
+
+# Latency trims
+# Every register of each clock to within 0.2 ns of its latest port leaf,
+# then the test clock's own registers and the fabric tree's test input to
+# the decode tree's median in the test modes. Run 14 clocked the TAP 7 ns
+# and the bus registers 4.8 ns ahead of the decode registers there, and
+# the loader's input registers 1 ns behind the merger's output registers.
 balance_port_leaves dec_clk [get_ports {sym_valid sym_sof sym_data[*] out_ready}] \
   [get_ports {sym_ready out_valid out_last out_fail out_data[*]}] 0.2
 balance_port_leaves hclk [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}] \
@@ -29,6 +35,72 @@ read_sdc $::env(ARADEC_ROOT)/flow/aradec_top/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
+
+# Input hold
+# Hold on the input ports is short by the derates on 8 ns of latency, and
+# is padded first at the pin of each short path that has the most setup
+# slack, towards a margin where setup allows. The repair put its own hold
+# buffers on the shared input nets in run 16, and cost out_ready's long
+# paths to the merger's pointers 1.6 ns of setup. The margin also covers
+# scan capture, where the loader's registers sit up to 0.2 ns later
+# against the test clock's mean at the fast corner.
+set margin 0.45
+set pads 0
+for { set round 1 } { $round <= 3 } { incr round } {
+  set paths {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max [expr {$margin - 0.05}] \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set pins {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { ![$pin is_top_level_port] && [get_property $pin direction] eq "input" } {
+        lappend pins $pin
+      }
+    }
+    lappend paths [list [expr {$margin - [get_property $path slack]}] $pins]
+  }
+  set needs [dict create]
+  foreach entry $paths {
+    lassign $entry need pins
+    set best ""
+    set room 0.0
+    foreach pin $pins {
+      set slack [get_property $pin slack_max]
+      if { $slack > $room } {
+        set room $slack
+        set best $pin
+      }
+    }
+    if { $best eq "" } {
+      continue
+    }
+    set name [get_full_name $best]
+    if { ![dict exists $needs $name] || [lindex [dict get $needs $name] 0] < $need } {
+      dict set needs $name [list $need [expr {$room - 0.15}] $best]
+    }
+  }
+  dict for {name limits} $needs {
+    lassign $limits need room pin
+    set cell ""
+    foreach {delay master} {0.7 sg13g2_dlygate4sd3_1 0.42 sg13g2_dlygate4sd2_1 0.3 sg13g2_dlygate4sd1_1} {
+      if { $delay <= $room && ($delay <= $need || $master eq "sg13g2_dlygate4sd1_1") } {
+        set cell $master
+        break
+      }
+    }
+    if { $cell eq "" } {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    incr pads
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name input_hold_$pads -net_name input_hold_net_$pads
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 958 "$pads delay cells on the input ports' hold paths"
 
 # Functional repair
 # Slew and capacitance are repaired again after hold, since the delay cells

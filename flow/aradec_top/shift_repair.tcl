@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # shift_repair.tcl
-# Hold repair of the scan paths in shift mode
+# Hold repair in the scan capture and shift modes
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -8,14 +8,71 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 
-# Shift constraints alone
+set ::clock_tree_built 1
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Capture constraints
+# Scan capture runs all three trees from the test clock, and their delay
+# cells leave the bus registers up to 1.2 ns behind the mean arrival that
+# the inputs count from (-0.61 ns of hold from haddr at sign-off in run 16).
+# Capture is repaired first, since the shift constraints read over it cut
+# the functional inputs.
+read_sdc $::env(ARADEC_ROOT)/constraints/aradec_top_capture.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Read again with wire loads in place, as for shift below
+read_sdc $::env(ARADEC_ROOT)/constraints/aradec_top_capture.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -min
+
+# Decode inputs
+# The functional repair has given the decode clock's input paths their
+# hold delay against their setup, which this session does not see. Their
+# nets are held out of the capture repair: in a trial its hold buffer on
+# out_ready cost the merger's pointers 0.69 ns of functional setup.
+set held {}
+set queue {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [regexp {^(sym_valid|sym_sof|sym_data|out_ready)} [$bterm getName]] && [$bterm getNet] ne "NULL" } {
+    lappend queue [$bterm getNet]
+  }
+}
+while { [llength $queue] } {
+  set queue [lassign $queue net]
+  if { $net in $held } {
+    continue
+  }
+  lappend held $net
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [regexp {df|lgcp} [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+foreach net $held {
+  $net setDoNotTouch 0
+}
+estimate_parasitics -placement
+report_worst_slack -min
+
+# Shift constraints
 # One test clock runs every register through the clock muxes, so the scan
 # paths between the functional clocks' trees get their hold repaired in a
-# session of their own, with nothing of the functional constraints loaded
-set ::clock_tree_built 1
+# session apart from the functional constraints
 read_sdc $::env(ARADEC_ROOT)/constraints/aradec_top_shift.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 # Read again with wire loads in place, so that the port budgets count from
@@ -25,9 +82,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min
 
-set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_design_helper
+
+# Long wires
+# The hold buffers of this session can drive runs across the die, and one
+# on a partition's idle output reached 484 fF at sign-off in a trial, so
+# the long wires are split again as after the tree
+repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length 600
 
 # The buffers of the scan outputs crowd the narrow south band, where the
 # stock displacement limit left one register unplaced
