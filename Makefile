@@ -73,7 +73,7 @@ $(CORE_STAMP)/place: $(CORE_STAMP)/floorplan $(CORE_PLACE) FORCE
 	$(write_stamp)
 $(CORE_STAMP)/cts: $(CORE_STAMP)/place $(CORE_FLOW)/clock.tcl FORCE
 	$(write_stamp)
-$(CORE_STAMP)/grt: $(CORE_STAMP)/cts $(CORE_FLOW)/route.mk FORCE
+$(CORE_STAMP)/grt: $(CORE_STAMP)/cts $(CORE_FLOW)/route.mk $(CORE_FLOW)/global_route.tcl FORCE
 	$(write_stamp)
 $(CORE_STAMP)/route: $(CORE_STAMP)/grt $(CORE_FLOW)/decap.tcl FORCE
 	$(write_stamp)

@@ -158,3 +158,13 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# Setup again after hold. In run 17 the 2,442 hold buffers took setup from
+# +0.21 to -1.00 ns (u_sched/var_zero to the lane inputs); a second setup
+# pass on that database reached +0.18 ns with hold still at +0.05 ns.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -7,7 +7,8 @@
 # Routing
 # ============================================================================
 
-export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/decap.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(BLOCK_DIR)/decap.tcl
 
 # ============================================================================
 # Finishing
