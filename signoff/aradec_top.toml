@@ -20,13 +20,6 @@ synth = "$top/results/ihp-sg13g2/aradec_top/base/1_2_yosys.v"
 odb   = "$top/results/ihp-sg13g2/aradec_top/base/6_final.odb"
 gds   = "$top/results/ihp-sg13g2/aradec_top/base/6_final.gds"
 
-# The kit's extra rules (latch-up and well rules, which the decks run flat)
-# are left out, as the release bar leaves them out over 10,000 cells. Flat,
-# they took over 25 GB each on this die and were killed for memory in runs
-# 14 and 16. The partition's own sign-off runs them on its GDS.
-[decks]
-extra_rules = false
-
 [[macro]]
 name = "aradec_core"
 lef  = "$views/aradec_core.lef"
