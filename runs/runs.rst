@@ -27,6 +27,8 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 14    aradec_top, 7dcffbd        sign-off     \-               -3.394    -8.75      -1.430    0          0 rte  4269.6 x 2952.2
 15    aradec_core, 1d5cb56       ECO          \-               -0.319    -5.86      -0.015    0          0 rte  2109.6 x 1406.2
 16    aradec_top, 9f40fe4        sign-off     \-               -0.930    -2.53      -0.613    0          0 rte  4269.6 x 2952.2
+17    aradec_core, 15f9d30       routed       \-               -1.40     -177.28    -0.27     0          0 rte  2245.4 x 1496.9
+18    aradec_top, 7414c8c        trial        \-               -0.812    -2.53      -0.351    \-         \-     4269.6 x 2952.2
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -97,3 +99,13 @@ Liberty and the routing-independent abstract, and judged with run 15's
 views (record "Top, run 14: chains and test clock", section "Run 16");
 its sign-off left out the DRC deck and the mutants. Its TNS is the
 functional mode's setup total, and its hold figure is the capture mode's.
+
+Run 17 is the partition's second pass at commit 15f9d30, on the frozen
+outline, with corner-scaled wire estimates and repair margins (record
+"Partition second pass, run 17"). Its figures are from the ECO session's
+extraction of the routed database, which reads as sign-off does; its ECO
+route was killed for memory, so it has no GDS and no sign-off. Run 18 is
+a trial of the top at commit 7414c8c on run 15's views, judged by
+sign-off's slack, clocks and electrical groups only (record "Top trims and
+hold, run 18"); its TNS is the functional mode's setup total and its hold
+figure the capture mode's.

@@ -1,0 +1,73 @@
+==========================
+Top trims and hold, run 18
+==========================
+
+Run 18 is a trial of the top built from synthesis at commit 7414c8c on run
+15's partition views (the old outline), on 4 threads, through detailed
+routing, fill and the final report, without a GDS. Sign-off's slack,
+clocks and electrical groups judged it; nothing else was run on it. It
+follows run 16, whose five timing and clock misses each had a cause in the
+clock trims or the hold repair.
+
+Causes and changes
+==================
+
+Run 16's trims brought each clock's port registers within 0.2 ns of their
+latest leaf, but sign-off counts port skew from the mean of every register
+of the clock. The BIST controller, the synchronizers and the merger's
+pointers sat early on the decode tree (6.25 to 7.5 ns), which pulled the
+mean to 7.58 ns and left 29 of 38 port registers over 0.5 ns. The same
+trims put five delay cells ahead of each of the merger's entry clock gates
+(8.25 ns) while the write pointer that enables them sat at 6.74 ns, which
+was the hold miss at the gates. The trims now aim every register of a clock
+at its latest port leaf less 0.2 ns, reading each arrival as the mean of
+the slow corner's late and the fast corner's early arrival, since long
+wires scale less between corners than cells do.
+
+The flow's hold repair had put two buffers (0.67 and 1.09 ns) on the
+shared ``out_ready`` net, which cost its long paths into the merger's
+pointers their setup. Input hold is now padded first at the pin of each
+short path that has the most setup slack, with delay cells up to 0.7 ns.
+
+Capture mode had no hold repair. The shift-mode session now repairs it
+first, with the decode inputs' cones held, since in a trial its buffer on
+``out_ready`` cost 0.69 ns of functional setup.
+
+Leaf buffers legalized into the vertical channel drove up to 1.8 mm of wire
+to the BIST controller's ``fail_seen`` registers, which gave the 403 ps
+clock-pin slew. Clock wires longer than 250 um now get a buffer next to
+their far registers, or are split into equal segments, before the trims
+and again after the test-mode hold repair.
+
+Results
+=======
+
+The following table compares sign-off's figures of runs 16 and 18.
+
+=================================  ======================  ======================
+Figure                             Run 16                  Run 18
+=================================  ======================  ======================
+Setup, func slow                   -0.930 ns, 6 endpoints  -0.812 ns, 5 endpoints
+Hold, func slow / fast             -0.573 / -0.205 ns      -0.040 / -0.065 ns
+Hold, shift slow                   -0.573 ns               -0.189 ns
+Hold, capture slow / fast          -0.613 / -0.205 ns      -0.351 / -0.080 ns
+Decode-clock port skew             0.761 ns, 29 of 38      0.50003 ns, 1 of 38
+Clock-pin slew, typical            403 ps, 22 pins         57.5 ps, pass
+Slew, capacitance, fanout          pass                    pass
+=================================  ======================  ======================
+
+Left
+====
+
+The setup miss still runs from ``out_ready`` to ``u_merger/write_pointer[0]``
+through a 0.66 ns hold buffer of the flow's repair, two of the new input
+pads (about 1 ns together) and a weak ``nor3_1`` (0.93 ns): the pads must
+keep off pins that long paths share. Capture hold misses at 8 endpoints
+(``haddr[2]`` into ``u_ahb/id_selected``, -0.351 ns), which the flow reads
+as met, probably because the flow places the port budgets with both corners
+loaded and sign-off with one. New misses are ``scan_en`` into a toggle
+synchronizer's scan enable in shift (-0.189 ns) and a partition output into
+``u_merger/in_beat`` at the fast corner (-0.065 ns). One port register is
+0.03 ps over the skew bar. The flow now adds 188 input delay cells, 33 trim
+cells and about 330 clock-wire buffers. Area, power, static drop, the GDS,
+DRC and LVS were not run on this trial.

@@ -17,15 +17,19 @@ filled to the kit's densities on Metal1 to Metal5 (runs 13 and 15), and the
 top has been built again with single-clock scan chains, new test-mode
 constraints (run 14), clock latency trims, a partition abstract that no
 longer follows the partition's routing, and a wider supply in its vertical
-channel (run 16). The checks that still miss are listed in
-`signoff/pending` with their figures. The RTL is frozen (section below).
+channel (run 16). A second partition pass on the frozen outline (run 17)
+reached routing but no GDS, and a trial top with new trims and hold repair
+(run 18) was judged for timing only. The checks that still miss are listed
+in `signoff/pending` with their figures. The RTL is frozen (section below).
 
 ## Targets and results
 
 Bench and mutant figures are from the clean-checkout CI run of commit
-`0571248` (11 of 11 targets passed). Layout and sign-off figures are from runs 15 (partition, commit
-`1d5cb56`) and 16 (top, commits `1b3cfc7` and `9f40fe4`) of the run table in
-`runs/`; rows that name earlier runs were not run again.
+`0571248` (11 of 11 targets passed). Layout and sign-off figures of record
+are from runs 15 (partition, commit `1d5cb56`) and 16 (top, commits
+`1b3cfc7` and `9f40fe4`) of the run table in `runs/`; rows that name other
+runs say so. Runs 17 (partition, `15f9d30`) and 18 (top, `7414c8c`) are
+partial and do not replace them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -41,14 +45,14 @@ Bench and mutant figures are from the clean-checkout CI run of commit
 | Partition setup WNS, slow corner | >= 0 | -0.319 ns, 47 endpoints (open) | sign-off `slack`, run 15 |
 | Partition hold WNS, all corners | >= 0 | -0.015 ns, 1 endpoint (open) | sign-off `slack`, run 15 |
 | Partition slew / capacitance | within limits | 7 / 8 pins over (open) | sign-off `electrical`, run 15 |
-| Partition outline and utilization | 1.5:1 at 50% | 1.500:1, 59.2% of the rows (open) | `make check-clock-tree`, run 15 |
+| Partition outline and utilization | 1.5:1 at 50% | 1.500:1, 59.2% of the rows (open); the frozen outline placed at 41.7%, final not measured | `make check-clock-tree`, run 15; `make check-floorplan`, run 17 |
 | Partition routing and antennas | clean | clean (patch wires kept; antennas clean) | sign-off `routing`, `antenna`, run 15 |
 | Partition DRC / LVS | clean | TopMetal1/2 under their 25% global density (open), every other rule clean; LVS clean | sign-off `drc`, `lvs`, run 15 |
-| Top setup / hold WNS | >= 0 | -0.930 ns / -0.613 ns (open; -3.394 / -1.430 in run 14) | sign-off `slack`, run 16 |
-| Top clocks | pass | test-mode port skew 1.178 ns (pass, was 5.068); decode port skew 0.761 ns and clock-pin slew 403 ps (open) | sign-off `clocks`, run 16 |
+| Top setup / hold WNS | >= 0 | -0.930 ns / -0.613 ns (open; -3.394 / -1.430 in run 14); trial run 18: -0.812 / -0.351 ns | sign-off `slack`, runs 16 and 18 |
+| Top clocks | pass | test-mode port skew 1.178 ns (pass, was 5.068); decode port skew 0.761 ns and clock-pin slew 403 ps (open); trial run 18: port skew 0.50003 ns at one register, clock-pin slew 57.5 ps | sign-off `clocks`, runs 16 and 18 |
 | Top slew, capacitance, static drop | within limits | pass; drop 0.87% VDD, 0.91% VSS (limit 0.96%) | sign-off `electrical`, `ir`, run 16 |
 | Top structure, crossings, macros, routing | pass | pass | sign-off, run 16 |
-| Top DRC / LVS | clean | DRC: no verdict, one deck killed for memory; the finished decks found fill-rule markers where the top's fill met the partition's, 8 Metal2 spacing faults of the partition of run 13, and TopMetal1 and Activ global density under their limits (open); LVS: the top compares clean (67,888 instances), the partition not yet shown clean (open) | sign-off `drc` run 14, `lvs` run 16 |
+| Top DRC / LVS | clean | DRC of run 16: density deck fails Activ (33.85% against 35%, AFil.g) and TopMetal1 (19.17% against 25%, TM1.c), well deck clean, the main and extra decks had not finished when these figures were taken (open); run 14's finished decks found fill-rule markers where the top's fill met the partition's, which run 16 no longer has; LVS: the top compares clean (67,888 instances), the partition not yet shown clean (open) | sign-off `drc` runs 14 and 16, `lvs` run 16 |
 | Decap share, both levels | >= 4% of cell area | 4.47% (partition), 4.51% (top) | `make check-decap`, runs 15 and 16 |
 | Spare groups, one per 150 um square | every square served | 110 (partition), 21 (top), all served | `make check-spares`, runs 15 and 16 |
 | TopMetal2 side-by-side spacing (TM2.bR) | >= 5 um | no violation | `make check-tm2`, runs 15 and 16 |
@@ -65,9 +69,9 @@ report, a review or a failing test; the freeze record in `runs/` lists them
 (one so far: the CTRL shadow is cleared by the fabric reset asynchronously).
 The outlines below are derived in the same record from run 11, whose
 partition filled 58.9% of its placement rows; the frozen ones give 50% and
-replace run 11's at the start of the next pass.
+are the flow's from run 17 on.
 
-| Level | Run 11 to 16 outline (um) | Die (mm2) | Frozen outline (um) | Die (mm2) |
+| Level | Run 11 to 16 outline (um) | Die (mm2) | Frozen outline, from run 17 (um) | Die (mm2) |
 |---|---|---|---|---|
 | `aradec_core` | 2109.60 x 1406.16 | 2.966 | 2245.44 x 1496.88 | 3.361 |
 | `aradec_top` | 4269.60 x 2952.18 | 12.605 | 4541.28 x 3133.62 | 14.231 |
@@ -87,17 +91,22 @@ with a target that must fail on a damaged input.
 Open (each is a row of `signoff/pending`): the partition's last setup,
 hold, slew and capacitance misses after one ECO round (a second round from
 the extracted wires made setup worse, -0.78 ns, since its full route moved
-every other net); its TopMetal densities (TopMetal2 is met at the top by
-its supply lines, TopMetal1 fill is missing at both levels); the partition's utilization (59.2% against 50%, which the
-frozen outline fixes); at the top, a setup miss on an input path into the
-merger, hold misses into the merger's clock gates and from the AHB inputs
-in the capture mode, the decode clock's port skew after routing (the trims
-are made at placement) and the clock-pin slew of one gated BIST branch;
-the top's DRC, whose deck needs more memory than the machine had beside
-other runs; the top's levels and LVS items, which wait for the partition's
-own sign-off; flat timing across both levels, whose port-path hold misses
-come from a reference mean that counts the partitions' registers; and the
-metal-only ECO of the late change, which is not started.
+every other net); run 17 showed that the flow's hold repair undoes its setup
+repair (-1.40 ns routed where global route had met its margin), and the flow
+now repairs setup again after hold, which was measured after the clock tree
+only; its TopMetal densities (TopMetal2 belongs to the top's supply lines
+over it, and the partition's TopMetal1 straps are now 6 um wide, which gives
+30% but has not yet reached a GDS); the partition's utilization (59.2%
+against 50%, which the frozen outline, in use from run 17, fixes); at the
+top, a setup miss on an input path into the merger, hold misses from the
+partitions and the AHB inputs, a shift-mode hold miss on a synchronizer's
+scan enable, and the decode port skew at its bar (trial run 18); the top's
+Activ and TopMetal1 densities and the rest of its DRC, whose decks need
+about six hours and most of the machine's memory; the top's levels and LVS
+items, which wait for the partition's own sign-off; flat timing across both
+levels, whose port-path hold misses come from a reference mean that counts
+the partitions' registers; and the metal-only ECO of the late change, which
+is not started.
 
 Known weaknesses: four partition mutants survive (a BIST collar range flip,
 which moves D's sweep by 256 steps with the same operations, reads and
