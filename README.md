@@ -52,7 +52,7 @@ partial and do not replace them.
 | Top clocks | pass | test-mode port skew 1.178 ns (pass, was 5.068); decode port skew 0.761 ns and clock-pin slew 403 ps (open); trial run 18: port skew 0.50003 ns at one register, clock-pin slew 57.5 ps | sign-off `clocks`, runs 16 and 18 |
 | Top slew, capacitance, static drop | within limits | pass; drop 0.87% VDD, 0.91% VSS (limit 0.96%) | sign-off `electrical`, `ir`, run 16 |
 | Top structure, crossings, macros, routing | pass | pass | sign-off, run 16 |
-| Top DRC / LVS | clean | DRC of run 16: density deck fails Activ (33.85% against 35%, AFil.g) and TopMetal1 (19.17% against 25%, TM1.c), well deck clean, the main and extra decks had not finished when these figures were taken (open); run 14's finished decks found fill-rule markers where the top's fill met the partition's, which run 16 no longer has; LVS: the top compares clean (67,888 instances), the partition not yet shown clean (open) | sign-off `drc` runs 14 and 16, `lvs` run 16 |
+| Top DRC / LVS | clean | DRC of run 16: density deck fails Activ (33.85% against 35%, AFil.g) and TopMetal1 (19.17% against 25%, TM1.c), well deck clean; the kit's extra deck, which the command runs flat, was killed for memory at 38.3 GB beside the front-end deck, so there is no verdict (open, a `tool:` row; no own check stands in yet); LVS: the top compares clean (67,888 instances), the partition not yet shown clean (open) | sign-off `drc` runs 14 and 16, `lvs` run 16 |
 | Decap share, both levels | >= 4% of cell area | 4.47% (partition), 4.51% (top) | `make check-decap`, runs 15 and 16 |
 | Spare groups, one per 150 um square | every square served | 110 (partition), 21 (top), all served | `make check-spares`, runs 15 and 16 |
 | TopMetal2 side-by-side spacing (TM2.bR) | >= 5 um | no violation | `make check-tm2`, runs 15 and 16 |
@@ -101,8 +101,12 @@ against 50%, which the frozen outline, in use from run 17, fixes); at the
 top, a setup miss on an input path into the merger, hold misses from the
 partitions and the AHB inputs, a shift-mode hold miss on a synchronizer's
 scan enable, and the decode port skew at its bar (trial run 18); the top's
-Activ and TopMetal1 densities and the rest of its DRC, whose decks need
-about six hours and most of the machine's memory; the top's levels and LVS
+Activ and TopMetal1 densities and the rest of its DRC, which the command
+cannot finish on this machine (it runs the kit's extra deck flat over the
+whole die, which took more than the 48 GB of memory at two jobs, and the
+decks add up to more than eight hours at one), so that item is a `tool:` row and
+an own run of the kit's decks in hierarchical mode is still to be written
+to stand in; the top's levels and LVS
 items, which wait for the partition's own sign-off; flat timing across both
 levels, whose port-path hold misses come from a reference mean that counts
 the partitions' registers; and the metal-only ECO of the late change, which
