@@ -59,10 +59,13 @@ run 17's tree database, a second setup repair after the hold repair
 reached +0.18 ns with hold still at +0.05 ns at both corners. The clock
 tree step now repairs setup once more after hold, and a global-route hook
 (``flow/aradec_core/global_route.tcl``) does the same after the flow's own
-repair there. Run again with the new step (run 17b, from run 17's
-placement), the tree stage ended at -0.49 ns after legalization, where run
-17 ended at -1.00 ns. Run 17b's global route was stopped for memory before
-the hook had run.
+repair there. Run again with both steps (run 17b, from run 17's
+placement, at commit c01df42), the tree stage ended at -0.49 ns after
+legalization, where run 17 ended at -1.00 ns. At global route the flow's
+repair met its margin (+0.204 ns) and its 986 hold buffers left 327
+endpoints short of setup again; the hook's second pass (22 buffers, 19
+cells resized) and the incremental route that follows ended global routing
+at -0.12 ns of setup and +0.01 ns of hold, with global-route estimates.
 
 ECO stage
 =========

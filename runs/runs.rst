@@ -28,6 +28,7 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 15    aradec_core, 1d5cb56       ECO          \-               -0.319    -5.86      -0.015    0          0 rte  2109.6 x 1406.2
 16    aradec_top, 9f40fe4        sign-off     \-               -0.930    -2.53      -0.613    0          0 rte  4269.6 x 2952.2
 17    aradec_core, 15f9d30       routed       \-               -1.40     -177.28    -0.27     0          0 rte  2245.4 x 1496.9
+17b   aradec_core, c01df42       global rte   \-               -0.12     \-         +0.01     0          \-     2245.4 x 1496.9
 18    aradec_top, 7414c8c        trial        \-               -0.812    -2.53      -0.351    \-         \-     4269.6 x 2952.2
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
@@ -104,7 +105,10 @@ Run 17 is the partition's second pass at commit 15f9d30, on the frozen
 outline, with corner-scaled wire estimates and repair margins (record
 "Partition second pass, run 17"). Its figures are from the ECO session's
 extraction of the routed database, which reads as sign-off does; its ECO
-route was killed for memory, so it has no GDS and no sign-off. Run 18 is
+route was killed for memory, so it has no GDS and no sign-off. Run 17b is run 17 again from its
+placement with setup repaired once more after hold, after the tree and at
+global route; its figures are the global route's estimates after that
+repair. Run 18 is
 a trial of the top at commit 7414c8c on run 15's views, judged by
 sign-off's slack, clocks and electrical groups only (record "Top trims and
 hold, run 18"); its TNS is the functional mode's setup total and its hold

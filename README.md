@@ -93,8 +93,8 @@ hold, slew and capacitance misses after one ECO round (a second round from
 the extracted wires made setup worse, -0.78 ns, since its full route moved
 every other net); run 17 showed that the flow's hold repair undoes its setup
 repair (-1.40 ns routed where global route had met its margin), and the flow
-now repairs setup again after hold, which was measured after the clock tree
-only; its TopMetal densities (TopMetal2 belongs to the top's supply lines
+now repairs setup again after hold (run 17b: -0.12 ns of setup and +0.01 ns
+of hold at global route, not yet routed); its TopMetal densities (TopMetal2 belongs to the top's supply lines
 over it, and the partition's TopMetal1 straps are now 6 um wide, which gives
 30% but has not yet reached a GDS); the partition's utilization (59.2%
 against 50%, which the frozen outline, in use from run 17, fixes); at the
