@@ -25,7 +25,7 @@ in `signoff/pending` with their figures. The RTL is frozen (section below).
 ## Targets and results
 
 Bench and mutant figures are from the clean-checkout CI run of commit
-`0571248` (11 of 11 targets passed). Layout and sign-off figures of record
+`c958e40` (11 of 11 targets passed, the same survivors as at `0571248`). Layout and sign-off figures of record
 are from runs 15 (partition, commit `1d5cb56`) and 16 (top, commits
 `1b3cfc7` and `9f40fe4`) of the run table in `runs/`; rows that name other
 runs say so. Runs 17 (partition, `15f9d30`) and 18 (top, `7414c8c`) are
