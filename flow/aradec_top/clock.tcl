@@ -3,6 +3,8 @@
 # Port budgets and timing repair after the clock tree
 # ----------------------------------------------------------------------------
 
+source $::env(ARADEC_ROOT)/flow/aradec_top/rc.tcl
+
 # The port budgets count from the mean clock arrival at the registers, so
 # the constraints are read again once the tree exists
 set ::clock_tree_built 1
@@ -43,8 +45,13 @@ report_clock_skew
 # buffers on the shared input nets in run 16, and cost out_ready's long
 # paths to the merger's pointers 1.6 ns of setup. The margin also covers
 # scan capture, where the loader's registers sit up to 0.2 ns later
-# against the test clock's mean at the fast corner.
+# against the test clock's mean at the fast corner. Each pad leaves the
+# repair's setup margin to the long paths through its pin, by the slack
+# read just before it goes in, since other pads of the round can sit on
+# the same paths. In run 18 two pads and a hold buffer of the repair put
+# 1.6 ns on out_ready's path to the merger's write pointer.
 set margin 0.45
+set reserve $::env(SETUP_SLACK_MARGIN)
 set pads 0
 for { set round 1 } { $round <= 3 } { incr round } {
   set paths {}
@@ -76,11 +83,12 @@ for { set round 1 } { $round <= 3 } { incr round } {
     }
     set name [get_full_name $best]
     if { ![dict exists $needs $name] || [lindex [dict get $needs $name] 0] < $need } {
-      dict set needs $name [list $need [expr {$room - 0.15}] $best]
+      dict set needs $name [list $need $best]
     }
   }
   dict for {name limits} $needs {
-    lassign $limits need room pin
+    lassign $limits need pin
+    set room [expr {[get_property $pin slack_max] - $reserve}]
     set cell ""
     foreach {delay master} {0.7 sg13g2_dlygate4sd3_1 0.42 sg13g2_dlygate4sd2_1 0.3 sg13g2_dlygate4sd1_1} {
       if { $delay <= $room && ($delay <= $need || $master eq "sg13g2_dlygate4sd1_1") } {

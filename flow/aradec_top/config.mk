@@ -85,8 +85,13 @@ export GPL_TIMING_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(BLOCK_DIR)/chains.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/antennas.tcl
-export SETUP_SLACK_MARGIN    = 0.0
-export HOLD_SLACK_MARGIN     = 0.03
+# Repair after the tree judges the corner-scaled estimates of rc.tcl, whose
+# setup still read 0.4 ns better than sign-off's on run 18's worst paths
+# (out_ready and sym_valid into the merger and the loader), and 0.14 ns
+# better hold on a partition output into the merger. The setup margin also
+# keeps hold buffers off pins where the long paths have less to spare.
+export SETUP_SLACK_MARGIN    = 0.4
+export HOLD_SLACK_MARGIN     = 0.1
 export TNS_END_PERCENT       = 100
 
 # ============================================================================

@@ -9,8 +9,17 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 
 set ::clock_tree_built 1
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(ARADEC_ROOT)/flow/aradec_top/rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Fabric registers in the test modes
+# The test clock reaches the fabric tree through a chain of delay cells at
+# its root mux's test input, whose routed delay the estimates fall short
+# of. On run 18's layout the capture hold from haddr into the AHB registers
+# read 0.27 ns better in the estimate of rc.tcl than at sign-off
+# (-0.35 ns), so the fabric registers get 0.3 ns more hold margin, besides
+# the test clock's own 0.05 ns.
+set fabric_margin 0.35
 
 # Capture constraints
 # Scan capture runs all three trees from the test clock, and their delay
@@ -25,6 +34,7 @@ estimate_parasitics -placement
 # Read again with wire loads in place, as for shift below
 read_sdc $::env(ARADEC_ROOT)/constraints/aradec_top_capture.sdc
 set_propagated_clock [all_clocks]
+set_clock_uncertainty -hold $fabric_margin [get_pins u_hclk_mux/u_cell/X]
 estimate_parasitics -placement
 report_worst_slack -min
 
@@ -79,6 +89,7 @@ estimate_parasitics -placement
 # the mean arrival that sign-off measures
 read_sdc $::env(ARADEC_ROOT)/constraints/aradec_top_shift.sdc
 set_propagated_clock [all_clocks]
+set_clock_uncertainty -hold $fabric_margin [get_pins u_hclk_mux/u_cell/X]
 estimate_parasitics -placement
 report_worst_slack -min
 

@@ -73,7 +73,7 @@ $(TOP_STAMP)/floorplan: $(TOP_STAMP)/synth $(TOP_FLOORPLAN) FORCE
 	$(write_stamp)
 $(TOP_STAMP)/place: $(TOP_STAMP)/floorplan $(TOP_PLACE) FORCE
 	$(write_stamp)
-$(TOP_STAMP)/cts: $(TOP_STAMP)/place $(addprefix $(TOP_FLOW)/,clock.tcl balance.tcl shift_repair.tcl) FORCE
+$(TOP_STAMP)/cts: $(TOP_STAMP)/place $(addprefix $(TOP_FLOW)/,clock.tcl balance.tcl shift_repair.tcl rc.tcl) $(CORE_FLOW)/rc.tcl FORCE
 	$(write_stamp)
 $(TOP_STAMP)/grt: $(TOP_STAMP)/cts FORCE
 	$(write_stamp)
