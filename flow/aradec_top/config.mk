@@ -53,11 +53,14 @@ export REMOVE_ABC_BUFFERS     = 1
 
 # Sizes of the arrangement around the four partitions, in um (aradec
 # specification, section 9). The outline follows from the partition's LEF.
+# The side margins are wider than one global-route tile (7.2 um): at 5.28 um
+# the east margin got no routing capacity, and nets from the merger to the
+# south band crossed a partition with overflow (run 20t).
 export TOP_CHANNEL     = 40.0
 export TOP_SOUTH_BAND  = 30.0
 export TOP_BAR         = 30.0
 export TOP_BAR_GAP     = 5.0
-export TOP_SIDE_MARGIN = 5.0
+export TOP_SIDE_MARGIN = 10.0
 export TOP_CORE_HALO   = 2.0
 
 TOP_OUTLINE = $(shell tclsh $(BLOCK_DIR)/outline.tcl $(CORE_LEF) 2>/dev/null)
