@@ -82,8 +82,10 @@ export MAX_ROUTING_LAYER   = TopMetal1
 # ============================================================================
 
 # The loader and dispatch cells crowded the west end of the centre channel
-# at 0.50, where the channel's 37.8 um carry every net from the west ports
-export PLACE_DENSITY         = 0.35
+# at 0.50, where the channel's 37.8 um carry every net from the west ports.
+# At 0.35 the repair after the tree, with its wider setup margin and the
+# input pads, overflowed there again by 40 (trial 20); 0.25 routed clean.
+export PLACE_DENSITY         = 0.25
 export GPL_TIMING_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(BLOCK_DIR)/chains.tcl
