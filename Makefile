@@ -210,4 +210,5 @@ check-floorplan-fault: $(CORE_OUT)/3_place.odb
 
 -include checks.mk
 -include flow/check/checks_layout.mk
+-include flow/check/drc_deep.mk
 -include tb/netlist/netlist.mk
