@@ -442,6 +442,26 @@ proc balance_test_clock { test_clock decode_clock fabric_clock } {
   estimate_parasitics -placement
   set decode_muxes [balance_mux_cells *u_dec_clk_mux/u_cell]
   set fabric_muxes [balance_mux_cells *u_hclk_mux/u_cell]
+
+  # Decode muxes to one test offset
+  # The tree builder clones the decode clock's root mux for the west and
+  # east ends of the channel and puts its insertion delay ahead of the
+  # original and behind the clones. The test clock reached the south
+  # band's registers 3.3 ns before the loader and the merger in run 20u,
+  # so each mux's test input is delayed to the latest offset.
+  set offsets [dict create]
+  foreach mux $decode_muxes {
+    dict set offsets $mux [expr {[balance_arrival [get_pins $mux/A1]] - [balance_arrival [get_pins $mux/A0]]}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $offsets]]
+  set mux_cells 0
+  dict for {mux offset} $offsets {
+    utl::info FLW 965 [format "%s: test offset %.3f ns, latest %.3f ns" $mux $offset $latest]
+    incr mux_cells [balance_delay [get_pins $mux/A1] [expr {$latest - $offset}]]
+  }
+  utl::info FLW 966 "test mode: $mux_cells delay cells on the decode muxes' test inputs"
+  estimate_parasitics -placement
+
   set decode_mean [balance_test_mean $decode_clock $decode_muxes]
   set fabric_mean [balance_test_mean $fabric_clock $fabric_muxes]
   set test_arrivals {}

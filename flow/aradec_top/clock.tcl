@@ -38,6 +38,21 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 
+# Toggle input gate
+# Global placement left the gate ahead of the event synchronizer's toggle
+# register 480 um away in the vertical channel, where its weak output drove
+# 130 fF and took 1.4 ns of out_ready's path from the merger (run 20u). The
+# gate is moved onto the register, so that the long wire ends at its input.
+foreach register [get_cells {u_event_sync/toggle$*}] {
+  set inst [sta::sta_to_db_inst $register]
+  set driver [[[$inst findITerm D] getNet] getFirstOutput]
+  if { $driver ne "NULL" && ![balance_is_register [$driver getInst]] } {
+    lassign [$inst getLocation] x y
+    [$driver getInst] setLocation $x $y
+  }
+}
+estimate_parasitics -placement
+
 # Input hold
 # Hold on the input ports is short by the derates on 8 ns of latency, and
 # is padded first at the pin of each short path that has the most setup
@@ -50,65 +65,67 @@ report_clock_skew
 # read just before it goes in, since other pads of the round can sit on
 # the same paths. In run 18 two pads and a hold buffer of the repair put
 # 1.6 ns on out_ready's path to the merger's write pointer.
-set margin 0.45
-set reserve $::env(SETUP_SLACK_MARGIN)
-set pads 0
-for { set round 1 } { $round <= 3 } { incr round } {
-  set paths {}
-  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max [expr {$margin - 0.05}] \
-                  -group_path_count 1000 -endpoint_path_count 1] {
-    set pins {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if { ![$pin is_top_level_port] && [get_property $pin direction] eq "input" } {
-        lappend pins $pin
+proc pad_input_hold { margin reserve rounds } {
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set paths {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max [expr {$margin - 0.05}] \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+      set pins {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if { ![$pin is_top_level_port] && [get_property $pin direction] eq "input" } {
+          lappend pins $pin
+        }
+      }
+      lappend paths [list [expr {$margin - [get_property $path slack]}] $pins]
+    }
+    set needs [dict create]
+    foreach entry $paths {
+      lassign $entry need pins
+      set best ""
+      set room 0.0
+      foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if { $slack > $room } {
+          set room $slack
+          set best $pin
+        }
+      }
+      if { $best eq "" } {
+        continue
+      }
+      set name [get_full_name $best]
+      if { ![dict exists $needs $name] || [lindex [dict get $needs $name] 0] < $need } {
+        dict set needs $name [list $need $best]
       }
     }
-    lappend paths [list [expr {$margin - [get_property $path slack]}] $pins]
-  }
-  set needs [dict create]
-  foreach entry $paths {
-    lassign $entry need pins
-    set best ""
-    set room 0.0
-    foreach pin $pins {
-      set slack [get_property $pin slack_max]
-      if { $slack > $room } {
-        set room $slack
-        set best $pin
+    dict for {name limits} $needs {
+      lassign $limits need pin
+      set room [expr {[get_property $pin slack_max] - $reserve}]
+      set cell ""
+      foreach {delay master} {0.7 sg13g2_dlygate4sd3_1 0.42 sg13g2_dlygate4sd2_1 0.3 sg13g2_dlygate4sd1_1} {
+        if { $delay <= $room && ($delay <= $need || $master eq "sg13g2_dlygate4sd1_1") } {
+          set cell $master
+          break
+        }
       }
-    }
-    if { $best eq "" } {
-      continue
-    }
-    set name [get_full_name $best]
-    if { ![dict exists $needs $name] || [lindex [dict get $needs $name] 0] < $need } {
-      dict set needs $name [list $need $best]
-    }
-  }
-  dict for {name limits} $needs {
-    lassign $limits need pin
-    set room [expr {[get_property $pin slack_max] - $reserve}]
-    set cell ""
-    foreach {delay master} {0.7 sg13g2_dlygate4sd3_1 0.42 sg13g2_dlygate4sd2_1 0.3 sg13g2_dlygate4sd1_1} {
-      if { $delay <= $room && ($delay <= $need || $master eq "sg13g2_dlygate4sd1_1") } {
-        set cell $master
-        break
+      if { $cell eq "" } {
+        continue
       }
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      incr ::input_hold_count
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name input_hold_$::input_hold_count -net_name input_hold_net_$::input_hold_count
     }
-    if { $cell eq "" } {
-      continue
-    }
-    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    incr pads
-    insert_buffer -buffer_cell $cell -load_pins $pin \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name input_hold_$pads -net_name input_hold_net_$pads
+    estimate_parasitics -placement
   }
-  estimate_parasitics -placement
+  utl::info FLW 958 "$::input_hold_count delay cells on the input ports' hold paths"
 }
-utl::info FLW 958 "$pads delay cells on the input ports' hold paths"
+
+set ::input_hold_count 0
+pad_input_hold 0.45 $::env(SETUP_SLACK_MARGIN) 3
 
 # Functional repair
 # Slew and capacitance are repaired again after hold, since the delay cells
@@ -117,6 +134,12 @@ utl::info FLW 958 "$pads delay cells on the input ports' hold paths"
 repair_design_helper
 repair_timing_helper
 repair_design_helper
+
+# Input hold after repair
+# Setup repair resized the loader's ready logic after the pads went in, and
+# sym_valid into sym_ready missed hold by 0.16 ns at the fast corner in run
+# 20u, so the short input paths are padded once more
+pad_input_hold 0.45 $::env(SETUP_SLACK_MARGIN) 1
 detailed_placement
 
 # Test mode net
