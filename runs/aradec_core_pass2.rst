@@ -76,10 +76,45 @@ endpoint left) and +0.05 ns of hold (209 delay cells), judged with the new
 cells' nets unrouted. Its full detailed route was killed for memory after
 13 minutes (``Error 137``), so nothing after the repair was measured.
 
+Run 17b
+=======
+
+Run 17b continued from run 17's placement at commit c01df42, with the
+second setup repair after the tree and at global route, on 6 threads to
+global route and 8 from detailed routing on. Detailed routing took 95
+minutes to no violation, with three rounds of antenna repair. The ECO stage
+then repaired the extracted database once, routed again and streamed the
+GDS.
+
+The following table adds run 17b to the stages of the table above. Routed
+figures are from OpenRCX extraction, scaled per corner.
+
+=============================  ==================  ==================
+Stage                          Run 17              Run 17b
+=============================  ==================  ==================
+Tree, after hold repair        -1.00 / +0.05 ns    -0.49 / +0.05 ns
+Global route, end of stage     +0.20 / +0.05 ns    -0.12 / +0.01 ns
+Routed and extracted           -1.40 / -0.27 ns    -0.88 / -0.28 ns
+Setup TNS, routed              -177.28 ns          -57.29 ns
+ECO repair, unrouted new nets  +0.051 / +0.05 ns   +0.02 / +0.05 ns
+ECO, routed and extracted      not reached         -0.30 / +0.02 ns
+Setup TNS after the ECO        not reached         -10.27 ns
+=============================  ==================  ==================
+
+Setup again read worse once extracted than at global route (by 0.76 ns),
+on the same path from ``u_sched/var_zero`` into the lane inputs. The ECO
+session resized 29 cells, swapped 34 pin pairs, added 19 buffers for slew
+and fanout and 219 hold buffers, and rerouted 571 nets; its full detailed
+route took 31 minutes and three more antenna rounds. After it, two fanout
+buffers of the ECO miss their capacitance limit (0.39 pF against 0.30 pF),
+E1's ``A_DIN[13]`` its slew limit (0.65 ns against 0.60 ns) and three
+write-group clock-gate enables theirs by 0.02 ns, in the ECO session's own
+report. Sign-off's figures of run 17b are in the sign-off record.
+
 Left
 ====
 
-The next pass runs the partition again with the second setup repair at both
-stages, then the ECO stage, views and sign-off. The partition's TopMetal1
-density with 6 um straps and its Activ density on the larger outline were
-not measured, since the run has no GDS.
+Setup inside the partition still misses by 0.30 ns after one ECO round,
+on the path that every pass has left last. The global-route estimates read
+0.76 ns better than extraction on it, which a setup margin of 0.2 ns does
+not cover.

@@ -71,3 +71,62 @@ synchronizer's scan enable in shift (-0.189 ns) and a partition output into
 0.03 ps over the skew bar. The flow now adds 188 input delay cells, 33 trim
 cells and about 330 clock-wire buffers. Area, power, static drop, the GDS,
 DRC and LVS were not run on this trial.
+
+Trial run 19
+============
+
+Run 19 is a second trial on run 15's views, built from synthesis at the
+flow settings of commit 5558a6d on 4 threads to the final database, and
+judged by sign-off's slack, clocks and electrical groups only.
+
+Most of the gap between the flow and sign-off in run 18 came from the wire
+estimates that repair judged after the tree, and not from the two corners
+loaded at once. The platform's clock wires (2.5 ohm/um) put the merger's
+far leaves 0.8 ns late at the fast corner (``read_pointer[0]`` clock pin
+4.65 ns estimated, 3.83 ns extracted), so ``out_ready``'s paths were
+padded for hold that sign-off found 0.5 to 0.9 ns over, and the nominal
+capacitance made the slow corner's setup optimistic. The sessions after
+the tree now scale wire capacitance per corner as the partition does and
+give clock wires Metal4's values (``flow/aradec_top/rc.tcl``); on run 18's
+layout the tightest ``out_ready`` hold then read 0.614 ns against 0.631 ns
+at sign-off. Each input pad is sized from its pin's setup slack read just
+before it goes in, less the setup margin, which is now 0.4 ns (hold 0.1
+ns). In capture mode the delay cells at the fabric clock mux's test input
+came out 0.67 ns longer extracted than estimated, so the test-mode
+sessions give the fabric registers 0.3 ns more hold margin (a clock
+uncertainty in the flow's own session; the constraints are unchanged).
+
+The following table compares sign-off's figures of runs 18 and 19.
+
+=================================  ======================  ======================
+Figure                             Run 18                  Run 19
+=================================  ======================  ======================
+Setup, func slow                   -0.812 ns, 5 endpoints  -0.794 ns, 3 endpoints
+Hold, func slow / fast             -0.040 / -0.065 ns      -0.129 / -0.144 ns
+Hold, shift slow / fast            -0.189 / -0.065 ns      +0.070 / -0.201 ns
+Hold, capture slow / fast          -0.351 / -0.080 ns      +0.139 / -0.178 ns
+Decode-clock port skew             0.50003 ns, 1 of 38     0.234 ns, none
+Slew, capacitance, fanout          pass                    pass
+=================================  ======================  ======================
+
+The ``out_ready`` path into the merger's write pointer went from -0.812 to
++0.402 ns. The worst setup path is now ``sym_valid`` into
+``u_loader/sym_ready`` (-0.794 ns), nine gate levels in the loader's ready
+logic, which the flow read at -0.43 ns and could not repair. ``hwdata[0]``
+into ``u_ahb/error_count[15]`` (-0.493 ns) is new and follows from the
+fabric hold margin (3.3 ns of hold cells on a path whose weak gates drive
+about 100 fF in the south band). ``out_ready`` into the event
+synchronizer's toggle (-0.110 ns, was -0.575 ns) crosses 3.5 mm of the
+die. At the fast corner, hold misses on ``scan_en`` into the BIST
+controller's scan enables (shift, -0.201 ns at 13 endpoints), on the
+partitions' ready outputs into ``u_dispatch/core_ready`` (-0.114 ns) and
+on ``sym_valid`` into ``sym_ready`` (func, -0.129 ns slow and -0.144 ns
+fast), where setup repair upsized two gates after the pads went in. The BIST
+controller's ``fail_seen`` into ``fail`` (run 18's slow func hold miss)
+now has +0.69 ns.
+
+A third trial with a second pad pass stopped in detailed routing with
+``ODB-0373``: antenna repair had to add a diode to a spare's tie net, which
+had taken the gate's dont_touch. The top now clears dont_touch on nets
+before detailed routing (``flow/aradec_top/decap.tcl``). Area, power, the
+GDS, DRC and LVS were not run on run 19.

@@ -24,7 +24,10 @@ while the macros and halos stay as they are. At 1.5:1, snapped to the
 
 The top's outline follows from the partition's by the top floorplan
 (``flow/aradec_top/outline.tcl``): two partitions side by side with a
-39.84 um channel, 5.28 um margins, the south band and the TopMetal2 bars.
+39.84 um channel, 10.08 um margins, the south band and the TopMetal2 bars.
+The margins were 5.28 um at the freeze (4541.28 um wide, 14.231 mm2) and
+were widened in the second pass, since a margin narrower than one
+global-route tile (7.2 um) got no routing capacity (trial 20t).
 
 The following table gives the outlines of run 11 and run 12 and the ones
 frozen for the next pass.
@@ -33,7 +36,7 @@ frozen for the next pass.
 Level          Run 11 and 12 (um)          mm2        Frozen (um)                  mm2
 =============  ==========================  =========  ===========================  =========
 aradec_core    2109.60 x 1406.16           2.966      2245.44 x 1496.88            3.361
-aradec_top     4269.60 x 2952.18           12.605     4541.28 x 3133.62            14.231
+aradec_top     4269.60 x 2952.18           12.605     4550.88 x 3133.62            14.261
 =============  ==========================  =========  ===========================  =========
 
 The flow settings (``flow/aradec_core/layout.mk``) give the frozen outline
