@@ -130,3 +130,59 @@ A third trial with a second pad pass stopped in detailed routing with
 had taken the gate's dont_touch. The top now clears dont_touch on nets
 before detailed routing (``flow/aradec_top/decap.tcl``). Area, power, the
 GDS, DRC and LVS were not run on run 19.
+
+Runs 20 and 21
+==============
+
+Runs 20 and 21 are the top built from synthesis on run 17b's views (the
+frozen partition outline), on 8 threads, to GDS. Three trials on the way
+stopped at global routing or were judged for timing only:
+
+- Trial 20t (commit 5558a6d, on views of run 17b before its ECO) overflowed
+  by 426 on Metal2: two nets from the merger to the south band crossed
+  partition u_core1, since the 5.28 um east margin is narrower than one
+  global-route tile (7.2 um) and got no capacity. The same build with the
+  die 4.8 um wider routed globally with 16 overflow left, all at the
+  loader's end of the centre channel. The side margins are now 10.08 um
+  (commit bc03716), and trial 20u routed with no overflow.
+- Run 20's first build on the final views overflowed by 40 at the loader's
+  end again. At a placement density of 0.25 (trial 20A) it routed clean,
+  and run 20 was built with it (commit 66e30de).
+- Run 20 missed the test-clock port skew by 0.78 ns and capture hold by
+  1.06 ns. The tree builder had cloned the decode clock's root mux three
+  ways, with its insertion delay ahead of the original and behind the
+  clones, so the test clock met the three copies at offsets of -2.1, +0.9
+  and +1.6 ns, and the trims averaged them. The BIST controller and the
+  synchronizers then ran 3 ns ahead of the loader in the test modes.
+  The trims now give every copy the largest offset first (13 delay cells),
+  the gate that drives the event toggle is moved onto its register (it
+  was left 480 um away, in the vertical channel), and the input pads get a
+  second round after repair. Run 21 was built with these (commit fdc4981).
+
+The following table compares sign-off's figures of runs 16, 20 and 21.
+
+=================================  ==================  ==================  ==================
+Figure                             Run 16              Run 20              Run 21
+=================================  ==================  ==================  ==================
+Setup, func slow                   -0.930 ns           -0.064 ns           -0.021 ns
+Hold, func fast                    -0.205 ns           -0.108 ns           -0.131 ns
+Hold, capture worst                -0.613 ns           -1.058 ns           -0.177 ns
+Hold, shift worst                  -0.573 ns           +0.015 ns           -0.107 ns
+Decode-clock port skew             0.761 ns            pass                0.318 ns
+Test-clock port skew               1.178 ns            2.284 ns            0.526 ns
+Clock-pin slew, typical            403 ps              pass                111 ps
+Slew, capacitance, fanout          pass                pass                pass
+Antennas                           pass                pass                1 net, ratio 249
+Crossings, routing, structure      pass                pass                pass
+=================================  ==================  ==================  ==================
+
+Every remaining setup and hold miss of run 21 but one ends at
+``u_loader/sym_ready``, whose input budget (0 to 5.6 ns of 8.68 ns) leaves
+a narrow window between its nine-level path from ``sym_valid`` and its
+short one; the other is ``scan_en`` into a BIST scan enable in shift
+(-0.107 ns, fast). One net of the merger breaks the antenna rule after the
+router's three rounds of antenna repair. Run 20's LVS compares the top
+clean (71,445 instances, 4,697 nets, 170 ports) with a static drop of
+0.45%; run 21's power, drop and LVS are given in the run table's notes
+where they finished. DRC was not run on either.
+

@@ -28,8 +28,11 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 15    aradec_core, 1d5cb56       ECO          \-               -0.319    -5.86      -0.015    0          0 rte  2109.6 x 1406.2
 16    aradec_top, 9f40fe4        sign-off     \-               -0.930    -2.53      -0.613    0          0 rte  4269.6 x 2952.2
 17    aradec_core, 15f9d30       routed       \-               -1.40     -177.28    -0.27     0          0 rte  2245.4 x 1496.9
-17b   aradec_core, c01df42       global rte   \-               -0.12     \-         +0.01     0          \-     2245.4 x 1496.9
+17b   aradec_core, c01df42       ECO          36,853 synth     -0.297    -10.27     +0.017    0          0 rte  2245.4 x 1496.9
 18    aradec_top, 7414c8c        trial        \-               -0.812    -2.53      -0.351    \-         \-     4269.6 x 2952.2
+19    aradec_top, 5558a6d        trial        \-               -0.794    -1.40      -0.201    \-         \-     4269.6 x 2952.2
+20    aradec_top, 66e30de        sign-off     \-               -0.064    -0.06      -1.058    0          0 rte  4550.9 x 3133.6
+21    aradec_top, fdc4981        sign-off     \-               -0.021    -0.02      -0.177    0          0 rte  4550.9 x 3133.6
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -107,9 +110,23 @@ outline, with corner-scaled wire estimates and repair margins (record
 extraction of the routed database, which reads as sign-off does; its ECO
 route was killed for memory, so it has no GDS and no sign-off. Run 17b is run 17 again from its
 placement with setup repaired once more after hold, after the tree and at
-global route; its figures are the global route's estimates after that
-repair. Run 18 is
+global route, then the ECO stage (record "Partition second pass, run 17",
+section "Run 17b"); its figures are sign-off's, from a run that left out
+the RTL and bench groups, the DRC deck and the mutants, and its hold
+figure is the worst of every mode and corner. Run 18 is
 a trial of the top at commit 7414c8c on run 15's views, judged by
 sign-off's slack, clocks and electrical groups only (record "Top trims and
 hold, run 18"); its TNS is the functional mode's setup total and its hold
 figure the capture mode's.
+Run 19 is a second trial of the top on run 15's views at commit 5558a6d,
+judged like run 18 (record "Top trims and hold, run 18", section "Trial
+run 19"). Runs 20 and 21 are the top built from synthesis on run 17b's
+views, at commits 66e30de and fdc4981, on 8 threads, to GDS (record "Top
+trims and hold, run 18", section "Runs 20 and 21"). Their sign-off left
+out the RTL and bench groups, the mutants and the DRC deck; run 21's also
+left out power, static drop and LVS where they had not finished when the
+records were written. Their TNS is the functional mode's setup total and their
+hold figure the worst of every mode and corner. Trials 20t and 20A stopped
+at global routing and trial 20u reached the final database on run 17b's
+views before its ECO; they are named in that record only.
+

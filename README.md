@@ -11,25 +11,25 @@ JTAG TAP.
 ![Routed partition](runs/aradec_core_routed.png)
 
 The design is not signed off. Both levels were taken to a routed, filled GDS
-in a first full pass (runs 11 and 12) and judged by `signoff`. Since then the
-partition has been repaired on its routed database by an ECO stage and
-filled to the kit's densities on Metal1 to Metal5 (runs 13 and 15), and the
-top has been built again with single-clock scan chains, new test-mode
-constraints (run 14), clock latency trims, a partition abstract that no
-longer follows the partition's routing, and a wider supply in its vertical
-channel (run 16). A second partition pass on the frozen outline (run 17)
-reached routing but no GDS, and a trial top with new trims and hold repair
-(run 18) was judged for timing only. The checks that still miss are listed
-in `signoff/pending` with their figures. The RTL is frozen (section below).
+in a first full pass (runs 11 and 12) and judged by `signoff`. A second pass
+on the outlines frozen at the RTL freeze built the partition again with
+corner-scaled wire estimates and a second setup repair after hold, then its
+ECO stage (run 17b), and the top again on that partition's views with
+corner-scaled estimates after its clock tree, input hold pads sized from
+fresh slack, wider side margins and a lower placement density (run 20), and
+with one test-clock offset at every copy of the decode clock's root mux
+(run 21).
+The checks that still miss are listed in `signoff/pending` with their
+figures. The RTL is frozen (section below).
 
 ## Targets and results
 
 Bench and mutant figures are from the clean-checkout CI run of commit
-`c958e40` (11 of 11 targets passed, the same survivors as at `0571248`). Layout and sign-off figures of record
-are from runs 15 (partition, commit `1d5cb56`) and 16 (top, commits
-`1b3cfc7` and `9f40fe4`) of the run table in `runs/`; rows that name other
-runs say so. Runs 17 (partition, `15f9d30`) and 18 (top, `7414c8c`) are
-partial and do not replace them.
+`3a93e40` (11 of 11 targets passed; mutants caught 29 of 30 and 20 of 20 at the top, 27 of 30 and 19 of 20 in the partition, with the same survivors as at `c958e40`). Layout and sign-off figures of record are from runs 17b
+(partition, commit `c01df42`) and 21 (top, commit `fdc4981`, on run 17b's
+views) of the run table in `runs/`; their sign-off runs left out the RTL and
+bench groups, the mutants and the DRC deck, which run 15 and 16 figures
+cover where a row says so.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -40,26 +40,29 @@ partial and do not replace them.
 | Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition) | `make ci` |
 | RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench) | `make ci` |
 | Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 29, 20 / 27, 19 | `make ci` |
-| Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 16 and 15 |
-| Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,853 | sign-off `size`, run 15 |
-| Partition setup WNS, slow corner | >= 0 | -0.319 ns, 47 endpoints (open) | sign-off `slack`, run 15 |
-| Partition hold WNS, all corners | >= 0 | -0.015 ns, 1 endpoint (open) | sign-off `slack`, run 15 |
-| Partition slew / capacitance | within limits | 7 / 8 pins over (open) | sign-off `electrical`, run 15 |
-| Partition outline and utilization | 1.5:1 at 50% | 1.500:1, 59.2% of the rows (open); the frozen outline placed at 41.7%, final not measured | `make check-clock-tree`, run 15; `make check-floorplan`, run 17 |
-| Partition routing and antennas | clean | clean (patch wires kept; antennas clean) | sign-off `routing`, `antenna`, run 15 |
-| Partition DRC / LVS | clean | TopMetal1/2 under their 25% global density (open), every other rule clean; LVS clean | sign-off `drc`, `lvs`, run 15 |
-| Top setup / hold WNS | >= 0 | -0.930 ns / -0.613 ns (open; -3.394 / -1.430 in run 14); trial run 18: -0.812 / -0.351 ns | sign-off `slack`, runs 16 and 18 |
-| Top clocks | pass | test-mode port skew 1.178 ns (pass, was 5.068); decode port skew 0.761 ns and clock-pin slew 403 ps (open); trial run 18: port skew 0.50003 ns at one register, clock-pin slew 57.5 ps | sign-off `clocks`, runs 16 and 18 |
-| Top slew, capacitance, static drop | within limits | pass; drop 0.87% VDD, 0.91% VSS (limit 0.96%) | sign-off `electrical`, `ir`, run 16 |
-| Top structure, crossings, macros, routing | pass | pass | sign-off, run 16 |
-| Top DRC / LVS | clean | DRC of run 16: density deck fails Activ (33.85% against 35%, AFil.g) and TopMetal1 (19.17% against 25%, TM1.c), well deck clean; the kit's extra deck, which the command runs flat, was killed for memory at 38.3 GB beside the front-end deck, so there is no verdict (open, a `tool:` row; no own check stands in yet); LVS: the top compares clean (67,888 instances), the partition not yet shown clean (open) | sign-off `drc` runs 14 and 16, `lvs` run 16 |
-| Decap share, both levels | >= 4% of cell area | 4.47% (partition), 4.51% (top) | `make check-decap`, runs 15 and 16 |
-| Spare groups, one per 150 um square | every square served | 110 (partition), 21 (top), all served | `make check-spares`, runs 15 and 16 |
-| TopMetal2 side-by-side spacing (TM2.bR) | >= 5 um | no violation | `make check-tm2`, runs 15 and 16 |
-| Flat timing across the hierarchy | >= 0 | setup -0.311 ns, hold -0.966 ns (func, slow), hold -1.006 ns (shift, slow) (open) | `make check-flat-timing`, runs 15 and 16 |
-| Scan shift through every chain | all chains | 20 chains, 46,597 flops, pass | `make scan-sim-top`, runs 15 and 16 |
-| Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 15 and 16 |
-| BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles | `make bist-netlist`, runs 15 and 16 |
+| Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 16 and 15 (not run on 17b and 20) |
+| Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,853 | sign-off `size`, run 17b |
+| Partition setup WNS, slow corner | >= 0 | -0.297 ns, 84 endpoints (open; run 15: -0.319 ns) | sign-off `slack`, run 17b |
+| Partition hold WNS, all corners | >= 0 | +0.017 ns (run 15: -0.015 ns) | sign-off `slack`, run 17b |
+| Partition slew / capacitance | within limits | 4 / 3 pins over (open; run 15: 7 / 8) | sign-off `electrical`, run 17b |
+| Partition clocks | pass | port skew 0.657 ns at one of 596 port registers, clock-pin slew 163 ps at 6 pins (open; run 15 passed) | sign-off `clocks`, run 17b |
+| Partition power, static drop | reported; drop within limit | 72.9 mW on the workload; drop 0.024% | sign-off `power`, `ir`, run 17b |
+| Partition outline and utilization | 1.5:1 at 50% | 1.500:1, 51.3% of the rows (run 15 on the old outline: 59.2%) | `make check-clock-tree`, run 17b |
+| Partition routing and antennas | clean | clean | sign-off `routing`, `antenna`, run 17b |
+| Partition DRC / LVS | clean | density deck of run 17b: Activ 33.67% against 35% and TopMetal2 0% (open), TopMetal1 29.91% and Metal1 to Metal5 met; every other rule clean in run 15; LVS clean | kit's density deck, sign-off `lvs`, run 17b; sign-off `drc`, run 15 |
+| Top setup / hold WNS | >= 0 | -0.021 ns / -0.177 ns, both at the loader's ready register (open; run 20: -0.064 / -1.058 ns, run 16: -0.930 / -0.613 ns) | sign-off `slack`, run 21 |
+| Top clocks | pass | pass: port skew 0.318 ns (decode clock, limit 0.5), 0.526 ns (test clock, limit 1.5), clock-pin slew 111 ps (run 20: test-clock skew 2.284 ns) | sign-off `clocks`, run 21 |
+| Top slew, capacitance, static drop | within limits | pass; static drop 0.45% (limit 0.96%) | sign-off `electrical` run 21, `ir` run 20 |
+| Top structure, crossings, macros, routing | pass | pass | sign-off, run 21 |
+| Top antennas | clean | one net at ratio 249 against 200 (open; run 20 clean) | sign-off `antenna`, run 21 |
+| Top DRC / LVS | clean | DRC: no verdict (open, a `tool:` row: the command's extra deck does not fit this machine, flat at two jobs or split at four); density deck of run 16 fails Activ 33.85% and TopMetal1 19.17%, well deck clean; the own stand-in `make check-drc-top` (the kit's decks in deep mode) was not run on the top. LVS: the top compares clean (71,445 instances); the partition not yet shown clean (open) | sign-off `drc` run 16, `lvs` run 20 |
+| Decap share, both levels | >= 4% of cell area | 4.48% (partition), 4.49% (top) | `make check-decap`, runs 17b and 21 |
+| Spare groups, one per 150 um square | every square served | 131 (partition), 24 (top), all served | `make check-spares`, runs 17b and 21 |
+| TopMetal2 side-by-side spacing (TM2.bR) | >= 5 um | no violation | `make check-tm2`, runs 17b and 21 |
+| Flat timing across the hierarchy | >= 0 | setup -0.317 ns, hold -1.034 ns (func, slow), hold -0.056 ns (shift, fast) (open) | `make check-flat-timing`, runs 17b and 20 |
+| Scan shift through every chain | all chains | 20 chains, 46,597 flops, pass | `make scan-sim-top`, runs 17b and 20 |
+| Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 17b and 20 |
+| BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles | `make bist-netlist`, runs 17b and 20 |
 | Sign-off, every level | SIGNOFF PASS | not reached | `make signoff` |
 
 ## RTL freeze
@@ -74,7 +77,7 @@ are the flow's from run 17 on.
 | Level | Run 11 to 16 outline (um) | Die (mm2) | Frozen outline, from run 17 (um) | Die (mm2) |
 |---|---|---|---|---|
 | `aradec_core` | 2109.60 x 1406.16 | 2.966 | 2245.44 x 1496.88 | 3.361 |
-| `aradec_top` | 4269.60 x 2952.18 | 12.605 | 4541.28 x 3133.62 | 14.231 |
+| `aradec_top` | 4269.60 x 2952.18 | 12.605 | 4550.88 x 3133.62 (margins widened after the freeze) | 14.261 |
 
 ## Closed and open
 
@@ -88,29 +91,25 @@ abstract that does not change with the partition's routing, the top's
 routing and gate-level runs, and the project's own checks (below), each
 with a target that must fail on a damaged input.
 
-Open (each is a row of `signoff/pending`): the partition's last setup,
-hold, slew and capacitance misses after one ECO round (a second round from
-the extracted wires made setup worse, -0.78 ns, since its full route moved
-every other net); run 17 showed that the flow's hold repair undoes its setup
-repair (-1.40 ns routed where global route had met its margin), and the flow
-now repairs setup again after hold (run 17b: -0.12 ns of setup and +0.01 ns
-of hold at global route, not yet routed); its TopMetal densities (TopMetal2 belongs to the top's supply lines
-over it, and the partition's TopMetal1 straps are now 6 um wide, which gives
-30% but has not yet reached a GDS); the partition's utilization (59.2%
-against 50%, which the frozen outline, in use from run 17, fixes); at the
-top, a setup miss on an input path into the merger, hold misses from the
-partitions and the AHB inputs, a shift-mode hold miss on a synchronizer's
-scan enable, and the decode port skew at its bar (trial run 18); the top's
-Activ and TopMetal1 densities and the rest of its DRC, which the command
-cannot finish on this machine (it runs the kit's extra deck flat over the
-whole die, which took more than the 48 GB of memory at two jobs, and the
-decks add up to more than eight hours at one), so that item is a `tool:` row and
-an own run of the kit's decks in hierarchical mode is still to be written
-to stand in; the top's levels and LVS
-items, which wait for the partition's own sign-off; flat timing across both
-levels, whose port-path hold misses come from a reference mean that counts
-the partitions' registers; and the metal-only ECO of the late change, which
-is not started.
+Open (each is a row of `signoff/pending`): the partition's last setup
+miss (-0.297 ns after one ECO round, on the path from the scheduler's zero
+flag into the lane inputs, which the global-route estimates read 0.76 ns
+too well), a few slew and capacitance pins of the ECO, one port register's
+skew and six clock pins' slew, and its Activ (33.67%) and TopMetal2
+densities (TopMetal2 belongs to the top's supply lines over it); at the
+top, setup and hold at the loader's ready register, whose input budget
+leaves a narrow window, a shift-mode hold miss on a BIST scan enable and
+one antenna net (figures of the run of record in the table); the top's DRC, which the
+command cannot finish on this machine (its extra deck took more than the
+48 GB of memory both flat and split), so that item is a `tool:` row, and
+whose own stand-in (`make check-drc-top`, the kit's runner in deep mode,
+seen to fail on a damaged case) agreed with the command on the partition's
+main and density decks but had not finished the extra deck there after 3.5
+hours and was not run on the top; the top's levels and LVS items, which
+wait for the partition's own sign-off; flat timing across both levels,
+whose port-path hold misses come from a reference mean that counts the
+partitions' registers; and the metal-only ECO of the late change, which is
+not started.
 
 Known weaknesses: four partition mutants survive (a BIST collar range flip,
 which moves D's sweep by 256 steps with the same operations, reads and
