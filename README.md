@@ -52,17 +52,17 @@ cover where a row says so.
 | Partition DRC / LVS | clean | density deck of run 17b: Activ 33.67% against 35% and TopMetal2 0% (open), TopMetal1 29.91% and Metal1 to Metal5 met; every other rule clean in run 15; LVS clean | kit's density deck, sign-off `lvs`, run 17b; sign-off `drc`, run 15 |
 | Top setup / hold WNS | >= 0 | -0.021 ns / -0.177 ns, both at the loader's ready register (open; run 20: -0.064 / -1.058 ns, run 16: -0.930 / -0.613 ns) | sign-off `slack`, run 21 |
 | Top clocks | pass | pass: port skew 0.318 ns (decode clock, limit 0.5), 0.526 ns (test clock, limit 1.5), clock-pin slew 111 ps (run 20: test-clock skew 2.284 ns) | sign-off `clocks`, run 21 |
-| Top slew, capacitance, static drop | within limits | pass; static drop 0.45% (limit 0.96%) | sign-off `electrical` run 21, `ir` run 20 |
+| Top slew, capacitance, static drop | within limits | pass; static drop 0.45% (limit 0.96%) | sign-off `electrical`, `ir`, run 21 |
 | Top structure, crossings, macros, routing | pass | pass | sign-off, run 21 |
 | Top antennas | clean | one net at ratio 249 against 200 (open; run 20 clean) | sign-off `antenna`, run 21 |
 | Top DRC / LVS | clean | DRC: no verdict (open, a `tool:` row: the command's extra deck does not fit this machine, flat at two jobs or split at four); density deck of run 16 fails Activ 33.85% and TopMetal1 19.17%, well deck clean; the own stand-in `make check-drc-top` (the kit's decks in deep mode) was not run on the top. LVS: the top compares clean (71,445 instances); the partition not yet shown clean (open) | sign-off `drc` run 16, `lvs` run 20 |
 | Decap share, both levels | >= 4% of cell area | 4.48% (partition), 4.49% (top) | `make check-decap`, runs 17b and 21 |
 | Spare groups, one per 150 um square | every square served | 131 (partition), 24 (top), all served | `make check-spares`, runs 17b and 21 |
 | TopMetal2 side-by-side spacing (TM2.bR) | >= 5 um | no violation | `make check-tm2`, runs 17b and 21 |
-| Flat timing across the hierarchy | >= 0 | setup -0.317 ns, hold -1.034 ns (func, slow), hold -0.056 ns (shift, fast) (open) | `make check-flat-timing`, runs 17b and 20 |
-| Scan shift through every chain | all chains | 20 chains, 46,597 flops, pass | `make scan-sim-top`, runs 17b and 20 |
-| Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 17b and 20 |
-| BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles | `make bist-netlist`, runs 17b and 20 |
+| Flat timing across the hierarchy | >= 0 | setup -0.317 ns, hold -1.062 ns (func, slow), hold -0.870 ns (shift, slow) (open) | `make check-flat-timing`, runs 17b and 21 |
+| Scan shift through every chain | all chains | 20 chains, 46,597 flops, pass | `make scan-sim-top`, runs 17b and 21 |
+| Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 17b and 21 |
+| BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles | `make bist-netlist`, runs 17b and 21 |
 | Sign-off, every level | SIGNOFF PASS | not reached | `make signoff` |
 
 ## RTL freeze
