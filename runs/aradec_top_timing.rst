@@ -181,8 +181,9 @@ Every remaining setup and hold miss of run 21 but one ends at
 a narrow window between its nine-level path from ``sym_valid`` and its
 short one; the other is ``scan_en`` into a BIST scan enable in shift
 (-0.107 ns, fast). One net of the merger breaks the antenna rule after the
-router's three rounds of antenna repair. Run 20's LVS compares the top
-clean (71,445 instances, 4,697 nets, 170 ports) with a static drop of
-0.45%; run 21's power, drop and LVS are given in the run table's notes
-where they finished. DRC was not run on either.
+router's three rounds of antenna repair. LVS compares run 21's top clean
+(71,754 instances, 4,613 nets, 170 ports; run 20: 71,445), with a static
+drop of 0.45% and 11.6 mW of the top's own logic on the workload, and shows
+the partition clean only once the partition's own sign-off passes. DRC was
+not run on either.
 

@@ -123,9 +123,7 @@ judged like run 18 (record "Top trims and hold, run 18", section "Trial
 run 19"). Runs 20 and 21 are the top built from synthesis on run 17b's
 views, at commits 66e30de and fdc4981, on 8 threads, to GDS (record "Top
 trims and hold, run 18", section "Runs 20 and 21"). Their sign-off left
-out the RTL and bench groups, the mutants and the DRC deck; run 21's also
-left out power, static drop and LVS where they had not finished when the
-records were written. Their TNS is the functional mode's setup total and their
+out the RTL and bench groups, the mutants and the DRC deck. Their TNS is the functional mode's setup total and their
 hold figure the worst of every mode and corner. Trials 20t and 20A stopped
 at global routing and trial 20u reached the final database on run 17b's
 views before its ECO; they are named in that record only.

@@ -55,7 +55,7 @@ cover where a row says so.
 | Top slew, capacitance, static drop | within limits | pass; static drop 0.45% (limit 0.96%) | sign-off `electrical`, `ir`, run 21 |
 | Top structure, crossings, macros, routing | pass | pass | sign-off, run 21 |
 | Top antennas | clean | one net at ratio 249 against 200 (open; run 20 clean) | sign-off `antenna`, run 21 |
-| Top DRC / LVS | clean | DRC: no verdict (open, a `tool:` row: the command's extra deck does not fit this machine, flat at two jobs or split at four); density deck of run 16 fails Activ 33.85% and TopMetal1 19.17%, well deck clean; the own stand-in `make check-drc-top` (the kit's decks in deep mode) was not run on the top. LVS: the top compares clean (71,445 instances); the partition not yet shown clean (open) | sign-off `drc` run 16, `lvs` run 20 |
+| Top DRC / LVS | clean | DRC: no verdict (open, a `tool:` row: the command's extra deck does not fit this machine, flat at two jobs or split at four); density deck of run 16 fails Activ 33.85% and TopMetal1 19.17%, well deck clean; the own stand-in `make check-drc-top` (the kit's decks in deep mode) was not run on the top. LVS: the top compares clean (71,754 instances); the partition not yet shown clean (open) | sign-off `drc` run 16, `lvs` run 21 |
 | Decap share, both levels | >= 4% of cell area | 4.48% (partition), 4.49% (top) | `make check-decap`, runs 17b and 21 |
 | Spare groups, one per 150 um square | every square served | 131 (partition), 24 (top), all served | `make check-spares`, runs 17b and 21 |
 | TopMetal2 side-by-side spacing (TM2.bR) | >= 5 um | no violation | `make check-tm2`, runs 17b and 21 |
