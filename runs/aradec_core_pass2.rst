@@ -109,12 +109,28 @@ route took 31 minutes and three more antenna rounds. After it, two fanout
 buffers of the ECO miss their capacitance limit (0.39 pF against 0.30 pF),
 E1's ``A_DIN[13]`` its slew limit (0.65 ns against 0.60 ns) and three
 write-group clock-gate enables theirs by 0.02 ns, in the ECO session's own
-report. Sign-off's figures of run 17b are in the sign-off record.
+report. Sign-off's figures of run 17b are in the run table.
+
+Sign-off ran every group on run 17b but the RTL and bench groups, the
+mutants and the DRC deck. Setup missed by 0.297 ns at 84 endpoints and
+hold was met (+0.017 ns at the fast corner); the ECO's pins above missed
+their slew and capacitance limits; one port register sat 0.657 ns before
+its clock's mean (limit 0.5 ns) and six clock pins of the APP memory's
+write group 51 had 163 ps of slew at the typical corner (limit 150 ps),
+where run 15 passed both. Placement, grid, routing, antennas, LVS, static
+drop (0.024%), power (72.9 mW on the workload), equivalence and crossings
+passed. The kit's density deck, run on the GDS by the kit's own runner,
+read TopMetal1 at 29.91% (19.9% in run 15), Activ at 33.67% against its
+35% minimum and TopMetal2 at 0%; Metal1 to Metal5 and GatPoly met theirs.
+The rows fill 51.3% of their area.
 
 Left
 ====
 
-Setup inside the partition still misses by 0.30 ns after one ECO round,
+The Activ shortfall comes from the larger outline, whose rows hold more
+fill cells, and those carry less Activ than the logic; decap cells in the
+empty rows before detailed routing would raise it. Setup inside the
+partition still misses by 0.30 ns after one ECO round,
 on the path that every pass has left last. The global-route estimates read
 0.76 ns better than extraction on it, which a setup margin of 0.2 ns does
 not cover.
