@@ -104,7 +104,7 @@ command cannot finish on this machine (its extra deck took more than the
 48 GB of memory both flat and split), so that item is a `tool:` row, and
 whose own stand-in (`make check-drc-top`, the kit's runner in deep mode,
 seen to fail on a damaged case) agreed with the command on the partition's
-main and density decks but had not finished the extra deck there after 3.5
+main and density decks but had not finished the extra deck there after 5
 hours and was not run on the top; the top's levels and LVS items, which
 wait for the partition's own sign-off; flat timing across both levels,
 whose port-path hold misses come from a reference mean that counts the
@@ -120,7 +120,9 @@ one top mutant (the CTRL hold register's reset): a formal equivalence run
 of the real and mutated `cfg_sync` (SymbiYosys, PDR), made outside the
 repository, proved them equal while `test_mode` is constant and found a
 difference only when `test_mode` toggles during a reset, which the
-interface forbids. The top's gate-level runs simulate the partitions by
+interface forbids. The DRC stand-in's time-out lives in its own process: when that process
+was killed from outside, the kit's runner went on until it was stopped by
+hand. The top's gate-level runs simulate the partitions by
 their RTL, since the partition has no netlist model in the top's sign-off
 configuration; the partition's own gate-level runs cover its netlist. The
 netlist benches repeat declarations of the main bench.
