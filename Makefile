@@ -49,7 +49,7 @@ CORE_ORFS  = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              CORE_RTL_DIR=$(CORE_RTL_DIR)
 
 CORE_SDC       = $(CORE_FLOW)/flow.sdc $(wildcard constraints/aradec_core_*.sdc)
-CORE_SYNTH     = $(CORE_FLOW)/config.mk $(CORE_FLOW)/setup.tcl $(CORE_SDC)
+CORE_SYNTH     = $(CORE_FLOW)/config.mk $(CORE_FLOW)/setup.tcl flow/lib/cells.mk $(CORE_SDC)
 CORE_FLOORPLAN = $(CORE_FLOW)/layout.mk $(wildcard flow/lib/*.tcl) \
                  $(addprefix $(CORE_FLOW)/,floorplan.tcl macros.tcl rows.tcl pdn.tcl tracks.tcl route.tcl rc.tcl)
 CORE_PLACE     = $(addprefix $(CORE_FLOW)/,global_place.tcl scan.tcl detail_place.tcl)

@@ -48,5 +48,6 @@ export ABC_AREA              = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8680
 export REMOVE_ABC_BUFFERS    = 1
 
+include $(ARADEC_ROOT)/flow/lib/cells.mk
 include $(BLOCK_DIR)/layout.mk
 include $(BLOCK_DIR)/route.mk

@@ -14,6 +14,6 @@ export PRE_DETAIL_ROUTE_TCL  = $(BLOCK_DIR)/decap.tcl
 # Finishing
 # ============================================================================
 
-# Fillers only, since the decap cells are placed before routing
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export USE_FILL   = 1
+# Fillers only, since the decap cells are placed before routing. The wide
+# fillers come from flow/lib/cells.mk.
+export USE_FILL = 1

@@ -137,9 +137,10 @@ export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/decap.tcl
 # Finishing
 # ============================================================================
 
-# Fillers only, since the decap cells are placed before routing
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export USE_FILL   = 1
+# Fillers only, since the decap cells are placed before routing. The wide
+# fillers come from flow/lib/cells.mk.
+include $(ARADEC_ROOT)/flow/lib/cells.mk
+export USE_FILL = 1
 
 # The fill tool does not see the supply lines' via stacks
 export POST_DENSITY_FILL_TCL = $(BLOCK_DIR)/fill_supply.tcl

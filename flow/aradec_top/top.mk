@@ -50,7 +50,7 @@ TOP_ORFS  = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(ROOT)/$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) \
             CORE_VIEWS=$(TOP_VIEWS)
 
-TOP_SETUP     = $(TOP_FLOW)/config.mk $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/outline.tcl $(wildcard flow/lib/*.tcl)
+TOP_SETUP     = $(TOP_FLOW)/config.mk $(TOP_FLOW)/setup.tcl flow/lib/cells.mk $(TOP_FLOW)/outline.tcl $(wildcard flow/lib/*.tcl)
 TOP_SDC       = $(TOP_FLOW)/flow.sdc $(wildcard constraints/aradec_top_*.sdc)
 TOP_CORE      = $(addprefix $(TOP_VIEWS)/,aradec_core.lef aradec_core_slow.lib aradec_core_typ.lib aradec_core_fast.lib)
 TOP_FLOORPLAN = $(addprefix $(TOP_FLOW)/,floorplan.tcl cores.tcl scan.tcl rows.tcl pdn.tcl tracks.tcl route.tcl)

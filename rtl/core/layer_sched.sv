@@ -33,10 +33,10 @@ module layer_sched (
   output logic       app_write,
   output logic [5:0] app_write_group,
 
-  // Variable units and crossbar
-  output logic       var_zero,
-  output logic       var_rep,
-  output logic       var_pre_message,
+  // Variable units and crossbar, flags one stage ahead
+  output logic       var_zero_next,
+  output logic       var_rep_next,
+  output logic       var_pre_message_next,
   output logic [3:0] cross_rotation,
   output logic [3:0] return_rotation,
 
@@ -406,10 +406,12 @@ module layer_sched (
   assign e_read_addr = issued.address;
 
   // Stage 1: variable units and crossbar
-  assign var_zero        = rows[1].zero;
-  assign var_rep         = rows[1].kind == REPETITION;
-  assign var_pre_message = rows[1].kind == PRE_MESSAGE;
-  assign cross_rotation  = rows[1].rotation;
+  // Each variable unit registers its own copy of the stage-1 flags, so the
+  // flags leave here from stage 0
+  assign var_zero_next        = rows[0].zero;
+  assign var_rep_next         = rows[0].kind == REPETITION;
+  assign var_pre_message_next = rows[0].kind == PRE_MESSAGE;
+  assign cross_rotation       = rows[1].rotation;
 
   // Stage 2: lane input
   assign lane_forward   = forward;

@@ -4,13 +4,15 @@
 // ----------------------------------------------------------------------------
 module var_unit (
   input  logic       clk,
+  input  logic       flag_clk,
+  input  logic       rst_n,
 
-  // Read side
+  // Read side, the row flags one cycle ahead
   input  logic [5:0] stored,
   input  logic [6:0] app,
-  input  logic       zero_stored,
-  input  logic       repetition,
-  input  logic       pre_message,
+  input  logic       zero_next,
+  input  logic       repetition_next,
+  input  logic       pre_message_next,
   output logic [6:0] cross_out,
 
   // Write side, six cycles later
@@ -23,6 +25,27 @@ module var_unit (
 
   localparam logic [6:0] APP_MAX = 7'd63;
   localparam logic [6:0] APP_MIN = 7'h41;
+
+  // Row flags
+  // A copy of the scheduler's stage-1 flags beside this unit. One shared
+  // register fanned out across the partition and was the start of its worst
+  // setup path. The copy runs on the ungated clock and reset of the
+  // scheduler's row pipeline, so it always equals that stage.
+  logic zero_stored;
+  logic repetition;
+  logic pre_message;
+
+  always_ff @(posedge flag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_stored <= 1'b0;
+      repetition  <= 1'b0;
+      pre_message <= 1'b0;
+    end else begin
+      zero_stored <= zero_next;
+      repetition  <= repetition_next;
+      pre_message <= pre_message_next;
+    end
+  end
 
   // Read side
   logic [5:0] old_message;
