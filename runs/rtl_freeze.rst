@@ -50,14 +50,27 @@ Changes after the freeze
 Each change after the freeze is listed in the following table with the
 finding that called for it and the runs that passed with it.
 
-=============  ==================================  ==========================================  ===============================
-File           Change                              Reason                                      Runs with it
-=============  ==================================  ==========================================  ===============================
-cfg_sync.sv    The fabric reset, as seen on        Review of the top's crossings: the          Top bench and coverage
-               ``dec_clk``, clears the CTRL        reset synchronizer asserts at once, so a    (lock, design, bench, coverage
-               shadow through its asynchronous     load select driven by it could change       pass); first layout in run 13
-               reset, together with the decode     within a ``dec_clk`` setup window and
-               reset, in place of a synchronous    leave the shadow metastable, with a core
-               load of the reset values            that starts a frame then taking a mixed
-                                                   MAX_ITER
-=============  ==================================  ==========================================  ===============================
+===============  ==================================  ==========================================  ===============================
+File             Change                              Reason                                      Runs with it
+===============  ==================================  ==========================================  ===============================
+cfg_sync.sv      The fabric reset, as seen on        Review of the top's crossings: the          Top bench and coverage
+                 ``dec_clk``, clears the CTRL        reset synchronizer asserts at once, so a    (lock, design, bench, coverage
+                 shadow through its asynchronous     load select driven by it could change       pass); first layout in run 13
+                 reset, together with the decode     within a ``dec_clk`` setup window and
+                 reset, in place of a synchronous    leave the shadow metastable, with a core
+                 load of the reset values            that starts a frame then taking a mixed
+                                                     MAX_ITER
+layer_sched.sv   The stage-1 row flags (zero,        Sign-off slack report of run 17b: every     Partition bench and coverage
+                 repetition, pre-message) leave the  one of the 84 failing endpoints (worst      (lock, design, bench,
+                 scheduler from stage 0, and each    -0.297 ns) starts at ``u_sched/var_zero``,  coverage pass, same cycle
+                 variable unit registers its own     one register that fanned out across the     figures); first layout in
+                 copy on the row pipeline's clock    partition, as in every run from 11 on       run 18
+                 and reset (also ``var_unit.sv``,
+                 ``aradec_core.sv``)
+sym_loader.sv    The ready decision is formed from   Sign-off slack report of run 21: setup      Top bench and coverage
+                 registers as three kept outcomes,   -0.021 ns and hold -0.131 ns (fast) at      (lock, design, bench,
+                 and ``sym_valid`` and ``sym_sof``   ``u_loader/sym_ready`` from ``sym_valid``   coverage pass); first layout
+                 select among them through one       through nine levels, which left no setup    in run 22
+                 multiplexer. The function is        room for the input hold delay
+                 unchanged
+===============  ==================================  ==========================================  ===============================

@@ -127,6 +127,19 @@ foreach wrapper {u_e0 u_e1 u_e2 u_l u_d} {
 }
 
 # ============================================================================
+# Long clock wires
+# ============================================================================
+
+# The APP array's write groups spread over the partition, and one leaf of
+# group 51 drove 210 fF of routed wire to 163 ps of clock-pin slew at the
+# typical corner (limit 150 ps, run 17b). Clock wires over 400 um are split
+# by buffers. On run 17b's tree that took 256 buffers on 213 nets and left
+# no clock pin over 150 ps in the slow corner's estimate, where 600 um took
+# 11 on 9 nets and left 55.
+repair_clock_nets -max_wire_length 400
+detailed_placement
+
+# ============================================================================
 # Tree as built
 # ============================================================================
 

@@ -37,7 +37,6 @@ module sym_loader (
   logic       in_frame_next;
   logic [9:0] beat_count_next;
   logic       last_pending;
-  logic       inside_next;
   logic       ready_next;
 
   logic       data_clk;
@@ -90,13 +89,22 @@ module sym_loader (
   // The beat on the pins in this cycle is known only one cycle later, so the
   // next ready value looks at sym_valid and sym_sof directly. This keeps ready
   // high after a start or before a last beat that the registers have not yet
-  // seen, and ready never falls inside a frame.
+  // seen, and ready never falls inside a frame. The three outcomes are formed
+  // from registers alone and kept, so that the pins reach the ready register
+  // through one multiplexer.
+  (* keep *) logic ready_idle;
+  (* keep *) logic ready_beat;
+  (* keep *) logic ready_start;
+
   assign last_pending = in_frame_next & (beat_count_next == LAST_BEAT);
 
-  assign inside_next = in_frame_next ? ~(last_pending & sym_valid)
-                                     : (sym_valid & sym_sof & sym_ready);
+  assign ready_idle  = open | in_frame_next;
+  assign ready_beat  = open | (in_frame_next & ~last_pending);
+  assign ready_start = open | (in_frame_next ? ~last_pending : sym_ready);
 
-  assign ready_next = open | inside_next;
+  assign ready_next = !sym_valid ? ready_idle
+                    : sym_sof    ? ready_start
+                    :              ready_beat;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
