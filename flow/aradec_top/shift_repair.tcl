@@ -90,6 +90,15 @@ estimate_parasitics -placement
 read_sdc $::env(ARADEC_ROOT)/constraints/aradec_top_shift.sdc
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -hold $fabric_margin [get_pins u_hclk_mux/u_cell/X]
+
+# Scan enable
+# scan_en reaches the scan flops of all three trees, and routing moved the
+# BIST controller's decode-clock leaves later than this session's estimate
+# (run 21: -0.107 ns of shift hold at u_mbist/idle_seen[3] SCE, fast
+# corner, after a 0.1 ns margin here). Its paths are repaired to 0.5 ns
+# more hold, which the distribution takes as delay, since shift gives
+# scan_en a whole 50 ns test clock cycle for setup.
+set_input_delay {*}[at_mean_arrival tck] -min -0.5 [get_ports scan_en]
 estimate_parasitics -placement
 report_worst_slack -min
 
