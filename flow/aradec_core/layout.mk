@@ -37,14 +37,14 @@ export PLACE_DENSITY         = 0.60
 export PRE_DETAIL_PLACE_TCL  = $(BLOCK_DIR)/scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/detail_place.tcl
-# Repair works against estimates scaled per corner as sign-off scales its
-# extracted wires (rc.tcl). Run 9 met setup by 0.077 ns at global route and
-# its routed, extracted run 11 missed by 0.769 ns; the scaling is about a
-# fifth of that, so repair keeps 0.2 ns of setup margin besides, and the ECO
-# stage takes what is left. A hold margin of 0.03 ns left one scan input at
+# Repair works against estimates fitted to extraction and scaled per corner
+# as sign-off scales its extracted wires (rc.tcl). With the fitted values
+# the global-route estimate still read run 17b's worst path 0.26 ns better
+# than extraction, so repair keeps 0.3 ns of setup margin, and the ECO stage
+# takes what is left. A hold margin of 0.03 ns left one scan input at
 # -0.015 ns (run 15).
 export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/rc.tcl
-export SETUP_SLACK_MARGIN    = 0.2
+export SETUP_SLACK_MARGIN    = 0.3
 export HOLD_SLACK_MARGIN     = 0.05
 export SLEW_MARGIN           = 10
 export CAP_MARGIN            = 10
