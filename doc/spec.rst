@@ -482,6 +482,9 @@ first synthesis and is recorded in the run records.
 10 Budgets
 ==========
 
+10.1 Cycles
+-----------
+
 The cycle budget of one iteration is given in the following table.
 
 =================================  ======
@@ -500,6 +503,69 @@ One core then takes about 5,100 cycles a frame, so four cores accept a frame
 every 1,275 cycles (limit 1,600), 92.5 Mb/s decoded (limit 73.7). The BIST runs
 March C- on port A and then port B of every SRAM in parallel, 10 x 512 x 2 =
 10,240 cycles plus the drain and the TAP's access, within 50,000.
+
+10.2 Size
+---------
+
+The first estimate was 17,000 cells (320,000 um2) for each partition and
+12,000 for the top, 80,000 placed in all. The first synthesis of the
+partition (run 2, commit 1cb6261) gave 36,696 standard cells, 11,559 of them
+flip-flops and 3,934 buffers and inverters, in 864,563 um2. The RTL as frozen
+synthesizes to 36,853 cells (run 17b). Of the 157 more, 151 are in the
+lanes and 15 are the port registers of ``bist_en`` and ``bist_cmd``, and the
+scheduler has 9 fewer.
+
+The following table gives the first synthesis by unit. Each count includes
+the unit's own clock gates and select cells. The partition level holds the
+96 flip-flops that capture E's read data at the macro pins, the 96 that hold
+its write data, the clock gates of the lanes and the read path, and a tie
+cell in each SRAM wrapper. The counts are from the flow's hierarchical
+synthesis statistics, taken again from commit 1cb6261 with the same totals as
+run 2.
+
+=====================  =========  ======  ==========  ==========
+Unit                   Instances  Cells   Flip-flops  Area (um2)
+=====================  =========  ======  ==========  ==========
+``app_array``          1          9,805   7,280       449,000
+``lane``               16         15,822  2,176       229,000
+``var_unit``           16         3,964   864         71,000
+``layer_sched``        1          1,694   351         29,000
+``bist_collar``        5          1,281   270         21,000
+``xbar``               1          1,224   0           12,000
+``xbar_inv``           1          1,048   0           10,000
+``llr_load``           1          761     257         17,000
+``dec_out``            1          717     169         13,000
+partition level        \-         380     192         13,000
+total                  \-         36,696  11,559      864,563
+=====================  =========  ======  ==========  ==========
+
+The APP array is the unit that the estimate did not foresee. The estimate
+was made for a schedule that kept each node's four copies in one row, with
+no a-posteriori store. The low-weight codewords of that layout (section 2.3)
+called for the quasi-cyclic row map of section 2.2, which moved the node sums
+into flip-flops. The array holds 7,168 bits of sums and a 112-bit read
+register, with 64 group clock gates and a read select of 2,352 four-way
+select cells. Its 9,805 cells are half of the excess over the estimate, and
+its 449,000 um2 are 52% of the cell area and 83% of the excess over the
+320,000 um2 estimated. The other units together take 26,891 cells, and the
+estimate gave no count by unit to compare them with.
+
+The lane count stays 16. The row map, and with it the code, is defined for
+sixteen lanes, and 16 is the only count from 12 to 16 that cuts both chains
+(1,024 inner and 512 precoder checks) into equal segments. With L lanes an
+iteration takes 5 x ceil(1,024 / L) + 2 x ceil(512 / L) + 14 cycles. At 12
+lanes, the lower end of the allowed range, that is 530 cycles, over the limit
+of 520, and four cores would accept a frame about every 1,600 cycles
+((1,024 + 10 x 530 + 70) / 4), at the limit with no margin. At 16 lanes the
+bench measures 1,293 cycles between frames (``FIGURE frame_cycles``, CI run
+of commit 3a93e40).
+
+The planned size of the partition is therefore 37,000 cells, which replaces
+the estimate of 17,000. The top's own logic stays within its estimate (1,281
+cells in its first synthesis, 1,604 in run 21), so the four partitions and
+the top plan about 150,000 synthesized cells. After placement and repair the
+partition held 43,538 cells (run 3). The outlines were derived from this size
+at the RTL freeze (run record "RTL freeze").
 
 11 Performance
 ==============
