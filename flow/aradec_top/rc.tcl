@@ -17,3 +17,15 @@ foreach corner $::env(CORNERS) {
     set_wire_rc -corner $corner -clock -resistance 6.31424E-04 -capacitance [expr {1.66454E-04 * [dict get $rc_scale $corner]}]
   }
 }
+
+# TopMetal1
+# The platform's file sets no values for TopMetal1, which the top routes on,
+# so its wires were estimated as free. They take the technology LEF's sheet
+# values at the minimum width of 1.64 um (0.021 ohm a square, 5.64E-06
+# pF/um2 and 5.08E-05 pF/um of edge).
+foreach corner $::env(CORNERS) {
+  if { [dict exists $rc_scale $corner] } {
+    set_layer_rc -corner $corner -layer TopMetal1 -resistance 1.28E-05 \
+      -capacitance [expr {1.11E-04 * [dict get $rc_scale $corner]}]
+  }
+}

@@ -60,6 +60,15 @@ repair_timing -hold -hold_margin 0.05
 report_worst_slack -max
 report_worst_slack -min
 
+# New nets
+# The cells added above were judged without wire, since their nets have no
+# extracted parasitics (EST-0027), and run 17b's routed fanout buffers then
+# drove up to 390 fF against 300 fF. Slew, capacitance and fanout are
+# repaired once more on placement estimates, which give every net its wire,
+# with twice the margin for the routing's detours.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
 # ============================================================================
 # Legalization
 # ============================================================================
