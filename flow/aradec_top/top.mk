@@ -115,3 +115,41 @@ $(TOP_OUT)/6_final.odb: $(TOP_STAMP)/final | $(TOP_OUT)/5_route.odb
 # The partitions' layout comes from the partition's own final GDS
 $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(CORE_FINAL)/6_final.gds
 	$(TOP_ORFS) ADDITIONAL_GDS=$(CORE_FINAL)/6_final.gds do-gds
+
+# ============================================================================
+# Top ECO
+# ============================================================================
+
+# The routed top is repaired on its extracted wires as the partition is,
+# after a session of its own that repairs hold in the test modes. Its final
+# database and GDS are the top's from then on.
+TOP_FINAL = $(TOP_WORK)/results/$(PLATFORM)/aradec_top/eco
+TOP_ECO   = $(TOP_ORFS) FLOW_VARIANT=eco
+
+.PHONY: eco-top
+eco-top: $(TOP_FINAL)/6_final.gds
+
+$(TOP_STAMP)/eco: $(TOP_STAMP)/final $(TOP_FLOW)/eco_test_hold.tcl $(ECO_REPAIR) FORCE
+	$(write_stamp)
+$(TOP_STAMP)/eco_route: $(TOP_STAMP)/eco $(ECO_ROUTE) FORCE
+	$(write_stamp)
+$(TOP_STAMP)/eco_fill: $(TOP_STAMP)/eco_route FORCE
+	$(write_stamp)
+
+$(TOP_FINAL)/5_1_eco.odb: $(TOP_STAMP)/eco | $(TOP_OUT)/6_final.odb
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_OUT)/6_final.odb $(TOP_FINAL)/5_0_final.odb
+	cp $(TOP_OUT)/6_final.sdc $(TOP_FINAL)/5_0_routed.sdc
+	cp $(TOP_OUT)/6_final.sdc $(TOP_FINAL)/5_1_grt.sdc
+	$(TOP_ECO) run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco_test_hold.tcl RUN_LOG_NAME_STEM=5_0_eco_test \
+	  ECO_IN=5_0_final ECO_OUT=5_0_routed
+	$(TOP_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco/repair.tcl RUN_LOG_NAME_STEM=5_0_eco ECO_IN=5_0_routed ECO_OUT=5_1_eco
+
+$(TOP_FINAL)/5_2_route.odb: $(TOP_STAMP)/eco_route | $(TOP_FINAL)/5_1_eco.odb
+	$(TOP_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_1_eco_route ECO_IN=5_1_eco ECO_OUT=5_2_route
+
+$(TOP_FINAL)/6_final.odb: $(TOP_STAMP)/eco_fill | $(TOP_FINAL)/5_2_route.odb
+	$(TOP_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(CORE_FINAL)/6_final.gds
+	$(TOP_ECO) ADDITIONAL_GDS=$(CORE_FINAL)/6_final.gds do-gds

@@ -53,9 +53,12 @@ if { [info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne "" } {
 # Repair
 # ============================================================================
 
-# Slew and capacitance first, then setup, then hold at both corners
+# Slew and capacitance first, then setup, then hold at both corners. Setup
+# repair keeps every buffer, since the ones it would take out include hold
+# delay cells of earlier repairs, some of them for modes that this session
+# does not see.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.10 -skip_last_gasp
+repair_timing -setup -setup_margin 0.10 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -max
 report_worst_slack -min

@@ -89,12 +89,15 @@ module sym_loader (
   // The beat on the pins in this cycle is known only one cycle later, so the
   // next ready value looks at sym_valid and sym_sof directly. This keeps ready
   // high after a start or before a last beat that the registers have not yet
-  // seen, and ready never falls inside a frame. The three outcomes are formed
-  // from registers alone and kept, so that the pins reach the ready register
-  // through one multiplexer.
-  (* keep *) logic ready_idle;
-  (* keep *) logic ready_beat;
-  (* keep *) logic ready_start;
+  // seen, and ready never falls inside a frame. The outcomes for no beat, a
+  // start beat and any other beat come from registers alone, and the pins
+  // select among them through two multiplexer cells. Left to synthesis, the
+  // selection was merged into the outcomes' logic and sym_valid reached the
+  // ready register through nine levels (runs 21 and 22).
+  logic ready_idle;
+  logic ready_beat;
+  logic ready_start;
+  logic ready_valid;
 
   assign last_pending = in_frame_next & (beat_count_next == LAST_BEAT);
 
@@ -102,9 +105,19 @@ module sym_loader (
   assign ready_beat  = open | (in_frame_next & ~last_pending);
   assign ready_start = open | (in_frame_next ? ~last_pending : sym_ready);
 
-  assign ready_next = !sym_valid ? ready_idle
-                    : sym_sof    ? ready_start
-                    :              ready_beat;
+  sg13g2_mux2_1 u_ready_sof (
+    .A0 (ready_beat),
+    .A1 (ready_start),
+    .S  (sym_sof),
+    .X  (ready_valid)
+  );
+
+  sg13g2_mux2_1 u_ready_valid (
+    .A0 (ready_idle),
+    .A1 (ready_valid),
+    .S  (sym_valid),
+    .X  (ready_next)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------------
+# eco_test_hold.tcl
+# Hold repair of the routed top in the test modes
+# ----------------------------------------------------------------------------
+
+# The ECO repair judges the functional mode. The test clock runs all three
+# trees through the root muxes in scan capture and shift, where the loader's
+# registers sit 0.6 ns behind the mean arrival that the inputs count from,
+# and run 22 missed capture hold by 0.172 ns from sym_valid into
+# u_loader/sym_ready at the fast corner. Hold in both test modes is
+# repaired here first, on the extracted wires, in a session of its own, so
+# that the functional repair reads its constraints afresh.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_IN).odb
+set block [ord::get_db_block]
+source $::env(ARADEC_ROOT)/flow/eco/parasitics.tcl
+
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_fill_* [[$inst getMaster] getName]] } {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getPlacementStatus]
+}
+
+# Capture first, since the shift constraints read over it cut the
+# functional inputs, as in the tree's session
+set ::clock_tree_built 1
+extract_and_report $::env(ECO_IN)
+foreach mode {capture shift} {
+  read_sdc $::env(ARADEC_ROOT)/constraints/aradec_top_$mode.sdc
+  set_propagated_clock [all_clocks]
+  report_worst_slack -min
+  repair_timing -hold -hold_margin 0.05
+  report_worst_slack -min
+}
+
+# Only the new cells move
+set added 0
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    incr added
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq "PLACED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+utl::info FLW 945 "$added delay cells for hold in the test modes"
+
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
