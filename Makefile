@@ -174,8 +174,9 @@ CORE_CHECKS = $(addprefix check-sdc-,$(CORE_MODES)) check-layout
 # CI: the partition placed, then each mode's constraints read strictly, the
 # placement legal and every supply pin connected, the checks side by side
 .PHONY: ci-flow
+CI_FLOW_CORES ?= 8
 ci-flow:
-	$(MAKE) place-core NUM_CORES=8
+	$(MAKE) place-core NUM_CORES=$(CI_FLOW_CORES)
 	$(MAKE) -j5 $(CORE_CHECKS)
 
 check-sdc-%:
@@ -211,4 +212,6 @@ check-floorplan-fault: $(CORE_OUT)/3_place.odb
 -include checks.mk
 -include flow/check/checks_layout.mk
 -include flow/check/drc_deep.mk
+-include formal/formal.mk
+-include flow/handoff/handoff.mk
 -include tb/netlist/netlist.mk
