@@ -27,8 +27,10 @@ set_drive 0 [all_inputs]
 
 # Timing view
 # The session has one corner only, because with several loaded the fast
-# view gets the slow corner's clock-to-output times
-write_timing_model -scene $::env(CORNERS) $::env(RESULTS_DIR)/aradec_core_$::env(CORNERS).lib
+# view gets the slow corner's clock-to-output times. Each corner's library
+# has a name of its own, so that a tool may load all three.
+write_timing_model -scene $::env(CORNERS) -library_name aradec_core_$::env(CORNERS) \
+  $::env(RESULTS_DIR)/aradec_core_$::env(CORNERS).lib
 
 # Abstract
 # Metal1 to Metal5 are covered whole but for a window at each pin, so that
