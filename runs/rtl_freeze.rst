@@ -64,13 +64,13 @@ layer_sched.sv   The stage-1 row flags (zero,        Sign-off slack report of ru
                  repetition, pre-message) leave the  one of the 84 failing endpoints (worst      (lock, design, bench,
                  scheduler from stage 0, and each    -0.297 ns) starts at ``u_sched/var_zero``,  coverage pass, same cycle
                  variable unit registers its own     one register that fanned out across the     figures); first layout in
-                 copy on the row pipeline's clock    partition, as in every run from 11 on       run 18
+                 copy on the row pipeline's clock    partition, as in every run from 11 on       run 23
                  and reset (also ``var_unit.sv``,
                  ``aradec_core.sv``)
 sym_loader.sv    The ready decision is formed from   Sign-off slack report of run 21: setup      Top bench and coverage
-                 registers as three kept outcomes,   -0.021 ns and hold -0.131 ns (fast) at      (lock, design, bench,
-                 and ``sym_valid`` and ``sym_sof``   ``u_loader/sym_ready`` from ``sym_valid``   coverage pass); first layout
-                 select among them through one       through nine levels, which left no setup    in run 22
-                 multiplexer. The function is        room for the input hold delay
-                 unchanged
+                 registers as three outcomes, and    -0.021 ns and hold -0.131 ns (fast) at      (lock, design, bench,
+                 ``sym_valid`` and ``sym_sof``       ``u_loader/sym_ready`` from ``sym_valid``   coverage pass); first layout
+                 select among them through two       through nine levels, which left no setup    in run 24. Run 22 had the
+                 ``sg13g2_mux2_1`` cells. The        room for the input hold delay               outcomes as kept wires, which
+                 function is unchanged                                                           synthesis merged again
 ===============  ==================================  ==========================================  ===============================
