@@ -9,7 +9,9 @@
 # and run 22 missed capture hold by 0.172 ns from sym_valid into
 # u_loader/sym_ready at the fast corner. Hold in both test modes is
 # repaired here first, on the extracted wires, in a session of its own, so
-# that the functional repair reads its constraints afresh.
+# that the functional repair reads its constraints afresh. The reroute that
+# follows every ECO moved shift hold by up to 0.11 ns in run 22, so the
+# margin is 0.15 ns.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -39,7 +41,7 @@ foreach mode {capture shift} {
   read_sdc $::env(ARADEC_ROOT)/constraints/aradec_top_$mode.sdc
   set_propagated_clock [all_clocks]
   report_worst_slack -min
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin 0.15
   report_worst_slack -min
 }
 

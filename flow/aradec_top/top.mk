@@ -121,10 +121,12 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(CORE_FINAL)/6_final.gds
 # ============================================================================
 
 # The routed top is repaired on its extracted wires as the partition is,
-# after a session of its own that repairs hold in the test modes. Its final
-# database and GDS are the top's from then on.
+# after a session of its own that repairs hold in the test modes. The full
+# reroute after the repair moved the top's hold by up to 0.11 ns in run 22,
+# so its hold margin is 0.1 ns. Its final database and GDS are the top's
+# from then on.
 TOP_FINAL = $(TOP_WORK)/results/$(PLATFORM)/aradec_top/eco
-TOP_ECO   = $(TOP_ORFS) FLOW_VARIANT=eco
+TOP_ECO   = $(TOP_ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=0.1
 
 .PHONY: eco-top
 eco-top: $(TOP_FINAL)/6_final.gds

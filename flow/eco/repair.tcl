@@ -59,7 +59,8 @@ if { [info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne "" } {
 # does not see.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.10 -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+repair_timing -hold -hold_margin $hold_margin
 report_worst_slack -max
 report_worst_slack -min
 
