@@ -1,7 +1,11 @@
 # ----------------------------------------------------------------------------
 # fill_clear.tcl
-# Density fill kept clear of ports and the outline
+# Density fill cleared at ports, TopMetal2 fill added
 # ----------------------------------------------------------------------------
+
+# ============================================================================
+# Fill next to ports and the outline
+# ============================================================================
 
 # The fill tool does not see the block's own pin shapes, and placed a fill
 # 0.07 um from an unrouted port (MxFil.c). Fill within the layer's spacing
@@ -51,4 +55,44 @@ foreach fill [$block getFills] {
   }
 }
 utl::info FLW 950 "$removed fill shapes removed next to ports and the outline"
+
+# ============================================================================
+# TopMetal2 fill under the top's supply lines
+# ============================================================================
+
+# The top lays a TopMetal2 line over every TopMetal1 supply strap, 3 um
+# wider on either side, so 12 um wide on a 20 um pitch. A gap of 8 um holds
+# no 5 um fill square 3 um clear of both lines (TM2Fil.a, TM2Fil.c), so the
+# fill goes under the lines instead and is merged into them at the top.
+# Each strap gets a column of 10 um squares 3 um apart (TM2Fil.a1,
+# TM2Fil.b), centred on the strap, which a line covers whole as long as it
+# reaches 2 um past either side of the strap.
+set top_metal [[ord::get_db_tech] findLayer TopMetal2]
+set grid      [[ord::get_db_tech] getManufacturingGrid]
+set square    [expr {round(10.0 * $dbu)}]
+set pitch     [expr {round(13.0 * $dbu)}]
+
+set columns 0
+set squares 0
+foreach net {VDD VSS} {
+  foreach bpin [[$block findBTerm $net] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if { [[$box getTechLayer] getName] ne "TopMetal1" } {
+        continue
+      }
+      set south  [expr {max([$box yMin], [$die yMin])}]
+      set north  [expr {min([$box yMax], [$die yMax])}]
+      set count  [expr {($north - $south + $pitch - $square) / $pitch}]
+      set west   [expr {([$box xMin] + [$box xMax] - $square) / 2 / $grid * $grid}]
+      set y      [expr {($south + $north - $count * $pitch + $pitch - $square) / 2 / $grid * $grid}]
+      for {set index 0} {$index < $count} {incr index} {
+        odb::dbFill_create $block 0 0 $top_metal $west $y [expr {$west + $square}] [expr {$y + $square}]
+        incr y $pitch
+      }
+      incr columns
+      incr squares $count
+    }
+  }
+}
+utl::info FLW 951 "$squares TopMetal2 fill squares over $columns supply straps"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
