@@ -10,7 +10,7 @@ TOP_LAYOUT_SDC  = $(basename $(TOP_LAYOUT_DB)).sdc
 CORE_DAMAGED    = $(basename $(CORE_LAYOUT_DB))_layout_damaged.odb
 TOP_DAMAGED     = $(basename $(TOP_LAYOUT_DB))_layout_damaged.odb
 CORE_GDS       ?= $(CORE_FINAL)/6_final.gds
-TOP_GDS        ?= $(TOP_OUT)/6_final.gds
+TOP_GDS        ?= $(TOP_FINAL)/6_final.gds
 
 LAYOUT_OUT      = $(ROOT)/build/checks/layout
 LAYOUT_CORNERS  = slow fast
@@ -112,19 +112,29 @@ check-clock-tree-fault: damage-layout
 
 check-tm2: check-tm2-core check-tm2-top
 
+# The partition holds TopMetal2 fill only, and the top's GDS the partition's
+# fill under its own lines
 check-tm2-core:
-	$(KLAYOUT_PYTHON) $(ROOT)/flow/check/tm2_spacing.py --empty $(CORE_GDS)
+	$(KLAYOUT_PYTHON) $(ROOT)/flow/check/tm2_spacing.py --no-lines $(CORE_GDS)
 
 check-tm2-top:
 	$(KLAYOUT_PYTHON) $(ROOT)/flow/check/tm2_spacing.py $(TOP_GDS)
 
-# Two 10 um lines 4 um apart over 100 um must fail, near misses must pass
+# Two 10 um lines 4 um apart over 100 um, fill too near a line or partly
+# over one, fill too near other fill, and lines in the partition must fail,
+# near misses must pass
 check-tm2-fault:
 	$(KLAYOUT_PYTHON) $(ROOT)/flow/check/tm2_cases.py $(LAYOUT_OUT)/tm2
 	$(KLAYOUT_PYTHON) $(ROOT)/flow/check/tm2_spacing.py $(LAYOUT_OUT)/tm2/tm2_clear.gds
 	! $(KLAYOUT_PYTHON) $(ROOT)/flow/check/tm2_spacing.py $(LAYOUT_OUT)/tm2/tm2_close.gds > $(LAYOUT_OUT)/tm2/tm2_close.log
 	cat $(LAYOUT_OUT)/tm2/tm2_close.log
 	grep -q "^FAIL  TopMetal2 spacing: 2 places" $(LAYOUT_OUT)/tm2/tm2_close.log
+	grep -q "^FAIL  TopMetal2 fill: 1 shapes partly under a line" $(LAYOUT_OUT)/tm2/tm2_close.log
+	grep -q "^FAIL  TopMetal2 fill: 1 shapes under 5 um from a line wider" $(LAYOUT_OUT)/tm2/tm2_close.log
+	grep -q "^FAIL  TopMetal2 fill: 1 shapes under 3 um from a line" $(LAYOUT_OUT)/tm2/tm2_close.log
+	grep -q "^FAIL  TopMetal2 fill: 2 shapes under 3 um from other fill" $(LAYOUT_OUT)/tm2/tm2_close.log
+	! $(KLAYOUT_PYTHON) $(ROOT)/flow/check/tm2_spacing.py --no-lines $(LAYOUT_OUT)/tm2/tm2_clear.gds > $(LAYOUT_OUT)/tm2/tm2_lines.log
+	grep -q "^FAIL  TopMetal2 spacing: 9 drawn TopMetal2 polygons in a level that may hold fill only" $(LAYOUT_OUT)/tm2/tm2_lines.log
 
 # ============================================================================
 # Flat timing
@@ -132,7 +142,7 @@ check-tm2-fault:
 
 # The netlists and parasitics that the sign-off run of each level leaves.
 # CORNER in a SPEF path stands for the corner's name.
-FLAT_MODES        = func shift bist
+FLAT_MODES        = func shift capture bist
 FLAT_CORE_SIGNOFF ?= $(ROOT)/build/signoff/aradec_core
 FLAT_TOP_SIGNOFF  ?= $(ROOT)/build/signoff/aradec_top
 FLAT_CORE_NETLIST ?= $(FLAT_CORE_SIGNOFF)/layout/final.v
