@@ -15,8 +15,8 @@ TOP_GDS        ?= $(TOP_FINAL)/6_final.gds
 LAYOUT_OUT      = $(ROOT)/build/checks/layout
 LAYOUT_CORNERS  = slow fast
 CORE_LOGS       = $(CORE_WORK)/logs/$(PLATFORM)/aradec_core/eco
-TOP_LOGS        = $(TOP_WORK)/logs/$(PLATFORM)/aradec_top/base
-TOP_RUN         = $(TOP_ORFS) run RUN_SCRIPT
+TOP_LOGS        = $(TOP_WORK)/logs/$(PLATFORM)/aradec_top/eco
+TOP_RUN         = $(TOP_ECO) run RUN_SCRIPT
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 LAYOUT_CHECKS = check-decap check-spares check-clock-tree check-tm2 check-flat-timing

@@ -146,9 +146,9 @@ handoff-core:
 # The top is loaded with the partition's hand-off views, so that its own
 # Liberty rests on exactly the views that go with it
 HANDOFF_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-                   DESIGN_CONFIG=$(ROOT)/$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) CORE_VIEWS=$(HANDOFF_CORE) \
+                   DESIGN_CONFIG=$(ROOT)/$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco CORE_VIEWS=$(HANDOFF_CORE) \
                    NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(HANDOFF_LOGS)/aradec_top/flow
-HANDOFF_TOP_COPIES = aradec_top.gds=$(TOP_OUT)/6_final.gds \
+HANDOFF_TOP_COPIES = aradec_top.gds=$(TOP_FINAL)/6_final.gds \
                      $(foreach file,$(wildcard constraints/aradec_top_*.sdc),sdc/$(notdir $(file))=$(ROOT)/$(file))
 
 handoff-top: handoff-core
@@ -161,7 +161,7 @@ handoff-top: handoff-core
 	  run RUN_SCRIPT=$(HANDOFF_SCRIPTS)/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$(corner) \
 	  HANDOFF_DB=6_final HANDOFF_DIR=$(HANDOFF_TOP) &&) true
 	$(call handoff_read,aradec_top,$(HANDOFF_TOP),$(HANDOFF_LOGS)/aradec_top)
-	$(call handoff_manifest,aradec_top,$(TOP_OUT)/6_final.odb,$(HANDOFF_TOP_COPIES))
+	$(call handoff_manifest,aradec_top,$(TOP_FINAL)/6_final.odb,$(HANDOFF_TOP_COPIES))
 
 # ============================================================================
 # Fault

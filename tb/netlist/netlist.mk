@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 CORE_NETLIST ?= $(ROOT)/build/aradec_core/results/$(PLATFORM)/aradec_core/eco/6_final.v
-TOP_NETLIST  ?= $(ROOT)/build/aradec_top/results/$(PLATFORM)/aradec_top/base/6_final.v
+TOP_NETLIST  ?= $(ROOT)/build/aradec_top/results/$(PLATFORM)/aradec_top/eco/6_final.v
 
 # Sources of the top in the top-level simulations
 NETSIM_TOP   ?= $(TOP_NETLIST)
