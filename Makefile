@@ -215,3 +215,4 @@ check-floorplan-fault: $(CORE_OUT)/3_place.odb
 -include formal/formal.mk
 -include flow/handoff/handoff.mk
 -include tb/netlist/netlist.mk
+-include flow/eco_metal/eco_metal.mk

@@ -223,6 +223,11 @@ software clears it by writing 0. When a write and an increment fall in the
 same ``hclk`` cycle, the write is done first and the increment then applies
 to the written value, so no error is lost.
 
+The late change, built as a metal-only ECO of the top, makes COUNT saturate:
+an increment at 0xFFFF without a write leaves it at 0xFFFF. Only the count
+enable sees the all-ones count, so a write of 0xFFFF in the same cycle as an
+increment still gives 0x0000.
+
 6 Memory BIST
 =============
 

@@ -1,0 +1,608 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# patch_cone.py
+# Changed logic cone of a module, as spare gates
+# ----------------------------------------------------------------------------
+
+import argparse
+import hashlib
+import json
+import random
+import re
+import sys
+
+parser = argparse.ArgumentParser(description="Find the logic that a patched module adds to a frozen netlist")
+parser.add_argument("--frozen", required=True, help="flat netlist of the frozen layout, as Yosys JSON")
+parser.add_argument("--frozen-synth", required=True, help="hierarchical netlist of the frozen synthesis")
+parser.add_argument("--patched", required=True, help="patched module mapped to NAND, NOR, MUX and NOT, as Yosys JSON")
+parser.add_argument("--module", required=True)
+parser.add_argument("--instance", required=True)
+parser.add_argument("--liberty", required=True, help="standard cell Liberty, for the cell functions")
+parser.add_argument("--tcl", required=True, help="patch for the ECO stage")
+parser.add_argument("--patterns", type=int, default=4096)
+args = parser.parse_args()
+
+WIDTH = args.patterns
+MASK = (1 << WIDTH) - 1
+PREFIX = args.instance + "/"
+
+# Spare masters that each generic gate goes to, with their pin names
+SPARE = {
+    "$_NAND_": ("sg13g2_nand2_1", {"A": "A", "B": "B"}, "Y"),
+    "$_NOR_": ("sg13g2_nor2_1", {"A": "A", "B": "B"}, "Y"),
+    "$_NOT_": ("sg13g2_inv_1", {"A": "A"}, "Y"),
+    "$_MUX_": ("sg13g2_mux2_1", {"A": "A0", "B": "A1", "S": "S"}, "X"),
+}
+
+
+def fail(message):
+    print(f"patch_cone.py: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# Patterns come in blocks of different bias, since a wide AND or OR of
+# evenly random bits is almost never true or false. Signatures only find
+# and check the patch: the equivalence proof is the sign-off's.
+BIASES = (0.5, 0.5, 0.25, 0.75, 0.05, 0.95, 0.01, 0.99)
+
+
+def variable(key):
+    seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
+    generator = random.Random(seed)
+    block = WIDTH // len(BIASES)
+    value = 0
+    for index, bias in enumerate(BIASES):
+        bits = sum(1 << position for position in range(block) if generator.random() < bias)
+        value |= bits << (index * block)
+    return value
+
+
+# ============================================================================
+# Cell functions from Liberty
+# ============================================================================
+
+def parse_liberty(path):
+    cells = {}
+    name = None
+    depth = 0
+    cell_depth = None
+    pin = None
+    pin_depth = None
+    for line in open(path):
+        text = line.strip()
+        match = re.match(r'cell\s*\(\s*"?([\w$]+)"?\s*\)', text)
+        if match and cell_depth is None:
+            name = match.group(1)
+            cells[name] = {"outputs": {}, "inputs": set(), "sequential": False}
+            cell_depth = depth
+        elif cell_depth is not None:
+            if re.match(r"(ff|latch|statetable|ff_bank|latch_bank)\s*\(", text) or "clock_gating_integrated_cell" in text:
+                cells[name]["sequential"] = True
+            match = re.match(r'pin\s*\(\s*"?([\w$]+)"?\s*\)', text)
+            if match and pin is None:
+                pin = match.group(1)
+                pin_depth = depth
+            match = re.match(r'direction\s*:\s*"?(\w+)"?', text)
+            if match and pin is not None:
+                if match.group(1) == "input":
+                    cells[name]["inputs"].add(pin)
+                else:
+                    cells[name]["outputs"].setdefault(pin, None)
+            match = re.match(r'function\s*:\s*"([^"]*)"', text)
+            if match and pin is not None:
+                cells[name]["outputs"][pin] = match.group(1)
+        depth += text.count("{") - text.count("}")
+        if pin is not None and depth <= pin_depth:
+            pin = None
+        if cell_depth is not None and depth <= cell_depth:
+            cell_depth = None
+    return cells
+
+
+class Expression:
+    def __init__(self, text):
+        self.tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[!'*&+|^()]", text)
+        self.position = 0
+        self.tree = self.parse_or()
+        if self.position != len(self.tokens):
+            fail(f"unread function '{text}'")
+
+    def peek(self):
+        return self.tokens[self.position] if self.position < len(self.tokens) else None
+
+    def take(self):
+        token = self.peek()
+        self.position += 1
+        return token
+
+    def parse_or(self):
+        node = self.parse_xor()
+        while self.peek() in ("+", "|"):
+            self.take()
+            node = ("or", node, self.parse_xor())
+        return node
+
+    def parse_xor(self):
+        node = self.parse_and()
+        while self.peek() == "^":
+            self.take()
+            node = ("xor", node, self.parse_and())
+        return node
+
+    def parse_and(self):
+        node = self.parse_unary()
+        while self.peek() in ("*", "&") or (self.peek() is not None and self.peek() not in ("+", "|", "^", ")")):
+            if self.peek() in ("*", "&"):
+                self.take()
+            node = ("and", node, self.parse_unary())
+        return node
+
+    def parse_unary(self):
+        if self.peek() == "!":
+            self.take()
+            return ("not", self.parse_unary())
+        node = self.parse_primary()
+        while self.peek() == "'":
+            self.take()
+            node = ("not", node)
+        return node
+
+    def parse_primary(self):
+        token = self.take()
+        if token == "(":
+            node = self.parse_or()
+            if self.take() != ")":
+                fail("unbalanced function")
+            return node
+        if token in ("0", "1"):
+            return ("const", MASK if token == "1" else 0)
+        if token is None:
+            fail("function ends early")
+        return ("pin", token)
+
+    def pins(self, node=None):
+        node = self.tree if node is None else node
+        if node[0] == "pin":
+            return {node[1]}
+        if node[0] == "const":
+            return set()
+        return set().union(*(self.pins(child) for child in node[1:]))
+
+    def evaluate(self, values, node=None):
+        node = self.tree if node is None else node
+        kind = node[0]
+        if kind == "pin":
+            return values[node[1]]
+        if kind == "const":
+            return node[1]
+        if kind == "not":
+            return ~self.evaluate(values, node[1]) & MASK
+        left = self.evaluate(values, node[1])
+        right = self.evaluate(values, node[2])
+        if kind == "and":
+            return left & right
+        if kind == "or":
+            return left | right
+        return left ^ right
+
+
+library = parse_liberty(args.liberty)
+functions = {}
+for cell_name, cell in library.items():
+    for pin, text in cell["outputs"].items():
+        if text is not None and not cell["sequential"]:
+            functions[(cell_name, pin)] = Expression(text)
+
+
+# ============================================================================
+# Netlists
+# ============================================================================
+
+def load_module(path, name=None):
+    data = json.load(open(path))["modules"]
+    if name is None:
+        tops = [key for key, module in data.items() if module.get("attributes", {}).get("top")]
+        name = tops[0] if tops else None
+    if name not in data:
+        fail(f"{path} has no module {name}")
+    return data[name]
+
+
+# Yosys gates, whose outputs are all Y
+GENERIC = {"$_NAND_", "$_NOR_", "$_NOT_", "$_MUX_", "$_AND_", "$_OR_", "$_BUF_"}
+
+
+def database_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+class Netlist:
+    def __init__(self, module):
+        self.module = module
+        self.driver = {}
+        self.loads = {}
+        self.names = {}
+        self.database = {}
+        self.bit_names = {}
+        for port_name, port in module["ports"].items():
+            for index, bit in enumerate(port["bits"]):
+                if port["direction"] == "input":
+                    self.driver[bit] = ("port", port_name, index)
+        for cell_name, cell in module["cells"].items():
+            directions = cell.get("port_directions", {})
+            for pin, bits in cell["connections"].items():
+                for bit in bits:
+                    if directions.get(pin) == "output" or (cell["type"] in GENERIC and pin == "Y"):
+                        self.driver[bit] = ("cell", cell_name, pin)
+                    else:
+                        self.loads.setdefault(bit, []).append((cell_name, pin))
+        for net_name, net in module["netnames"].items():
+            bits = net["bits"]
+            offset = net.get("offset", 0)
+            for index, bit in enumerate(bits):
+                if isinstance(bit, str):
+                    continue
+                key = net_name if len(bits) == 1 else f"{net_name}[{offset + index}]"
+                self.names[key] = bit
+                # The database escapes brackets that are part of a name
+                self.database[key] = database_name(net_name) if len(bits) == 1 else key
+                if not net.get("hide_name", 0):
+                    self.bit_names.setdefault(bit, []).append(key)
+
+
+frozen = Netlist(load_module(args.frozen))
+patched = Netlist(load_module(args.patched, args.module))
+
+
+# Port connections of the instance, from the frozen hierarchical netlist
+def instance_connections():
+    text = open(args.frozen_synth).read()
+    match = re.search(r"\n\s*\\?\S*" + re.escape(args.module) + r"\S*\s+" + re.escape(args.instance) + r"\s*\((.*?)\);", text, re.S)
+    if not match:
+        fail(f"no instance {args.instance} of {args.module} in {args.frozen_synth}")
+    connections = {}
+    for port, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\\\S+)*)\)", match.group(1)):
+        expression = expression.strip()
+        if expression.startswith("{"):
+            parts = [part.strip() for part in expression.strip("{} ").split(",")]
+        else:
+            parts = [expression]
+        bits = []
+        for part in reversed(parts):
+            part = part.lstrip("\\").strip()
+            width = len(patched.module["ports"][port]["bits"]) if len(parts) == 1 else 1
+            if width > 1 and not part.endswith("]"):
+                bits.extend(f"{part}[{index}]" for index in range(width))
+            else:
+                bits.append(part)
+        connections[port] = bits
+    return connections
+
+
+connections = instance_connections()
+
+
+def frozen_bit(name):
+    if name in frozen.names:
+        return frozen.names[name]
+    if re.fullmatch(r"\d+'[hbd][0-9a-fA-F]+", name):
+        return "0" if int(name.split("'")[1][1:], 16 if "'h" in name else 10) == 0 else "1"
+    fail(f"frozen netlist has no net {name}")
+
+
+# ============================================================================
+# Signatures
+# ============================================================================
+
+# Registers of the instance are matched by name. A register that resets
+# to one is kept inverted in a flop that only has a reset pin, as Yosys
+# maps it, so its stored value is the complement of the register's.
+def register_name(cell_name):
+    return cell_name.split("$")[0]
+
+
+def reset_to_one(cell_name):
+    match = re.search(r"\$_(?:S?DFFE?|DFFSRE?)_[NP][NP]([01])", cell_name)
+    return bool(match) and match.group(1) == "1"
+
+
+def frozen_inverted(cell_name, cell):
+    pins = cell["connections"]
+    return reset_to_one(cell_name) and "SET_B" not in pins and "SET" not in pins
+
+
+frozen_cells = frozen.module["cells"]
+patched_cells = patched.module["cells"]
+frozen_registers = {}
+for cell_name, cell in frozen_cells.items():
+    if cell_name.startswith(PREFIX) and library.get(cell["type"], {}).get("sequential") and "$_" in cell_name:
+        frozen_registers[register_name(cell_name[len(PREFIX):])] = cell_name
+
+frozen_signature = {}
+
+
+def signature_frozen(bit):
+    if bit in ("0", "x", "z"):
+        return 0
+    if bit == "1":
+        return MASK
+    if bit in frozen_signature:
+        return frozen_signature[bit]
+    stack = [bit]
+    while stack:
+        current = stack[-1]
+        if current in frozen_signature:
+            stack.pop()
+            continue
+        source = frozen.driver.get(current)
+        if source is None:
+            frozen_signature[current] = variable(f"undriven {current}")
+            stack.pop()
+            continue
+        if source[0] == "port":
+            frozen_signature[current] = variable(f"port {source[1]}[{source[2]}]")
+            stack.pop()
+            continue
+        _, cell_name, pin = source
+        cell = frozen_cells[cell_name]
+        expression = functions.get((cell["type"], pin))
+        if expression is None:
+            if cell_name.startswith(PREFIX) and "$_" in cell_name:
+                value = variable(f"register {register_name(cell_name[len(PREFIX):])}")
+                if frozen_inverted(cell_name, cell) != (pin in ("Q_N", "QN")):
+                    value = ~value & MASK
+            else:
+                value = variable(f"cell {cell_name}/{pin}")
+            frozen_signature[current] = value
+            stack.pop()
+            continue
+        inputs = {name: cell["connections"][name][0] for name in expression.pins()}
+        waiting = [input_bit for input_bit in inputs.values()
+                   if input_bit not in ("0", "1", "x", "z") and input_bit not in frozen_signature]
+        if waiting:
+            stack.extend(waiting)
+            continue
+        values = {name: signature_frozen(input_bit) for name, input_bit in inputs.items()}
+        frozen_signature[current] = expression.evaluate(values)
+        stack.pop()
+    return frozen_signature[bit]
+
+
+patched_signature = {}
+
+
+def evaluate_generic(kind, values):
+    if kind == "$_NAND_":
+        return ~(values["A"] & values["B"]) & MASK
+    if kind == "$_NOR_":
+        return ~(values["A"] | values["B"]) & MASK
+    if kind == "$_NOT_":
+        return ~values["A"] & MASK
+    if kind == "$_MUX_":
+        return (values["A"] & ~values["S"] | values["B"] & values["S"]) & MASK
+    if kind == "$_AND_":
+        return values["A"] & values["B"]
+    if kind == "$_OR_":
+        return values["A"] | values["B"]
+    if kind == "$_BUF_":
+        return values["A"]
+    fail(f"patched netlist holds {kind}, which has no spare")
+
+
+def signature_patched(bit):
+    if bit in ("0", "x", "z"):
+        return 0
+    if bit == "1":
+        return MASK
+    if bit in patched_signature:
+        return patched_signature[bit]
+    source = patched.driver.get(bit)
+    if source is None:
+        fail(f"patched net {bit} has no driver")
+    if source[0] == "port":
+        value = signature_frozen(frozen_bit(connections[source[1]][source[2]]))
+    else:
+        _, cell_name, pin = source
+        cell = patched_cells[cell_name]
+        if cell["type"].startswith("$_DFF"):
+            value = variable(f"register {register_name(cell_name)}")
+        elif cell["type"] in GENERIC:
+            value = evaluate_generic(cell["type"], {name: signature_patched(bits[0])
+                                                    for name, bits in cell["connections"].items() if name != "Y"})
+        else:
+            value = variable(f"cell {PREFIX}{cell_name.replace('.', '/')}/{pin}")
+    patched_signature[bit] = value
+    return value
+
+
+# ============================================================================
+# Points that differ
+# ============================================================================
+
+# Register data pins, clock-gate enables and outputs of the module
+points = []
+for cell_name, cell in patched_cells.items():
+    if cell["type"].startswith("$_DFF"):
+        register = register_name(cell_name)
+        if register not in frozen_registers:
+            fail(f"register {register} is new; a metal-only change adds no register")
+        frozen_name = frozen_registers[register]
+        frozen_cell = frozen_cells[frozen_name]
+        inverted = frozen_inverted(frozen_name, frozen_cell)
+        points.append((frozen_name, "D", cell["connections"]["D"][0], frozen_cell["connections"]["D"][0], inverted))
+    elif cell["type"] not in GENERIC:
+        frozen_name = PREFIX + cell_name.replace(".", "/")
+        if frozen_name not in frozen_cells:
+            fail(f"cell {frozen_name} of the patched module is not in the frozen netlist")
+        for pin, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(pin) == "input" and pin not in ("CLK", "C"):
+                points.append((frozen_name, pin, bits[0], frozen_cells[frozen_name]["connections"][pin][0], False))
+for register in frozen_registers:
+    if register not in {register_name(name) for name in patched_cells}:
+        fail(f"register {register} is gone from the patched module")
+for port_name, port in patched.module["ports"].items():
+    if port["direction"] == "output":
+        for index, bit in enumerate(port["bits"]):
+            points.append((f"port {connections[port_name][index]}", None, bit,
+                           frozen_bit(connections[port_name][index]), False))
+
+changed = []
+for frozen_name, pin, patched_bit, frozen_pin_bit, inverted in points:
+    wanted = signature_patched(patched_bit)
+    if inverted:
+        wanted = ~wanted & MASK
+    if wanted != signature_frozen(frozen_pin_bit):
+        if pin is None:
+            fail(f"output {frozen_name} changes, and only cell pins are reconnected")
+        changed.append((frozen_name, pin, patched_bit, inverted))
+if not changed:
+    fail("the patched module equals the frozen netlist")
+
+# ============================================================================
+# Frozen nets to reuse
+# ============================================================================
+
+# Nets of the instance and its connections. Clock nets are left out.
+candidates = {}
+clock_pins = {"CLK", "GCLK", "C"}
+
+
+def instance_bit(bit):
+    source = frozen.driver.get(bit)
+    if source and source[0] == "cell" and source[1].startswith(PREFIX):
+        return source[2] not in clock_pins
+    return any(cell.startswith(PREFIX) and pin not in clock_pins for cell, pin in frozen.loads.get(bit, []))
+
+
+connected = {frozen_bit(name) for port, names in connections.items()
+             if patched.module["ports"][port]["direction"] == "input" for name in names}
+for name, bit in frozen.names.items():
+    if bit in ("0", "1") or not (instance_bit(bit) or bit in connected):
+        continue
+    source = frozen.driver.get(bit)
+    if source is None:
+        continue
+    value = signature_frozen(bit)
+    rank = 0 if name.startswith(PREFIX) and source[0] == "cell" and "$_" in source[1] else 1
+    if frozen_cells.get(source[1], {}).get("type", "").startswith(("sg13g2_buf", "sg13g2_dlygate")):
+        rank = 2
+    best = candidates.get(value)
+    if best is None or (rank, len(name), name) < best[0]:
+        candidates[value] = ((rank, len(name), name), name, bit)
+
+# ============================================================================
+# Patch cone
+# ============================================================================
+
+gates = []
+built = {}
+
+
+def public_name(bit):
+    names = [name for name in patched.bit_names.get(bit, []) if not name.startswith("$")]
+    return min(names, key=len) if names else None
+
+
+def build(bit):
+    if bit in built:
+        return built[bit]
+    value = signature_patched(bit)
+    complement = ~value & MASK
+    source = patched.driver.get(bit)
+    if value in candidates:
+        result = ("net", candidates[value][1])
+    elif value == 0:
+        result = ("low", None)
+    elif complement in candidates:
+        # One inverter on a frozen net is the least that can make it
+        gates.append(("sg13g2_inv_1", {"A": ("net", candidates[complement][1])}, "Y", public_name(bit)))
+        result = ("gate", len(gates) - 1)
+    elif source is not None and source[0] == "cell" and patched_cells[source[1]]["type"] in SPARE:
+        cell = patched_cells[source[1]]
+        master, pin_map, output = SPARE[cell["type"]]
+        inputs = {pin_map[pin]: build(bits[0]) for pin, bits in cell["connections"].items() if pin in pin_map}
+        gates.append((master, inputs, output, public_name(bit)))
+        result = ("gate", len(gates) - 1)
+    else:
+        fail(f"patched net {public_name(bit) or bit} matches no frozen net and no spare gate drives it")
+    built[bit] = result
+    return result
+
+
+reconnections = []
+for frozen_name, pin, patched_bit, inverted in changed:
+    source = build(patched_bit)
+    if inverted:
+        fail(f"{frozen_name}/{pin} is stored inverted; the patch does not invert register data")
+    reconnections.append((frozen_name, pin, source))
+
+# ============================================================================
+# Check of the patch
+# ============================================================================
+
+# The patch on the frozen nets must give every changed point the patched
+# function on all patterns
+def patch_signature(source):
+    kind, reference = source
+    if kind == "net":
+        return signature_frozen(frozen.names[reference])
+    if kind == "low":
+        return 0
+    master, inputs, _, _ = gates[reference]
+    values = {pin: patch_signature(value) for pin, value in inputs.items()}
+    if master == "sg13g2_inv_1":
+        return ~values["A"] & MASK
+    if master == "sg13g2_nand2_1":
+        return ~(values["A"] & values["B"]) & MASK
+    if master == "sg13g2_nor2_1":
+        return ~(values["A"] | values["B"]) & MASK
+    return (values["A0"] & ~values["S"] | values["A1"] & values["S"]) & MASK
+
+
+for (frozen_name, pin, patched_bit, _), (_, _, source) in zip(changed, reconnections):
+    if patch_signature(source) != signature_patched(patched_bit):
+        fail(f"the patch at {frozen_name}/{pin} does not give the patched function")
+
+# ============================================================================
+# Patch for the ECO stage
+# ============================================================================
+
+# Every gate gets a net of its own, named after the patched net where it has
+# a name
+net_names = []
+used = set(frozen.database.values())
+for index, (master, inputs, output, name) in enumerate(gates):
+    net_name = PREFIX + (database_name(name) if name else f"eco_net_{index}")
+    while net_name in used:
+        net_name += "_eco"
+    used.add(net_name)
+    net_names.append(net_name)
+
+
+def tcl_source(source):
+    kind, reference = source
+    if kind == "gate":
+        return "{net {" + net_names[reference] + "}}"
+    if kind == "net":
+        return "{net {" + frozen.database[reference] + "}}"
+    return "{low {}}"
+
+
+lines = [f"# Written by patch_cone.py from {args.patched} against {args.frozen}", "set ::eco_gates {"]
+for index, (master, inputs, output, name) in enumerate(gates):
+    pins = " ".join(f"{pin} {tcl_source(source)}" for pin, source in sorted(inputs.items()))
+    lines.append(f"  {{{master} {output} {{{net_names[index]}}} {{{pins}}}}}")
+lines.append("}")
+lines.append("set ::eco_points {")
+for frozen_name, pin, source in reconnections:
+    lines.append(f"  {{{{{database_name(frozen_name)}}} {pin} {tcl_source(source)}}}")
+lines.append("}")
+with open(args.tcl, "w") as handle:
+    handle.write("\n".join(lines) + "\n")
+
+counts = {}
+for master, *_ in gates:
+    counts[master] = counts.get(master, 0) + 1
+print(f"patch_cone.py: {len(points)} points compared, {len(changed)} changed: "
+      + ", ".join(f"{name}/{pin}" for name, pin, _, _ in changed))
+print(f"patch_cone.py: {len(gates)} gates: " + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())))
