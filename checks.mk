@@ -36,12 +36,12 @@ mutants:
 # Constraints before routing
 # ============================================================================
 
-early-core: ci-flow
+early-core: $(CORE_OUT)/3_place.odb
 	signoff run signoff/aradec_core.toml --early $(CORE_OUT)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/core.early
 
 # The top is synthesized against views of the placed partition, which is
 # as far as CI takes it
-early-top: ci-flow
+early-top: $(CORE_OUT)/3_place.odb
 	$(MAKE) --no-print-directory synth-top VIEWS_SOURCE=3_place
 	signoff run signoff/aradec_top.toml --early $(TOP_SYNTH_NETLIST) -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/top.early
 
@@ -52,13 +52,14 @@ early-top: ci-flow
 # The partition's run stays in build/signoff, where the top's run finds it
 .PHONY: signoff signoff-core signoff-top
 
-signoff-core: gds-core
+signoff-core: eco-core
 	signoff run signoff/aradec_core.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: gds-top views-core
+signoff-top: eco-top views-core
 	signoff run signoff/aradec_top.toml -j $(SIGNOFF_JOBS)
 
-SIGNOFF_TARGETS = signoff-core signoff-top $(LAYOUT_CHECKS) $(LAYOUT_FAULTS) netlist-sims
+SIGNOFF_TARGETS = signoff-core signoff-top signoff-eco check-eco-xor check-eco-xor-fault \
+                  $(LAYOUT_CHECKS) $(LAYOUT_FAULTS) netlist-sims
 
 # Every level rebuilt as needed and judged, then the project's own scripts.
 # A failing target does not stop the others.
@@ -88,13 +89,41 @@ images:
 # Everything that CI runs
 # ============================================================================
 
+# Three lanes side by side, each a sequence of targets with its own thread
+# count: the sign-off groups that need only the sources, the mutants, and
+# the placed partition with the checks that read it. Each target's output
+# goes to its own log, printed after the lanes end. A failing target does
+# not stop the others.
+CI_OUT    = $(ROOT)/build/checks/ci
+CI_SOURCE = model-check bench reset-sim reset-sim-fault proofs proofs-fault
+CI_MUTANT = mutants
+CI_LAYOUT = ci-flow check-floorplan check-floorplan-fault scan-sim-placed early-core early-top
+
+define ci_lane
+	@for target in $(2); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$target $(3) > $(CI_OUT)/$$target.log 2>&1; then status=passed; else status=FAILED; fi; \
+	  echo "$$status $$target $$(( $$(date +%s) - start )) s" | tee $(CI_OUT)/$$target.status; \
+	done
+endef
+
+.PHONY: ci ci-source ci-mutant ci-layout
+
+ci-source:
+	$(call ci_lane,source,$(CI_SOURCE),SIGNOFF_JOBS=4)
+ci-mutant:
+	$(call ci_lane,mutant,$(CI_MUTANT),SIGNOFF_JOBS=6)
+ci-layout:
+	$(call ci_lane,layout,$(CI_LAYOUT),SIGNOFF_JOBS=4 CI_FLOW_CORES=4)
+
 ci:
-	@passed=0; failed=0; \
-	for target in model-check bench mutants reset-sim reset-sim-fault ci-flow check-floorplan check-floorplan-fault \
-	              scan-sim-placed early-core early-top; do \
-	  echo "=== $$target"; \
-	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "FAILED: $$target"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j3 ci-source ci-mutant ci-layout; \
+	  echo "lanes took $$(( $$(date +%s) - start )) s"
+	@for target in $(CI_SOURCE) $(CI_MUTANT) $(CI_LAYOUT); do \
+	  echo "=== $$target"; cat $(CI_OUT)/$$target.log; \
+	done
+	@echo "=== summary"; cat $(CI_OUT)/*.status
+	@passed=$$(cat $(CI_OUT)/*.status | grep -c '^passed'); \
+	  total=$$(echo $(CI_SOURCE) $(CI_MUTANT) $(CI_LAYOUT) | wc -w); \
+	  echo "$$passed of $$total passed"; test $$passed -eq $$total

@@ -16,11 +16,21 @@ gds   = "$core/results/ihp-sg13g2/aradec_core/eco/6_final.gds"
 
 [[macro]]
 name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "tb/models/sram_fault_plan.v"]
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "tb/models/sram_fault_plan.v", "tb/models/edge_row_order.v"]
 
 [[macro]]
 name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v", "tb/models/sram_fault_plan.v"]
+
+# ============================================================================
+# Benches
+# ============================================================================
+
+# The partition's BIST port, which the top-level bench reaches only through
+# the March C- controller
+[[extra_bench]]
+top   = "aradec_core_bist_tb"
+files = ["tb/aradec_core_bist_tb.sv"]
 
 # ============================================================================
 # Modes

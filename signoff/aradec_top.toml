@@ -17,8 +17,8 @@ views = "build/aradec_core_views"
 
 [files]
 synth = "$top/results/ihp-sg13g2/aradec_top/base/1_2_yosys.v"
-odb   = "$top/results/ihp-sg13g2/aradec_top/base/6_final.odb"
-gds   = "$top/results/ihp-sg13g2/aradec_top/base/6_final.gds"
+odb   = "$top/results/ihp-sg13g2/aradec_top/eco/6_final.odb"
+gds   = "$top/results/ihp-sg13g2/aradec_top/eco/6_final.gds"
 
 [[macro]]
 name = "aradec_core"
@@ -28,7 +28,7 @@ lib  = { slow = "$views/aradec_core_slow.lib", typical = "$views/aradec_core_typ
 
 [[macro]]
 name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "tb/models/sram_fault_plan.v"]
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "tb/models/sram_fault_plan.v", "tb/models/edge_row_order.v"]
 
 [[macro]]
 name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -47,7 +47,7 @@ lib  = { slow = "$views/aradec_core_slow.lib", typical = "$views/aradec_core_typ
 
 [[macro]]
 name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["build/eco/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "build/eco/tb/models/sram_fault_plan.v"]
+model = ["build/eco/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "build/eco/tb/models/sram_fault_plan.v", "build/eco/tb/models/edge_row_order.v"]
 
 [[macro]]
 name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // RM_IHPSG13_2P_512x32_c2_bm_bist.v
-// 512x32 two-port SRAM model with injectable faults
+// 512x32 two-port SRAM model, faults and read order check
 // ----------------------------------------------------------------------------
 module RM_IHPSG13_2P_512x32_c2_bm_bist (
   input         A_CLK,
@@ -98,6 +98,13 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     .B_BIST_WEN  (B_BIST_WEN & ~b_lost),
     .B_BIST_REN  (B_BIST_REN),
     .B_BIST_CLK  (B_BIST_CLK)
+  );
+
+  // Edge rows are read on port B in row-map order
+  edge_row_order u_order (
+    .clk     (B_CLK),
+    .read    (!B_BIST_EN && B_MEN && B_REN && !B_WEN),
+    .address (B_ADDR)
   );
 
   // Stuck read bits
