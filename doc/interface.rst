@@ -292,6 +292,27 @@ difference sets that SRAM's FAIL bit.
 
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
+6.4 Partition BIST port
+-----------------------
+
+While ``bist_en`` is high, each SRAM of a core takes one operation a cycle
+from ``bist_cmd``, whose fields are given in the following table. The
+256-word SRAMs (L and D) ignore an operation whose ADDR[8] is set, so the
+controller's 512-word sweep reaches them in its lower half only. A read
+that differs from the expected word sets that SRAM's bit of ``bist_fail``
+within 8 ``dec_clk`` cycles, and the bit holds until CLEAR.
+
+=====  =======  ==================================================
+Bits   Field    Meaning
+=====  =======  ==================================================
+8:0    ADDR     word address
+9      PORT     0 for port A, 1 for port B
+10     WRITE    write the word
+11     READ     read the word and compare it
+12     DATA     the written or expected word is 32 copies of this bit
+13     CLEAR    clear the FAIL bits
+=====  =======  ==================================================
+
 7 Resets
 ========
 
