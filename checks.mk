@@ -93,7 +93,8 @@ images:
 # count: the sign-off groups that need only the sources, the mutants, and
 # the placed partition with the checks that read it. Each target's output
 # goes to its own log, printed after the lanes end. A failing target does
-# not stop the others.
+# not stop the others. Each target runs without the lanes' job slots, since
+# the flow's stages are separate make goals that must run in order.
 CI_OUT    = $(ROOT)/build/checks/ci
 CI_SOURCE = model-check bench reset-sim reset-sim-fault proofs proofs-fault
 CI_MUTANT = mutants
@@ -102,7 +103,7 @@ CI_LAYOUT = ci-flow check-floorplan check-floorplan-fault scan-sim-placed early-
 define ci_lane
 	@for target in $(2); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$target $(3) > $(CI_OUT)/$$target.log 2>&1; then status=passed; else status=FAILED; fi; \
+	  if $(MAKE) --no-print-directory -j1 $$target $(3) > $(CI_OUT)/$$target.log 2>&1; then status=passed; else status=FAILED; fi; \
 	  echo "$$status $$target $$(( $$(date +%s) - start )) s" | tee $(CI_OUT)/$$target.status; \
 	done
 endef
