@@ -8,8 +8,11 @@
 # arrival over every register. The tree left one of them 0.55 ns early in
 # run 11 (g_slot[5].u_var/held[32]) and another 0.66 ns early in run 17b
 # (held[13]), both behind the read path's clock gate, so every port
-# register more than 0.35 ns ahead of the mean at the slow corner gets a
-# delay cell ahead of its clock pin, sized to bring it within 0.2 ns. The
+# register more than 0.45 ns ahead of the mean at the slow corner gets a
+# delay cell ahead of its clock pin, sized to bring it within 0.3 ns,
+# unless what it launches has no room for the delay. A threshold of 0.35 ns
+# in a first ECO of run 23 delayed the zero flags' copies, which launch the
+# worst setup path. The
 # port registers are those that capture an input at D, at the scan data
 # input (the first register of each chain, as held[13] was) or at the reset,
 # and those in the fan-in of an output.
@@ -50,10 +53,17 @@ dict for {name inst} $port_flops {
   }
   set clock_pin [get_pins "$name/CLK"]
   set arrival [get_property $clock_pin arrival_max_rise]
-  if { $arrival eq "" || $arrival eq "INF" || $mean - $arrival <= 0.35 } {
+  if { $arrival eq "" || $arrival eq "INF" || $mean - $arrival <= 0.45 } {
     continue
   }
-  set need [expr {$mean - 0.2 - $arrival}]
+  set need [expr {$mean - 0.3 - $arrival}]
+
+  # A later clock delays what the register launches
+  set launch [get_property [get_pins "$name/Q"] slack_max]
+  if { $launch ne "INF" && $launch < $need + 0.1 } {
+    utl::warn FLW 946 [format "%s clock arrival %.3f ns left, its launch slack is %.3f ns" $name $arrival $launch]
+    continue
+  }
   set cell sg13g2_dlygate4sd1_1
   if { $need > 0.3 } {
     set cell sg13g2_dlygate4sd2_1
