@@ -124,12 +124,6 @@ export SKIP_GATE_CLONING = 1
 # the clock tree and timing repair have put on partition outputs
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/antennas.tcl
 
-# Run 24 left 67 overflows in a few tiles of the horizontal channel beside
-# the loader, where its input hold cells sit, and global routing stopped
-# there (GRT-0116). The top's routing is sparse elsewhere (12% of the
-# capacity), so the detailed router is left to resolve them.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-
 # The incremental global route after the flow's repair stopped with
 # GRT-0232 though the first route had no overflow. The top repairs slew,
 # capacitance and timing after the clock tree instead, with margins for
