@@ -33,6 +33,10 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 19    aradec_top, 5558a6d        trial        \-               -0.794    -1.40      -0.201    \-         \-     4269.6 x 2952.2
 20    aradec_top, 66e30de        sign-off     \-               -0.064    -0.06      -1.058    0          0 rte  4550.9 x 3133.6
 21    aradec_top, fdc4981        sign-off     \-               -0.021    -0.02      -0.177    0          0 rte  4550.9 x 3133.6
+22    aradec_top, 2e24179        sign-off     \-               -0.514    -0.82      -0.172    0          0 rte  4550.9 x 3133.6
+22e   aradec_top, 23e996d        ECO trial    \-               -0.393    -0.79      -0.082    0          0 rte  4550.9 x 3133.6
+23    aradec_core, d7b4643       ECO          36,865 synth     -0.393    -5.06      -0.045    0          0 rte  2245.4 x 1496.9
+24    aradec_top, 5a5441e        global rte   \-               +0.44     \-         -0.01     67         \-     4550.9 x 3133.6
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -128,3 +132,17 @@ hold figure the worst of every mode and corner. Trials 20t and 20A stopped
 at global routing and trial 20u reached the final database on run 17b's
 views before its ECO; they are named in that record only.
 
+Runs 22 to 24 are the closure pass (record "Closure pass, runs 22 to 24").
+Run 22 is the top built from synthesis at commit 2e24179 on run 17b's views,
+on 4 threads, with its GDS streamed at the platform's cell LEF (the
+filler LEF of that commit defined two cells twice), and judged by
+sign-off's corners, parasitics, slack, clocks, electrical, antenna and
+routing groups only. Run 22e is the top ECO stage of commit 23e996d on run
+22's final database, judged by the same groups. Run 23 is the partition
+built from synthesis at commit d7b4643 on 8 threads, whose ECO and views
+ran with the ECO scripts of commit 5a5441e and the platform's cell LEF for
+the GDS; its figures are sign-off's. Run 24 is the top at commit 5a5441e on
+views of run 23 before its ECO, on 8 threads; global routing stopped with
+67 overflows (``GRT-0116``), and its WNS and hold are the estimates after
+the tree. Their TNS is the functional mode's setup total, and their hold
+figure the worst of every mode and corner.

@@ -10,56 +10,65 @@ JTAG TAP.
 
 ![Routed partition](runs/aradec_core_routed.png)
 
-The design is not signed off. Both levels were taken to a routed, filled GDS
-in a first full pass (runs 11 and 12) and judged by `signoff`. A second pass
-on the outlines frozen at the RTL freeze built the partition again with
-corner-scaled wire estimates and a second setup repair after hold, then its
-ECO stage (run 17b), and the top again on that partition's views with
-corner-scaled estimates after its clock tree, input hold pads sized from
-fresh slack, wider side margins and a lower placement density (run 20), and
-with one test-clock offset at every copy of the decode clock's root mux
-(run 21).
-The checks that still miss are listed in `signoff/pending` with their
-figures. The RTL is frozen (section below).
+The design is not signed off, and release 1.0 has not been made. Both
+levels were taken to a routed, filled GDS and judged by `signoff` in three
+passes. The closure pass (runs 22 to 24, record "Closure pass, runs 22 to
+24") built the partition again with each variable unit holding its own
+copy of the scheduler's row flags, wire estimates fitted to extraction,
+long clock wires split, wide fillers and TopMetal2 fill (run 23), and
+tried the top with a two-cell ready select in the loader, more hold on
+`scan_en` and a new ECO stage of its own (run 22 on run 17b's views and its
+ECO; run 24, on run 23's views, stopped at global routing). The late change
+(a saturating frame-error counter) is built as a metal-only ECO on spare
+cells with its own sign-off configuration, and the hand-off views of both
+levels build and read back. The checks that still miss are listed in
+`signoff/pending` with their figures. The RTL is frozen (section below).
 
 ## Targets and results
 
-Bench and mutant figures are from the clean-checkout CI run of commit
-`3a93e40` (11 of 11 targets passed; mutants caught 29 of 30 and 20 of 20 at the top, 27 of 30 and 19 of 20 in the partition, with the same survivors as at `c958e40`). Layout and sign-off figures of record are from runs 17b
-(partition, commit `c01df42`) and 21 (top, commit `fdc4981`, on run 17b's
-views) of the run table in `runs/`; their sign-off runs left out the RTL and
-bench groups, the mutants and the DRC deck, which run 15 and 16 figures
-cover where a row says so.
+Bench, coverage and mutant figures are from the clean-checkout CI run of
+commit `5a5441e` (13 of 13 targets passed). Layout and sign-off figures of
+the partition are from run 23 (commit `d7b4643`, its ECO scripts at
+`5a5441e`), whose sign-off run left out the bench, coverage, mutants,
+gate-level, RTL and DRC groups; those of the top are from run 21 (commit
+`fdc4981`, on run 17b's views), with the closure pass's trial of the top
+ECO (run 22e) named where it differs. The run table in `runs/` lists every
+run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles` |
-| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles` |
+| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, CI at `5a5441e` |
+| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, CI at `5a5441e` |
 | Decoded throughput | >= 73.7 Mb/s | 91.2 Mb/s | 1,024 bits / 1,293 cycles at 115.2 MHz |
-| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles` |
-| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition) | `make ci` |
-| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench) | `make ci` |
-| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 29, 20 / 27, 19 | `make ci` |
-| Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 16 and 15 (not run on 17b and 20) |
-| Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,853 | sign-off `size`, run 17b |
-| Partition setup WNS, slow corner | >= 0 | -0.297 ns, 84 endpoints (open; run 15: -0.319 ns) | sign-off `slack`, run 17b |
-| Partition hold WNS, all corners | >= 0 | +0.017 ns (run 15: -0.015 ns) | sign-off `slack`, run 17b |
-| Partition slew / capacitance | within limits | 4 / 3 pins over (open; run 15: 7 / 8) | sign-off `electrical`, run 17b |
-| Partition clocks | pass | port skew 0.657 ns at one of 596 port registers, clock-pin slew 163 ps at 6 pins (open; run 15 passed) | sign-off `clocks`, run 17b |
-| Partition power, static drop | reported; drop within limit | 72.9 mW on the workload; drop 0.024% | sign-off `power`, `ir`, run 17b |
-| Partition outline and utilization | 1.5:1 at 50% | 1.500:1, 51.3% of the rows (run 15 on the old outline: 59.2%) | `make check-clock-tree`, run 17b |
-| Partition routing and antennas | clean | clean | sign-off `routing`, `antenna`, run 17b |
-| Partition DRC / LVS | clean | density deck of run 17b: Activ 33.67% against 35% and TopMetal2 0% (open), TopMetal1 29.91% and Metal1 to Metal5 met; every other rule clean in run 15; LVS clean | kit's density deck, sign-off `lvs`, run 17b; sign-off `drc`, run 15 |
-| Top setup / hold WNS | >= 0 | -0.021 ns / -0.177 ns, both at the loader's ready register (open; run 20: -0.064 / -1.058 ns, run 16: -0.930 / -0.613 ns) | sign-off `slack`, run 21 |
-| Top clocks | pass | pass: port skew 0.318 ns (decode clock, limit 0.5), 0.526 ns (test clock, limit 1.5), clock-pin slew 111 ps (run 20: test-clock skew 2.284 ns) | sign-off `clocks`, run 21 |
-| Top slew, capacitance, static drop | within limits | pass; static drop 0.45% (limit 0.96%) | sign-off `electrical`, `ir`, run 21 |
+| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, CI at `5a5441e` |
+| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition) | `make ci` at `5a5441e` |
+| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench) | `make ci` at `5a5441e` |
+| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 29, 20 / 29, 19; the three survivors are proved to change no port | `make ci` and `make proofs` at `5a5441e` |
+| Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 16 and 15 (not run since) |
+| Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,865 (run 17b: 36,853) | sign-off `size`, run 23 |
+| Partition setup WNS, slow corner | >= 0 | -0.393 ns, 28 endpoints, TNS -5.06 ns (open; run 17b: -0.297 ns at 84) | sign-off `slack`, run 23 |
+| Partition hold WNS, all corners | >= 0 | -0.045 ns, 24 endpoints (open; run 17b: +0.017 ns) | sign-off `slack`, run 23 |
+| Partition slew / capacitance | within limits | pass (run 17b: 4 / 3 pins over) | sign-off `electrical`, run 23 |
+| Partition clocks | pass | pass (run 17b: port skew 0.657 ns, clock-pin slew 163 ps) | sign-off `clocks`, run 23 |
+| Partition power, static drop | reported; drop within limit | 74.5 mW on the workload; static drop 0.02% | sign-off `power`, `ir`, run 23 |
+| Partition outline and utilization | 1.5:1 at 50% | 1.500:1, 51.3% of the rows | `make check-clock-tree`, run 17b (not run on run 23) |
+| Partition routing and antennas | clean | clean | sign-off `routing`, `antenna`, run 23 |
+| Partition parasitics | every loaded net | one tie net of a spare group with partial parasitics (open) | sign-off `parasitics`, run 23 |
+| Partition density | every density rule | pass: Activ 36.10%, TopMetal2 38.28%, TopMetal1 29.91%, Metal1 45.01% (run 17b: Activ 33.67%, TopMetal2 0%) | kit's density deck, run 23 |
+| Partition DRC / LVS | clean | DRC group not run on run 23 (every other rule clean in run 15); LVS clean (11 of 11 items) | sign-off `lvs`, run 23 |
+| Top setup / hold WNS | >= 0 | -0.021 ns / -0.177 ns, both at the loader's ready register (open; run 22e: -0.393 / -0.082 ns) | sign-off `slack`, run 21 |
+| Top clocks | pass | pass: port skew 0.318 ns (decode clock, limit 0.5), 0.526 ns (test clock, limit 1.5), clock-pin slew 111 ps | sign-off `clocks`, run 21 (run 22e passes) |
+| Top slew, capacitance, static drop | within limits | pass; static drop 0.45% of the top's own power (limit 0.96%) | sign-off `electrical`, `ir`, run 21 |
 | Top structure, crossings, macros, routing | pass | pass | sign-off, run 21 |
-| Top antennas | clean | one net at ratio 249 against 200 (open; run 20 clean) | sign-off `antenna`, run 21 |
-| Top DRC / LVS | clean | DRC: no verdict (open, a `tool:` row: the command's extra deck does not fit this machine, flat at two jobs or split at four); density deck of run 16 fails Activ 33.85% and TopMetal1 19.17%, well deck clean; the own stand-in `make check-drc-top` (the kit's decks in deep mode) was not run on the top. LVS: the top compares clean (71,754 instances); the partition not yet shown clean (open) | sign-off `drc` run 16, `lvs` run 21 |
+| Top antennas | clean | clean in runs 22 and 22e (run 21: one net at ratio 249) | sign-off `antenna`, run 22e |
+| Top DRC / LVS | clean | DRC: no verdict from the command (open, a `tool:` row: its extra deck does not fit this machine); the own stand-in's extra deck on run 21 with each partition as its outline and pins: 292 rules, no marker (DRCMAIN). LVS: the top compares clean (71,754 instances); the partition not yet shown clean by its own sign-off | `make check-drc-top-extra`, sign-off `lvs`, run 21 |
+| Late change, base layers | no difference | none on 256 layers (a moved cell fails) | `make check-eco-xor`, on a copy of run 21 |
+| Late change sign-off | SIGNOFF PASS | 26 groups pass; slack, antenna, LVS and levels fail as run 21 does; DRC not run | `signoff/aradec_top_eco.toml` on a copy of run 21 |
+| Hand-off views | every view loads | pass, setup and hold equal sign-off's | `make handoff`, runs 17b and 21 |
 | Decap share, both levels | >= 4% of cell area | 4.48% (partition), 4.49% (top) | `make check-decap`, runs 17b and 21 |
 | Spare groups, one per 150 um square | every square served | 131 (partition), 24 (top), all served | `make check-spares`, runs 17b and 21 |
-| TopMetal2 side-by-side spacing (TM2.bR) | >= 5 um | no violation | `make check-tm2`, runs 17b and 21 |
-| Flat timing across the hierarchy | >= 0 | setup -0.317 ns, hold -1.062 ns (func, slow), hold -0.870 ns (shift, slow) (open) | `make check-flat-timing`, runs 17b and 21 |
+| TopMetal2 spacing and fill | TM2.bR, fill under lines | no violation; with run 17b's partition filled as run 23 is, 51,520 squares all under a line | `make check-tm2`, runs 17b and 21 |
+| Flat timing across the hierarchy | >= 0 | setup -0.317 ns, hold -0.178 ns (capture, fast), as the levels' own sign-off, and -0.053 ns seen flat only (open) | `make check-flat-timing`, runs 17b and 21 |
 | Scan shift through every chain | all chains | 20 chains, 46,597 flops, pass | `make scan-sim-top`, runs 17b and 21 |
 | Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 17b and 21 |
 | BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles | `make bist-netlist`, runs 17b and 21 |
@@ -85,47 +94,64 @@ Closed: the specification and interface documents, the reference model and
 its vectors, the RTL of every unit, the testbench and its coverage, the
 constraints of all four modes at both levels, scan stitching with one clock
 per chain, clock trees with latency trims at the top, routing and GDS of
-both levels, the partition's ECO stage and its density fill, a partition
-abstract that does not change with the partition's routing, the top's
-[[allow]] and [[crossing]] lists, the top's slew, capacitance, static drop,
-routing and gate-level runs, and the project's own checks (below), each
-with a target that must fail on a damaged input.
+both levels, the ECO stages of both levels, the partition's density fill
+with TopMetal2 under the top's lines, a partition abstract that does not
+change with the partition's routing, the top's [[allow]] and [[crossing]]
+lists, the metal-only ECO of the late change with its XOR of the base
+layers, the hand-off views with their read-back, the integration notes
+(`doc/integration.rst`), proofs for the three mutants that change no port,
+and the project's own checks (below), each with a target that must fail on
+a damaged input.
 
-Open (each is a row of `signoff/pending`): the partition's last setup
-miss (-0.297 ns after one ECO round, on the path from the scheduler's zero
-flag into the lane inputs, which the global-route estimates read 0.76 ns
-too well), a few slew and capacitance pins of the ECO, one port register's
-skew and six clock pins' slew, and its Activ (33.67%) and TopMetal2
-densities (TopMetal2 belongs to the top's supply lines over it); at the
-top, setup and hold at the loader's ready register, whose input budget
-leaves a narrow window, a shift-mode hold miss on a BIST scan enable and
-one antenna net (figures of the run of record in the table); the top's DRC, which the
-command cannot finish on this machine (its extra deck took more than the
-48 GB of memory both flat and split), so that item is a `tool:` row, and
-whose own stand-in (`make check-drc-top`, the kit's runner in deep mode,
-seen to fail on a damaged case) agreed with the command on the partition's
-main and density decks but had not finished the extra deck there after 5
-hours and was not run on the top; the top's levels and LVS items, which
-wait for the partition's own sign-off; flat timing across both levels,
-whose port-path hold misses come from a reference mean that counts the
-partitions' registers; and the metal-only ECO of the late change, which is
-not started.
+Open (each is a row of `signoff/pending`, with its figures): the
+partition's sign-off items of run 23 that still miss (table above); at the
+top, the loader's and the scan enable's hold and setup at the fast and slow
+corners after the full reroute of the top's ECO (run 22's trial), and run
+24, which stopped at global routing with 67 overflows in the horizontal
+channel beside the loader; the top's DRC, which the command cannot finish
+on this machine (its extra deck needs more than the 48 GB of memory both
+flat and split), so that item is a `tool:` row; the top's levels and LVS
+items, which wait for the partition's own sign-off; flat timing across both
+levels; and the ECO's sign-off on the final top, which waits for the top.
+Release 1.0 (a clean-checkout `make signoff` with every level signed off)
+is not made.
 
-Known weaknesses: four partition mutants survive (a BIST collar range flip,
-which moves D's sweep by 256 steps with the same operations, reads and
-fail bit at the top's ports, and three, a row-map slot bit, the APP write
-group's reset and the LLR loader's shift enable, that lockstep runs of the
-whole bench found to change no port, which is evidence, not a proof), and
-one top mutant (the CTRL hold register's reset): a formal equivalence run
-of the real and mutated `cfg_sync` (SymbiYosys, PDR), made outside the
-repository, proved them equal while `test_mode` is constant and found a
-difference only when `test_mode` toggles during a reset, which the
-interface forbids. The DRC stand-in's time-out lives in its own process: when that process
-was killed from outside, the kit's runner went on until it was stopped by
-hand. The top's gate-level runs simulate the partitions by
-their RTL, since the partition has no netlist model in the top's sign-off
-configuration; the partition's own gate-level runs cover its netlist. The
-netlist benches repeat declarations of the main bench.
+Known weaknesses: the partition's worst setup path runs from a zero-flag
+copy through the variable unit's about 5 ns of logic and the crossbar into
+a lane, and stays the longest after the fan-out was removed. The east
+partitions' output queue into the merger's `in_beat` registers misses hold
+by up to 0.053 ns at the fast corner in flat timing alone, because the
+partition's timing view has one clock-to-output arc for setup and hold.
+The partition's TopMetal2 fill lies under the top's supply lines, which the
+kit's deck accepts and a stricter deck may not. The late change still
+wraps when a write of 0xFFFF meets an increment in the same cycle. The
+partition BIST bench that catches the collar's range flip is an extra
+bench, which the sign-off's bench group does not run. The DRC stand-in's
+extra deck runs on the top with each partition's interior replaced by its
+outline and pins, so shapes of the top near a partition's interior are
+checked by the main deck only. The DRC stand-in's time-out lives in its
+own process. The top's gate-level runs simulate the partitions by their
+RTL; the partition's own gate-level runs cover its netlist. The netlist
+benches repeat declarations of the main bench. The ECO's sign-off
+configuration copies the top's and must be kept with it.
+
+## Mutants and proofs
+
+Two mutants that survived the top-level bench are now caught: a row-map slot
+bit by a check of the repetition rows' read order in the SRAM model, and the
+BIST collar's range flip by a partition bench that drives `bist_cmd`
+directly. Three change no port, which SymbiYosys proofs on the real and the
+patched unit show (`make proofs`; details in `formal/proofs.rst`). The
+following table gives what each proves and under which assumptions.
+
+| Proof | Change | Proved equal | Assumptions |
+|---|---|---|---|
+| `cfg_sync_hold` | CTRL hold register of MAX_ITER without reset | `cfg_max_iter`, `cfg_early_stop` | `test_mode` static |
+| `sched_write_group` | APP write group of the scheduler without reset | every output; `app_write_group` wherever `app_write` is high | none |
+| `load_shift` | loader's shift register loaded on every read-clock edge | every output; `llr_q_prev` wherever a lane takes it | `dec_rst_n` at power-up, `scan_en` low |
+
+The readers named in the last two (the APP array's write-gated clock gates,
+the lanes' chain-input registers) are taken from the RTL, not proved.
 
 ## Use
 
@@ -133,29 +159,40 @@ The one test command, which CI runs, is
 
     make ci
 
-It regenerates the model's files and compares them, runs the sign-off
-command's `lock`, `design`, `bench`, `coverage` and `mutants` groups on both
-levels, the four-state reset simulation, takes the partition through global
-placement, checks the floorplan and the scan chains, simulates the placed
-partition's chains, and runs `signoff run --early` on both levels.
+It runs three lanes side by side at pinned thread counts, each target
+logged apart: the model's files regenerated and compared, the sign-off
+command's `lock`, `design`, `bench` and `coverage` groups on both levels,
+the four-state reset simulation and its fault case, and the proofs
+(`make proofs`, `make proofs-fault`); the `mutants` group on both levels;
+and the partition placed, its floorplan and scan checks with their fault
+cases, the placed partition's chains simulated and `signoff run --early`
+on both levels. A clean checkout of commit `5a5441e` with an empty HOME
+passed 13 of 13 targets in 2,664 s, beside a partition route on 8 threads
+(the serial run of commit `3a93e40` took about 3,100 s).
 
     make signoff
 
-rebuilds both levels to GDS (hours), runs `signoff` on each, then the
-project's own checks: decap share, spare groups, outline and clock figures,
-TopMetal2 spacing, flat timing across the hierarchy, scan shift through
-every chain, the four-state reset simulation on the netlists and BIST from
-the TAP on the netlists of all levels. Stages rerun when the content of
-their inputs changes. Other targets: `make place-core`, `make gds-core`,
-`make eco-core` (the partition's ECO stage, whose final database and GDS
-the views, the top and sign-off read), `make views-core`, `make gds-top`,
-`make images`.
+rebuilds both levels to GDS with their ECO stages (hours), runs `signoff`
+on each, builds the metal-only ECO of the late change and runs its own
+sign-off and the base-layer XOR with its fault case, then the project's own
+checks: decap share, spare groups, outline and clock figures, TopMetal2
+spacing, flat timing across the hierarchy, scan shift through every chain,
+the four-state reset simulation on the netlists and BIST from the TAP on
+the netlists of all levels. Stages rerun when the content of their inputs
+changes. Other targets: `make place-core`, `make gds-core`, `make eco-core`
+(the partition's ECO stage, whose final database and GDS the views, the top
+and sign-off read), `make views-core`, `make gds-top`, `make eco-top` (the
+top's ECO stage, whose results are the top's final ones), `make eco-metal`
+(the late change on spare cells), `make check-eco-xor`, `make handoff` (the
+hand-off views of both levels, each read back, with a manifest),
+`make check-drc-top-main` and `make check-drc-top-extra` (the own DRC
+stand-in of the top), `make proofs` and `make images`.
 
 The project needs the tools of this machine: `signoff` (the project's
 sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
-OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the
-IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and is not
-committed.
+OpenROAD, Verilator, Icarus Verilog, SymbiYosys, KLayout, Python 3 with
+NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result
+and is not committed.
 
 ## Layout of the repository
 
@@ -167,6 +204,8 @@ committed.
 | `tb/` | self-checking testbench, SRAM models, netlist simulations |
 | `tests/cases/` | reference vectors written by `model/make_cases.py` and `model/make_boundary_case.py` |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Tcl flow library, per-block flow settings, ECO stage, own checks |
+| `flow/` | Tcl flow library, per-block flow settings, ECO stages, hand-off, own checks |
+| `eco/` | the late change as a patch of the frozen RTL and bench |
+| `formal/` | proofs that three mutations change no port, with their harnesses |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | run table, run records and layout pictures |
