@@ -61,7 +61,7 @@ run.
 | Top slew, capacitance, static drop | within limits | pass; static drop 0.45% of the top's own power (limit 0.96%) | sign-off `electrical`, `ir`, run 21 |
 | Top structure, crossings, macros, routing | pass | pass | sign-off, run 21 |
 | Top antennas | clean | clean in runs 22 and 22e (run 21: one net at ratio 249) | sign-off `antenna`, run 22e |
-| Top DRC / LVS | clean | DRC: no verdict from the command (open, a `tool:` row: its extra deck does not fit this machine); the own stand-in's extra deck on run 21 with each partition as its outline and pins: 292 rules, no marker (DRCMAIN). LVS: the top compares clean (71,754 instances); the partition not yet shown clean by its own sign-off | `make check-drc-top-extra`, sign-off `lvs`, run 21 |
+| Top DRC / LVS | clean | DRC: no verdict from the command (open, a `tool:` row: its extra deck does not fit this machine); the own stand-in's extra deck on run 21 with each partition as its outline and pins: 292 rules, no marker; its main and density decks on run 21's merged GDS (4.1 h): 3 of 598 rules broken, Activ 32.50% (AFil.g, with run 17b's partitions) and 32 off-grid TopMetal2 shapes of the top's supply (drawing and pin). LVS: the top compares clean (71,754 instances); the partition not yet shown clean by its own sign-off | `make check-drc-top-main` and `check-drc-top-extra`, sign-off `lvs`, run 21 |
 | Late change, base layers | no difference | none on 256 layers (a moved cell fails) | `make check-eco-xor`, on a copy of run 21 |
 | Late change sign-off | SIGNOFF PASS | 26 groups pass; slack, antenna, LVS and levels fail as run 21 does; DRC not run | `signoff/aradec_top_eco.toml` on a copy of run 21 |
 | Hand-off views | every view loads | pass, setup and hold equal sign-off's | `make handoff`, runs 17b and 21 |
