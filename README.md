@@ -132,7 +132,8 @@ outline and pins, so shapes of the top near a partition's interior are
 checked by the main deck only. The DRC stand-in's time-out lives in its
 own process. The top's gate-level runs simulate the partitions by their
 RTL; the partition's own gate-level runs cover its netlist. The netlist
-benches repeat declarations of the main bench. The ECO's sign-off
+benches repeat declarations of the main bench, and the proofs' harnesses
+repeat the port and register declarations of the units they copy. The ECO's sign-off
 configuration copies the top's and must be kept with it.
 
 ## Mutants and proofs
