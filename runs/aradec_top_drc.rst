@@ -11,7 +11,8 @@ table or report, an error line, a time-out or a memory limit. Both parts
 were run on the merged GDS of run 21
 (``build/aradec_top_21/results/ihp-sg13g2/aradec_top/base/6_final.gds``,
 top cell ``aradec_top``, four placements of run 17b's partition). The top
-fails the main part on two rules and passes the extra part.
+fails the main part on its Activ density and on TopMetal2 shapes off the
+5 nm grid, and passes the extra part.
 
 Parts
 =====
@@ -54,33 +55,36 @@ Runs
 ====
 
 Both parts ran beside two place-and-route jobs, with one thread per job.
-The main part was started as the command of its target
-(``drc_deep.py --part main --mp 2``, time-out 8 h, memory limit 20 GB), the
-extra part as ``make check-drc-top-extra DRC_JOBS=1 DRC_HOURS=10`` with
-``TOP_GDS`` set to the run's GDS. Time and memory are listed in the
-following table.
+The main part was started as the command of its target (``drc_deep.py
+--part main --mp 2``, time-out 8 h, memory limit 20 GB). The extra part ran
+twice with ``TOP_GDS`` set to the run's GDS, first as ``make
+check-drc-top-extra DRC_JOBS=1 DRC_HOURS=10`` and then, with the scripts in
+their final form, at ``DRC_JOBS=2``, with the same result. Time and memory
+are listed in the following table.
 
 ======================  ==============  ==========  ===========  ======================
-Part                    Jobs x threads  Wall time   Largest job  All jobs, 30 s samples
+Part                    Jobs x threads  Wall time   Largest job  All jobs, sampled
 ======================  ==============  ==========  ===========  ======================
 Derived top             1 x 1           100 s       0.5 GB       \-
 Main and density        2 x 1           4 h 08 min  7.7 GB       7.6 GB
 Extra                   1 x 1           1 h 34 min  1.0 GB       1.0 GB
+Extra, second run       2 x 1           1 h 27 min  1.0 GB       1.3 GB
 ======================  ==============  ==========  ===========  ======================
 
-The two parts can run together at three threads in about 8.7 GB, so the
-top has a verdict about 4 h 10 min after its GDS. The longest tables of the
-main part were density (74 min), angle (65 min), nwell (43 min), the
-GatPoly and Activ filler tables (43 and 32 min, which the deck tiles above
-1 mm2 at one thread), nbulay (23 min) and offgrid (21 min). The front-end
-tables took up to five times as long as on the partition alone (nwell 43
-against 9 min). The deck derives the p-well as the die's extent less the
-n-wells, one polygon over the whole die in the top cell, which likely keeps
-deep mode from sharing the four placements in those tables. A traced run of
-the extra deck spent over half an hour in one derivation (N+ Activ against
-abutted p-well ties, where the tie strips of each row merge into one long
-polygon) and had done 65% of it when it was stopped. A flat run was slower
-in the same step and was stopped too.
+The main part and the first extra run overlapped, and the two parts fit
+together in three threads and about 8.7 GB, so the top has a verdict about
+4 h 10 min after its GDS. The longest tables of the main part were density
+(74 min), angle (65 min), nwell (43 min), the GatPoly and Activ filler
+tables (43 and 32 min, which the deck tiles above 1 mm2 at one thread),
+nbulay (23 min) and offgrid (21 min). The front-end tables took up to five
+times as long as on the partition alone (nwell 43 against 9 min). The deck
+derives the p-well as the die's extent less the n-wells, one polygon over
+the whole die in the top cell, which likely keeps deep mode from sharing
+the four placements in those tables. A traced run of the extra deck spent
+over half an hour in one derivation (N+ Activ against abutted p-well ties,
+where the tie strips of each row merge into one long polygon) and had done
+65% of it when it was stopped. A flat run was slower in the same step and
+was stopped too.
 
 Main part
 =========
@@ -116,21 +120,28 @@ listed in the following table. GatPoly, TopMetal1 and TopMetal2 have only
 global rules in the kit's deck. The windowed rules for Activ (``AFil.g2``,
 ``AFil.g3``: 25% to 65%) and Metal1 to Metal5 (``M1Fil.h`` to ``M5Fil.k``:
 25% to 75%), on 800 um windows in 400 um steps, found no window outside
-their limits. The deck reports no figure for a window that passes.
+their limits. The deck prints no figure for a window that passes, so the
+window column was read in a separate KLayout session from the merged layer
+(drawing and fill) over the same 77 windows. Its global figures agree with
+the deck's within 0.01%.
 
-=========  ========  ===========  ====================
-Layer      Density   Limits       Run 16 (sign-off)
-=========  ========  ===========  ====================
-Activ      32.50%    35% to 55%   33.85%
-GatPoly    19.06%    from 15%     \-
-Metal1     43.07%    35% to 60%   \-
-Metal2     41.36%    35% to 60%   \-
-Metal3     42.84%    35% to 60%   \-
-Metal4     40.12%    35% to 60%   \-
-Metal5     43.98%    35% to 60%   \-
-TopMetal1  28.54%    25% to 70%   19.17%
-TopMetal2  60.56%    25% to 70%   \-
-=========  ========  ===========  ====================
+=========  ========  ===================  ===========  =================
+Layer      Global    Windows (800 um)     Limits       Run 16 (sign-off)
+=========  ========  ===================  ===========  =================
+Activ      32.50%    26.85% to 39.98%     35% to 55%   33.85%
+GatPoly    19.06%    \-                   from 15%     \-
+Metal1     43.07%    40.36% to 49.15%     35% to 60%   \-
+Metal2     41.36%    34.18% to 54.26%     35% to 60%   \-
+Metal3     42.84%    33.89% to 57.44%     35% to 60%   \-
+Metal4     40.12%    33.97% to 47.58%     35% to 60%   \-
+Metal5     43.98%    34.69% to 53.38%     35% to 60%   \-
+TopMetal1  28.54%    \-                   25% to 70%   19.17%
+TopMetal2  60.56%    \-                   25% to 70%   \-
+=========  ========  ===================  ===========  =================
+
+The limits column gives the global limits. The lowest Activ window (from
+2400, 1200 um) spans the centre channel east of the vertical channel, and
+the highest lies over the north-west partition.
 
 Activ stays the one density miss of the top. TopMetal1 now passes.
 
@@ -138,9 +149,9 @@ Extra part
 ==========
 
 The extra part reported 292 rules (272 of the extra deck and 20 of the
-forbidden-layer and pin tables) and found no marker::
+forbidden-layer and pin tables) and found no marker in either run::
 
-    Time 1.56 h, memory 1.0 GB at most in all parts, 1.0 GB in the largest
+    Time 1 h 27 min, memory 1.3 GB at most in all parts, 1.0 GB in the largest
     PASS  drc deep: 292 rules, no marker
 
 Coverage
@@ -149,7 +160,8 @@ Coverage
 The main part runs every rule of the main tables and the density deck on
 the whole merged layout. That includes the partition interiors, which deep
 mode shares between the four placements where the deck allows, and every
-rule between a top shape and a partition shape. It leaves out the 272 rules of the extra deck.
+rule between a top shape and a partition shape. It leaves out the 272 rules
+of the extra deck.
 
 The extra part runs the extra deck on every shape that the top owns (its
 logic in the channels and bands, its fill, the TopMetal2 grid and the
@@ -207,7 +219,7 @@ meets the same TopMetal1 in both parts.
 Fault cases
 ===========
 
-``make check-drc-fault`` passed in 1 min 16 s. It runs the kit's runner on
+``make check-drc-fault`` passed in 1 min 8 s. It runs the kit's runner on
 small layouts that ``drc_cases.py`` writes, and ``drc_abstract.py`` on a
 small top with a two-pin block placed upright and mirrored. The cases are
 listed in the following table.
@@ -231,7 +243,7 @@ Left open
 - The TopMetal2 bars and taps must be put on the 5 nm grid, and the top's
   Activ density raised to 35%.
 - The partition interior has no verdict on the extra deck. The derivation
-  that held the traced run grows with the rows' cells, and the partition
+  that held the traced run works on the rows' tie strips, and the partition
   holds 928,528 instances against the top's 120,849.
 - The command's own drc group on the top stays a ``tool:`` row. This
   record stands in for it and does not replace it.
