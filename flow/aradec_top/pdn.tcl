@@ -35,9 +35,13 @@ set segment_length [expr {$die_x / $segments}]
 set bar_nets       [dict create north {VDD VSS VDD VSS VDD} south {VSS VDD VSS VDD VSS}]
 set bar_rows       [dict create north [list [expr {$die_y - $bar}] $die_y] south [list 0.0 $bar]]
 
+# Coordinates go onto the kit's 5 nm manufacturing grid. Rounded to 1 nm,
+# 32 of the supply's TopMetal2 shapes (drawing and pin) fell off that grid
+# in the top's DRC stand-in on run 21.
 proc micron { value } {
   global dbu
-  return [expr {round($value * $dbu)}]
+  set grid [expr {$dbu / 200}]
+  return [expr {round($value * $dbu / double($grid)) * $grid}]
 }
 
 # The net of the bar segment that holds [west, east] at an edge, or none
