@@ -23,6 +23,14 @@ source $::env(ARADEC_ROOT)/flow/eco/parasitics.tcl
 # final report does, so that the repair sees what sign-off sees
 extract_and_report $::env(ECO_IN)
 
+# The global routes of the routed database are kept, and only the nets that
+# the repair touches get new ones, so that the detailed route that follows
+# takes the same paths as the one that was extracted here. A fresh global
+# route of every net after the repair (run 23) read setup 0.49 ns worse
+# than the repair's own figure.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
 # ============================================================================
 # Room for repair
 # ============================================================================
@@ -140,5 +148,6 @@ foreach net [dict values $touched] {
   }
 }
 utl::info FLW 941 "[dict size $touched] nets to route again"
+global_route -end_incremental -verbose
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb

@@ -13,10 +13,12 @@ source $::env(ARADEC_ROOT)/flow/eco/parasitics.tcl
 # Rerouting
 # ============================================================================
 
-# Every signal net is routed again. Reading the router's own wires back
-# stopped it at slanted pin connections of off-grid macro and port pins
-# (DRT-1010), and a route that kept the other wires began with 550,000
-# violations against them.
+# Every signal net is routed again, along the global routes that the
+# repair stage kept or made. Reading the router's own wires back stopped it
+# at slanted pin connections of off-grid macro and port pins (DRT-1010),
+# and a route that kept the other wires began with 550,000 violations
+# against them. The global routes are not made again: a fresh global route
+# of every net took setup from +0.10 to -0.39 ns in run 23.
 foreach net [$block getNets] {
   if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -24,7 +26,9 @@ foreach net [$block getNets] {
 }
 
 source $::env(FASTROUTE_TCL)
-global_route -verbose
+if { ![grt::have_routes] } {
+  utl::error FLW 942 "the database has no global routes to follow"
+}
 
 detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt -or_seed 7 -droute_end_iter 64 -verbose 1
 
