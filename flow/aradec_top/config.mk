@@ -86,13 +86,6 @@ export MAX_ROUTING_LAYER   = TopMetal1
 # At 0.35 the repair after the tree, with its wider setup margin and the
 # input pads, overflowed there again by 40 (trial 20); 0.25 routed clean.
 export PLACE_DENSITY         = 0.25
-# Run 24 overflowed global routing by 67 on the tiles beside the loader and
-# dispatch cells at the west end of their stretch (x 150 to 260 um), where
-# about 120 of their cells had packed under the partitions' configuration
-# pins, with nearly every net through them a local one of the two units or their bus
-# to the partitions. Padding the cells spreads their pins along the stretch.
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 4
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 2
 export GPL_TIMING_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(BLOCK_DIR)/chains.tcl
