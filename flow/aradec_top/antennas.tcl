@@ -88,6 +88,5 @@ utl::info FLW 940 "$added antenna diodes added at the partition boundaries"
 global_connect
 # The hold buffers of the scan ports crowd the narrow south band, where the
 # stock displacement limit left a register unplaced
-source $::env(ARADEC_ROOT)/flow/aradec_top/padding.tcl
 detailed_placement -max_displacement {2000 300}
 utl::info FLW 941 "Placement violations after the diodes: [check_placement -verbose]"

@@ -16,6 +16,3 @@
 set scan_inputs  [lmap index {0 1 2 3} { format "scan_in\[%d\]" $index }]
 set scan_outputs [lmap index {0 1 2 3} { format "scan_out\[%d\]" $index }]
 stitch_chains scan_en $scan_inputs $scan_outputs 40.0 {u_tap/*} {*stage1*} {dec_clk hclk tck}
-
-# Legalizer padding of the loader and dispatch cells
-source $::env(ARADEC_ROOT)/flow/aradec_top/padding.tcl

@@ -13,7 +13,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source $::env(ARADEC_ROOT)/flow/aradec_top/balance.tcl
-source $::env(ARADEC_ROOT)/flow/aradec_top/padding.tcl
 
 # Long clock wires
 balance_long_wires dec_clk 250

@@ -10,7 +10,6 @@ read_db $::env(RESULTS_DIR)/4_1_cts.odb
 
 set ::clock_tree_built 1
 source $::env(ARADEC_ROOT)/flow/aradec_top/rc.tcl
-source $::env(ARADEC_ROOT)/flow/aradec_top/padding.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Fabric registers in the test modes
