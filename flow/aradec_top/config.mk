@@ -87,6 +87,7 @@ export MAX_ROUTING_LAYER   = TopMetal1
 # input pads, overflowed there again by 40 (trial 20); 0.25 routed clean.
 export PLACE_DENSITY         = 0.25
 export GPL_TIMING_DRIVEN     = 0
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(BLOCK_DIR)/chains.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/antennas.tcl

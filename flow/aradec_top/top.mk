@@ -54,7 +54,7 @@ TOP_SETUP     = $(TOP_FLOW)/config.mk $(TOP_FLOW)/setup.tcl flow/lib/cells.mk $(
 TOP_SDC       = $(TOP_FLOW)/flow.sdc $(wildcard constraints/aradec_top_*.sdc)
 TOP_CORE      = $(addprefix $(TOP_VIEWS)/,aradec_core.lef aradec_core_slow.lib aradec_core_typ.lib aradec_core_fast.lib)
 TOP_FLOORPLAN = $(addprefix $(TOP_FLOW)/,floorplan.tcl cores.tcl scan.tcl rows.tcl pdn.tcl tracks.tcl route.tcl)
-TOP_PLACE     = $(addprefix $(TOP_FLOW)/,place.tcl spares.tcl chains.tcl antennas.tcl)
+TOP_PLACE     = $(addprefix $(TOP_FLOW)/,regions.tcl place.tcl spares.tcl chains.tcl antennas.tcl)
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top gds-top
 
