@@ -11,8 +11,7 @@ lassign [dict get $plan band]    band_west band_south band_east band_north
 
 # Placement regions
 # The loader and dispatch take the west end of the centre channel and the
-# merger its east end, each over a stretch that holds its cells at the
-# placement density. The AHB slave, BIST controller and TAP take the south
+# merger its east end. The AHB slave, BIST controller and TAP take the south
 # band. The regions steer global placement only and are released after it.
 proc fence { name box units } {
   set block  [ord::get_db_block]
@@ -35,13 +34,15 @@ proc fence { name box units } {
   utl::info FLW 910 "Region $name holds $count cells of [join $units {, }]"
 }
 
-# Each stretch holds its units' cells at the placement density. Stretches
-# of a fixed 500 um held the loader and dispatch (8,300 um2 after placement)
-# at about 0.45 and the merger (11,700 um2) at about 0.63, against 0.25: in
-# run 24 the loader's cells packed at the west end of the channel and
-# overflowed global routing there by 67, and a legalizer padding of two
-# sites on them then found no site for two of their registers within its
-# reach after the tree.
+# The loader's stretch holds its cells at the placement density. At a
+# fixed 500 um it held the loader and dispatch (8,300 um2 after placement)
+# at about 0.45 against 0.25, and in run 24 their cells packed at the west
+# end of the channel and overflowed global routing there by 67; a
+# legalizer padding of two sites on them then found no site for two of
+# their registers within its reach after the tree. The merger keeps its
+# 500 um, on which it routed in runs 20 to 24: sized the same way (981 um)
+# in run 25a, it added 43% of wire and overflowed by 407 at its own west end
+# and at the crossing of the channels.
 proc stretch_length { units } {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -66,7 +67,7 @@ proc stretch_length { units } {
 # edge, the routes there overflowed into the partitions.
 set port_room     150.0
 set loader_length [stretch_length {u_loader u_dispatch}]
-set merger_length [stretch_length {u_merger}]
+set merger_length 500.0
 fence loader_end [list [expr {$channel_west + $port_room}] $channel_south \
                        [expr {$channel_west + $port_room + $loader_length}] $channel_north] {u_loader u_dispatch}
 fence merger_end [list [expr {$channel_east - $merger_length}] $channel_south $channel_east $channel_north] {u_merger}
