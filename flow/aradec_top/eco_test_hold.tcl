@@ -56,7 +56,11 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-detailed_placement
+# The merger's end of the channel is full once the routed cells are locked:
+# in run 25, 32 of 74 new cells found no site within the legalizer's stock
+# reach (500 sites), so it may move them as far as the placement's own
+# legalization after the diodes does
+detailed_placement -max_displacement {2000 300}
 foreach inst [$block getInsts] {
   if { [dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq "PLACED" } {
     $inst setPlacementStatus PLACED
