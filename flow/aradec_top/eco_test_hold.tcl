@@ -37,6 +37,13 @@ foreach inst [$block getInsts] {
 # functional inputs, as in the tree's session
 set ::clock_tree_built 1
 extract_and_report $::env(ECO_IN)
+
+# The routed global routes are kept, and the nets of the new cells get new
+# ones, which the ECO's detailed route follows. Without them (run 25's first
+# ECO) the router began with 13,177 violations and still had 146 after
+# fifteen passes.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 foreach mode {capture shift} {
   read_sdc $::env(ARADEC_ROOT)/constraints/aradec_top_$mode.sdc
   set_propagated_clock [all_clocks]
@@ -68,5 +75,26 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 utl::info FLW 945 "$added delay cells for hold in the test modes"
+
+# The nets of the new cells lose their wires and get global routes
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 947 "[dict size $touched] nets of the new cells to route again"
+global_route -end_incremental -verbose
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
