@@ -35,14 +35,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt -or_seed 
 # Antennas of the rerouted nets
 set round 0
 while { [check_antennas] && $round < 3 } {
-  # The repair legalizes its diodes within the legalizer's stock reach, and
-  # stopped in run 25's top ECO (DPL-0036) where the merger's end of the
-  # channel is full; its diodes are then legalized with a wider reach
-  if { [catch { repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 } message] } {
-    utl::warn FLW 948 "antenna repair stopped in legalization: $message"
-    detailed_placement -max_displacement {2000 300}
-    utl::info FLW 949 "Placement violations after the diodes: [check_placement -verbose]"
-  }
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
   detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt -or_seed 7 -droute_end_iter 64 -verbose 1
   incr round
 }
