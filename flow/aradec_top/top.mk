@@ -120,13 +120,19 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(CORE_FINAL)/6_final.gds
 # Top ECO
 # ============================================================================
 
-# The routed top is repaired on its extracted wires as the partition is,
-# after a session of its own that repairs hold in the test modes. The full
-# reroute after the repair moved the top's hold by up to 0.11 ns in run 22,
-# so its hold margin is 0.1 ns. Its final database and GDS are the top's
-# from then on.
+# The routed top is repaired on its extracted wires as the partition is.
+# The full reroute after the repair moved the top's hold by up to 0.11 ns
+# in run 22, so its hold margin is 0.1 ns. Its final database and GDS are
+# the top's from then on.
+#
+# A session of its own can repair hold in the test modes first
+# (TOP_ECO_TEST_HOLD = 1). It is off: in run 25 the merger's end of the
+# channel had no free site for 32 of its 74 cells within the legalizer's
+# reach, and legalized further away their nets broke the antenna rule
+# (31 nets) where the diodes found no site either.
 TOP_FINAL = $(TOP_WORK)/results/$(PLATFORM)/aradec_top/eco
 TOP_ECO   = $(TOP_ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=0.1
+TOP_ECO_TEST_HOLD ?= 0
 
 .PHONY: eco-top
 eco-top: $(TOP_FINAL)/6_final.gds
@@ -143,8 +149,8 @@ $(TOP_FINAL)/5_1_eco.odb: $(TOP_STAMP)/eco | $(TOP_OUT)/6_final.odb
 	cp $(TOP_OUT)/6_final.odb $(TOP_FINAL)/5_0_final.odb
 	cp $(TOP_OUT)/6_final.sdc $(TOP_FINAL)/5_0_routed.sdc
 	cp $(TOP_OUT)/6_final.sdc $(TOP_FINAL)/5_1_grt.sdc
-	$(TOP_ECO) run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco_test_hold.tcl RUN_LOG_NAME_STEM=5_0_eco_test \
-	  ECO_IN=5_0_final ECO_OUT=5_0_routed
+	$(if $(filter 1,$(TOP_ECO_TEST_HOLD)),$(TOP_ECO) run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco_test_hold.tcl \
+	  RUN_LOG_NAME_STEM=5_0_eco_test ECO_IN=5_0_final ECO_OUT=5_0_routed,cp $(TOP_FINAL)/5_0_final.odb $(TOP_FINAL)/5_0_routed.odb)
 	$(TOP_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco/repair.tcl RUN_LOG_NAME_STEM=5_0_eco ECO_IN=5_0_routed ECO_OUT=5_1_eco
 
 $(TOP_FINAL)/5_2_route.odb: $(TOP_STAMP)/eco_route | $(TOP_FINAL)/5_1_eco.odb
