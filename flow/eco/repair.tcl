@@ -111,6 +111,10 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
+# A level's own step ahead of the legalization
+if { [info exists ::env(ECO_ROOM_TCL)] && $::env(ECO_ROOM_TCL) ne "" } {
+  source $::env(ECO_ROOM_TCL)
+}
 detailed_placement
 foreach blockage $halo_blockages {
   odb::dbBlockage_destroy $blockage
