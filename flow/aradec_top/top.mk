@@ -121,9 +121,11 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(CORE_FINAL)/6_final.gds
 # ============================================================================
 
 # The routed top is repaired on its extracted wires as the partition is.
-# The full reroute after the repair moved the top's hold by up to 0.11 ns
-# in run 22, so its hold margin is 0.1 ns. Its final database and GDS are
-# the top's from then on.
+# Its final database and GDS are the top's from then on. The full reroute
+# of run 22 moved the top's hold by up to 0.11 ns, which a hold margin of
+# 0.1 ns covered; the reroute now follows the kept global routes, and the
+# margin is 0, since at 0.1 ns in run 25 ten hold cells at the merger's
+# end of the channel found no free site there (no decap cell either).
 #
 # A session of its own can repair hold in the test modes first
 # (TOP_ECO_TEST_HOLD = 1). It is off: in run 25 the merger's end of the
@@ -131,7 +133,7 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(CORE_FINAL)/6_final.gds
 # reach, and legalized further away their nets broke the antenna rule
 # (31 nets) where the diodes found no site either.
 TOP_FINAL = $(TOP_WORK)/results/$(PLATFORM)/aradec_top/eco
-TOP_ECO   = $(TOP_ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=0.1 ECO_ROOM_TCL=$(ROOT)/$(TOP_FLOW)/eco_room.tcl
+TOP_ECO   = $(TOP_ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=0.0 ECO_ROOM_TCL=$(ROOT)/$(TOP_FLOW)/eco_room.tcl
 TOP_ECO_TEST_HOLD ?= 0
 
 .PHONY: eco-top
