@@ -37,6 +37,9 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 22e   aradec_top, 23e996d        ECO trial    \-               -0.393    -0.79      -0.082    0          0 rte  4550.9 x 3133.6
 23    aradec_core, d7b4643       ECO          36,865 synth     -0.393    -5.06      -0.045    0          0 rte  2245.4 x 1496.9
 24    aradec_top, 5a5441e        global rte   \-               +0.44     \-         -0.01     67         \-     4550.9 x 3133.6
+25a   aradec_top, 6840ae0        global rte   \-               +0.43     \-         -0.06     407        \-     4550.9 x 3133.6
+25    aradec_top, f3c7f28        sign-off     \-               -0.537    -1.15      -0.170    0          0 rte  4550.9 x 3133.6
+26    aradec_core, fc1d8d7       sign-off     36,865 synth     -0.250    -1.78      -0.024    0          0      2245.4 x 1496.9
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -144,5 +147,13 @@ ran with the ECO scripts of commit 5a5441e and the platform's cell LEF for
 the GDS; its figures are sign-off's. Run 24 is the top at commit 5a5441e on
 views of run 23 before its ECO, on 8 threads; global routing stopped with
 67 overflows (``GRT-0116``), and its WNS and hold are the estimates after
-the tree. Their TNS is the functional mode's setup total, and their hold
+the tree. Runs 25 and 26 are the second closure pass (record "Closure
+pass, runs 25 and 26"). Run 26 is run 23's routed partition with the ECO
+stages of commit fc1d8d7 (global routes kept), on 6 threads, judged by a
+full sign-off run: its DRC column counts the kit's main, density and extra
+rules. Run 25a is the top at commit 6840ae0 on run 23's views before its
+ECO, stopped at global routing (407 overflows); its WNS and hold are the
+estimates after the tree. Run 25 is the top at commit 8dcf3b2 on the same
+views, 8 threads, with its ECO stage at commit f3c7f28 on run 26's final
+views, judged by every sign-off group but DRC. Their TNS is the functional mode's setup total, and their hold
 figure the worst of every mode and corner.

@@ -21,16 +21,16 @@ aradec_top,bench_iteration_cycles,398
 aradec_top,bench_mbist_cycles,10332
 aradec_top,bench_steady_from_ns,159517
 aradec_top,bench_steady_to_ns,204384
-aradec_top,cell_area_um2,92998.9
-aradec_top,core_area_um2,1.22515e+07
-aradec_top,die_area_um2,1.26046e+07
+aradec_top,cell_area_um2,102875
+aradec_top,core_area_um2,1.3855e+07
+aradec_top,die_area_um2,1.42607e+07
 aradec_top,excepted_endpoints,1081
 aradec_top,exceptions,24
-aradec_top,hold_slack_ns,-0.613042
+aradec_top,hold_slack_ns,-0.169682
 aradec_top,max_delays_ns,8.68
 aradec_top,period_ns,8.68
-aradec_top,power_mw,12.9437
-aradec_top,setup_slack_ns,-0.929631
-aradec_top,synth_cells,1604
+aradec_top,power_mw,309.985
+aradec_top,setup_slack_ns,-0.537463
+aradec_top,synth_cells,1611
 aradec_top,timed_endpoints,5806
-aradec_top,wire_length_um,766373
+aradec_top,wire_length_um,767341

@@ -11,59 +11,58 @@ JTAG TAP.
 ![Routed partition](runs/aradec_core_routed.png)
 
 The design is not signed off, and release 1.0 has not been made. Both
-levels were taken to a routed, filled GDS and judged by `signoff` in three
-passes. The closure pass (runs 22 to 24, record "Closure pass, runs 22 to
-24") built the partition again with each variable unit holding its own
-copy of the scheduler's row flags, wire estimates fitted to extraction,
-long clock wires split, wide fillers and TopMetal2 fill (run 23), and
-tried the top with a two-cell ready select in the loader, more hold on
-`scan_en` and a new ECO stage of its own (run 22 on run 17b's views and its
-ECO; run 24, on run 23's views, stopped at global routing). The late change
-(a saturating frame-error counter) is built as a metal-only ECO on spare
-cells with its own sign-off configuration, and the hand-off views of both
-levels build and read back. The checks that still miss are listed in
+levels were taken to a routed, filled GDS and judged by `signoff` in four
+passes. The latest (record "Closure pass, runs 25 and 26") made the
+partition's ECO again with ECO stages that keep the flow's global routes
+(run 26: setup -0.250 ns against -0.393 ns, hold -0.024 ns against
+-0.045 ns, DRC clean with the kit's extra rules, every group run), and
+built the top again with the loader's stretch of the centre channel sized
+by area (run 25, on run 23's views, with its ECO on run 26's views). The
+late change (a saturating frame-error counter) is built as a metal-only
+ECO on spare cells of run 25 with its own sign-off configuration, and its
+base layers are unchanged. The checks that still miss are listed in
 `signoff/pending` with their figures. The RTL is frozen (section below).
 
 ## Targets and results
 
-Bench, coverage and mutant figures are from the clean-checkout CI run of
-commit `5a5441e` (13 of 13 targets passed). Layout and sign-off figures of
-the partition are from run 23 (commit `d7b4643`, its ECO scripts at
-`5a5441e`), whose sign-off run left out the bench, coverage, mutants,
-gate-level, RTL and DRC groups; those of the top are from run 21 (commit
-`fdc4981`, on run 17b's views), with the closure pass's trial of the top
-ECO (run 22e) named where it differs. The run table in `runs/` lists every
-run.
+Partition figures are from the full sign-off run of run 26 (every group,
+DRC with the kit's extra rules included; flow commit `d7b4643`, ECO
+scripts of commit `fc1d8d7`); top figures are from the sign-off of run 25
+(flow commits `8dcf3b2` to `f3c7f28`, every group but DRC), and those of
+the late change from its own sign-off on run 25. The RTL bench, coverage
+and mutant figures are the partition sign-off's of run 26 and the
+clean-checkout CI run of the commit named. The run table in `runs/` lists
+every run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, CI at `5a5441e` |
-| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, CI at `5a5441e` |
+| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, sign-off of run 26 and CI at `5a5441e` |
+| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, sign-off of run 26 and CI at `5a5441e` |
 | Decoded throughput | >= 73.7 Mb/s | 91.2 Mb/s | 1,024 bits / 1,293 cycles at 115.2 MHz |
-| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, CI at `5a5441e` |
-| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition) | `make ci` at `5a5441e` |
+| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, sign-off of run 26 and CI at `5a5441e` |
+| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition) | sign-off `bench`, runs 25 and 26; `make ci` at `5a5441e` |
 | RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench) | `make ci` at `5a5441e` |
-| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 29, 20 / 29, 19; the three survivors are proved to change no port | `make ci` and `make proofs` at `5a5441e` |
-| Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 16 and 15 (not run since) |
-| Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,865 (run 17b: 36,853) | sign-off `size`, run 23 |
-| Partition setup WNS, slow corner | >= 0 | -0.393 ns, 28 endpoints, TNS -5.06 ns (open; run 17b: -0.297 ns at 84) | sign-off `slack`, run 23 |
-| Partition hold WNS, all corners | >= 0 | -0.045 ns, 24 endpoints (open; run 17b: +0.017 ns) | sign-off `slack`, run 23 |
-| Partition slew / capacitance | within limits | pass (run 17b: 4 / 3 pins over) | sign-off `electrical`, run 23 |
-| Partition clocks | pass | pass (run 17b: port skew 0.657 ns, clock-pin slew 163 ps) | sign-off `clocks`, run 23 |
-| Partition power, static drop | reported; drop within limit | 74.5 mW on the workload; static drop 0.02% | sign-off `power`, `ir`, run 23 |
-| Partition outline and utilization | 1.5:1 at 50% | 1.500:1, 51.3% of the rows | `make check-clock-tree`, run 17b (not run on run 23) |
-| Partition routing and antennas | clean | clean | sign-off `routing`, `antenna`, run 23 |
-| Partition parasitics | every loaded net | one tie net of a spare group with partial parasitics (open) | sign-off `parasitics`, run 23 |
-| Partition density | every density rule | pass: Activ 36.10%, TopMetal2 38.28%, TopMetal1 29.91%, Metal1 45.01% (run 17b: Activ 33.67%, TopMetal2 0%) | kit's density deck, run 23 |
-| Partition DRC / LVS | clean | DRC group not run on run 23 (every other rule clean in run 15); LVS clean (11 of 11 items) | sign-off `lvs`, run 23 |
-| Top setup / hold WNS | >= 0 | -0.021 ns / -0.177 ns, both at the loader's ready register (open; run 22e: -0.393 / -0.082 ns) | sign-off `slack`, run 21 |
-| Top clocks | pass | pass: port skew 0.318 ns (decode clock, limit 0.5), 0.526 ns (test clock, limit 1.5), clock-pin slew 111 ps | sign-off `clocks`, run 21 (run 22e passes) |
-| Top slew, capacitance, static drop | within limits | pass; static drop 0.45% of the top's own power (limit 0.96%) | sign-off `electrical`, `ir`, run 21 |
-| Top structure, crossings, macros, routing | pass | pass | sign-off, run 21 |
-| Top antennas | clean | clean in runs 22 and 22e (run 21: one net at ratio 249) | sign-off `antenna`, run 22e |
-| Top DRC / LVS | clean | DRC: no verdict from the command (open, a `tool:` row: its extra deck does not fit this machine); the own stand-in's extra deck on run 21 with each partition as its outline and pins: 292 rules, no marker; its main and density decks on run 21's merged GDS (4.1 h): 3 of 598 rules broken, Activ 32.50% (AFil.g, with run 17b's partitions) and 32 off-grid TopMetal2 shapes of the top's supply (drawing and pin). LVS: the top compares clean (71,754 instances); the partition not yet shown clean by its own sign-off | `make check-drc-top-main` and `check-drc-top-extra`, sign-off `lvs`, run 21 |
-| Late change, base layers | no difference | none on 256 layers (a moved cell fails) | `make check-eco-xor`, on a copy of run 21 |
-| Late change sign-off | SIGNOFF PASS | 26 groups pass; slack, antenna, LVS and levels fail as run 21 does; DRC not run | `signoff/aradec_top_eco.toml` on a copy of run 21 |
+| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 29, 20 / 29, 19; the three survivors are proved to change no port | sign-off `mutants`, runs 25 and 26; `make proofs` at `5a5441e` |
+| Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 25 and 26 |
+| Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,865 (run 17b: 36,853) | sign-off `size`, run 26 |
+| Partition setup WNS, slow corner | >= 0 | -0.250 ns, 20 endpoints, TNS -1.78 ns (open; run 23: -0.393 ns at 28) | sign-off `slack`, run 26 |
+| Partition hold WNS, all corners | >= 0 | -0.024 ns (fast), 2 endpoints into one memory's BIST address (open; run 23: -0.045 ns at 24) | sign-off `slack`, run 26 |
+| Partition slew / capacitance | within limits | pass | sign-off `electrical`, run 26 |
+| Partition clocks | pass | one clock pin at 153.6 ps against 150 ps (typical corner, open; run 23 passed) | sign-off `clocks`, run 26 |
+| Partition power, static drop | reported; drop within limit | 74.5 mW on the workload; static drop within limit | sign-off `power`, `ir`, run 26 |
+| Partition outline and utilization | 1.5:1 at 50% | 1.500:1, 51.4% of the rows | `make check-clock-tree-core`, run 26 |
+| Partition routing and antennas | clean | clean | sign-off `routing`, `antenna`, run 26 |
+| Partition parasitics | every loaded net | one tie net of a spare group with partial parasitics, where the database wire is whole (open, a `tool:` row) | sign-off `parasitics`, run 26 |
+| Partition density | every density rule | pass (run 26, the command's density rules); run 23's deck run: Activ 36.10%, TopMetal2 38.28%, TopMetal1 29.91%, Metal1 45.01% | sign-off `drc`, run 26; kit's density deck, run 23 |
+| Partition DRC / LVS | clean | DRC clean with the kit's main, density and extra rules (5,743 s); LVS clean (11 of 11 items) | sign-off `drc`, `lvs`, run 26 |
+| Top setup / hold WNS | >= 0 | setup -0.537 ns (4 endpoints, `out_ready` into the merger's entry clock gate); functional hold passes; shift hold -0.149 ns and capture hold -0.081 ns (fast), which the ECO's test-mode session, now off, repaired before (open; run 21: -0.021 / -0.177 ns) | sign-off `slack`, run 25 |
+| Top clocks | pass | pass: port skew 0.202 ns (decode clock, limit 0.5), 0.867 ns (test clock in shift, limit 1.5), clock-pin slew 62 ps | sign-off `clocks`, run 25 |
+| Top slew, capacitance, static drop | within limits | slew and capacitance pass; static drop VSS 0.966% against 0.96% in the merger's end of the channel (open; run 21: 0.45%), VDD 0.835% | sign-off `electrical`, `ir`, run 25 |
+| Top structure, crossings, macros, routing | pass | pass (crossings after the chain ends in the configuration were renamed to run 25's) | sign-off, runs 25 and 25r |
+| Top antennas | clean | one net at ratio 390.69 after the ECO route (open; run 22e clean) | sign-off `antenna`, run 25 |
+| Top DRC / LVS | clean | DRC: no verdict from the command (open, a `tool:` row: its extra deck does not fit this machine); the own stand-in on run 21 (not run on run 25): extra deck with each partition as its outline and pins, 292 rules, no marker; main and density decks on the merged GDS (4.1 h), 3 of 598 rules broken, Activ 32.50% (AFil.g, with run 17b's partitions) and 32 off-grid TopMetal2 shapes of the supply, whose coordinates are now on the 5 nm grid. LVS: the top compares clean; the partition waits for its own PASS | `make check-drc-top-main` and `check-drc-top-extra` (run 21), sign-off `lvs` (run 25) |
+| Late change, base layers | no difference | none on 256 layers (a moved cell fails) | `make check-eco-xor`, run 25 |
+| Late change sign-off | SIGNOFF PASS | LATECHANGE | `signoff/aradec_top_eco.toml` on run 25 |
 | Hand-off views | every view loads | pass, setup and hold equal sign-off's | `make handoff`, runs 17b and 21 |
 | Decap share, both levels | >= 4% of cell area | 4.48% (partition), 4.49% (top) | `make check-decap`, runs 17b and 21 |
 | Spare groups, one per 150 um square | every square served | 131 (partition), 24 (top), all served | `make check-spares`, runs 17b and 21 |
@@ -101,24 +100,34 @@ lists, the metal-only ECO of the late change with its XOR of the base
 layers, the hand-off views with their read-back, the integration notes
 (`doc/integration.rst`), proofs for the three mutants that change no port,
 and the project's own checks (below), each with a target that must fail on
-a damaged input.
+a damaged input. The partition's DRC is clean with the kit's main, density and
+extra rules (run 26).
 
 Open (each is a row of `signoff/pending`, with its figures): the
-partition's sign-off items of run 23 that still miss (table above); at the
-top, the loader's and the scan enable's hold and setup at the fast and slow
-corners after the full reroute of the top's ECO (run 22's trial), and run
-24, which stopped at global routing with 67 overflows in the horizontal
-channel beside the loader; the top's DRC, which the command cannot finish
-on this machine (its extra deck needs more than the 48 GB of memory both
-flat and split), so that item is a `tool:` row; the top's levels and LVS
-items, which wait for the partition's own sign-off; flat timing across both
-levels; and the ECO's sign-off on the final top, which waits for the top.
-Release 1.0 (a clean-checkout `make signoff` with every level signed off)
-is not made.
+partition's setup (-0.250 ns) and hold (-0.024 ns at one memory's BIST
+address) and one clock pin over the slew limit (153.6 ps, run 26), and its
+one tie net whose extraction drops a segment that the database has (a
+`tool:` row); at the top (run 25), setup from `out_ready` into the
+merger's entry clock gate, hold in scan shift and capture (the ECO's
+test-mode session is off, since the merger's end of the channel has no
+free site), one antenna net and the static drop on VSS (0.966% against
+0.96%), the last three from the merger's full stretch of the channel; the
+top's DRC, which the command cannot finish on this machine (its extra deck
+needs more than the 48 GB of memory both flat and split), so that item is
+a `tool:` row; the top's levels and LVS items, which wait for the
+partition's own sign-off; flat timing across both levels; and the late
+change's sign-off, which carries the top's misses. Release 1.0 (a
+clean-checkout `make signoff` with every level signed off) is not made.
 
 Known weaknesses: the partition's worst setup path runs from a zero-flag
 copy through the variable unit's about 5 ns of logic and the crossbar into
-a lane, and stays the longest after the fan-out was removed. The east
+a lane, and stays the longest after the fan-out was removed. Run 25's
+flow ran on run 23's views and only its ECO on run 26's (the abstracts are
+equal, the timing views are not), so a clean build, which runs the whole
+top on the final views, need not give run 25's figures. The ECO stages'
+later edits (a hook for the top in the shared repair) came after run 26
+was made. The parasitics stand-in is the command's own LVS, not an own
+check. The east
 partitions' output queue into the merger's `in_beat` registers misses hold
 by up to 0.053 ns at the fast corner in flat timing alone, because the
 partition's timing view has one clock-to-output arc for setup and hold.
@@ -183,7 +192,8 @@ the netlists of all levels. Stages rerun when the content of their inputs
 changes. Other targets: `make place-core`, `make gds-core`, `make eco-core`
 (the partition's ECO stage, whose final database and GDS the views, the top
 and sign-off read), `make views-core`, `make gds-top`, `make eco-top` (the
-top's ECO stage, whose results are the top's final ones), `make eco-metal`
+top's ECO stage, whose results are the top's final ones; `TOP_ECO_TEST_HOLD=1`
+adds its test-mode hold session, off by default), `make eco-metal`
 (the late change on spare cells), `make check-eco-xor`, `make handoff` (the
 hand-off views of both levels, each read back, with a manifest),
 `make check-drc-top-main` and `make check-drc-top-extra` (the own DRC
