@@ -202,3 +202,28 @@ XOR against run 25's GDS (``make check-eco-xor``) found no difference on
 256 layers, and the moved-cell case failed as it must
 (``check-eco-xor-fault``). Its sign-off is in the run table's notes and in
 ``signoff/pending``.
+
+Own checks on runs 25 and 26
+----------------------------
+
+On the final databases and the sign-off's netlists and parasitics of run
+26 (partition) and run 25 (top):
+
+- ``make check-decap``, ``check-spares``, ``check-clock-tree`` and
+  ``check-tm2`` pass at both levels (decap share 4.49% at both, 131 and 24
+  spare groups, outline 1.500:1 at 51.4% of the rows).
+- ``make check-flat-timing`` fails in all 8 sessions: setup -0.537 ns
+  (func and bist, slow) at the top, as its sign-off, and -0.255 ns inside
+  the partitions; hold -0.188 ns (slow) and -0.161 ns (fast) from the east
+  partitions' output queue into the merger's ``in_beat`` registers, seen
+  flat only, since the partition's timing view has one clock-to-output arc
+  for setup and hold and the top ECO's hold margin is now 0 (runs 17b and
+  21: -0.053 ns at the fast corner).
+- Scan shift through all 20 chains of the top after the late change
+  (46,785 flops) passes, and the cut chains fail; the four-state reset
+  simulation on the same netlists knows all 27 control outputs; BIST from
+  the TAP passes in 10,332 cycles, reports a stuck bit in one memory alone,
+  and fails when the L memories never write.
+
+Not run on runs 25 and 26: ``make handoff`` (its views are of runs 17b and
+21) and the top's DRC stand-in (run 21's figures stand).

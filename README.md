@@ -62,15 +62,15 @@ every run.
 | Top antennas | clean | one net at ratio 390.69 after the ECO route (open; run 22e clean) | sign-off `antenna`, run 25 |
 | Top DRC / LVS | clean | DRC: no verdict from the command (open, a `tool:` row: its extra deck does not fit this machine); the own stand-in on run 21 (not run on run 25): extra deck with each partition as its outline and pins, 292 rules, no marker; main and density decks on the merged GDS (4.1 h), 3 of 598 rules broken, Activ 32.50% (AFil.g, with run 17b's partitions) and 32 off-grid TopMetal2 shapes of the supply, whose coordinates are now on the 5 nm grid. LVS: the top compares clean; the partition waits for its own PASS | `make check-drc-top-main` and `check-drc-top-extra` (run 21), sign-off `lvs` (run 25) |
 | Late change, base layers | no difference | none on 256 layers (a moved cell fails) | `make check-eco-xor`, run 25 |
-| Late change sign-off | SIGNOFF PASS | LATECHANGE | `signoff/aradec_top_eco.toml` on run 25 |
-| Hand-off views | every view loads | pass, setup and hold equal sign-off's | `make handoff`, runs 17b and 21 |
-| Decap share, both levels | >= 4% of cell area | 4.48% (partition), 4.49% (top) | `make check-decap`, runs 17b and 21 |
-| Spare groups, one per 150 um square | every square served | 131 (partition), 24 (top), all served | `make check-spares`, runs 17b and 21 |
-| TopMetal2 spacing and fill | TM2.bR, fill under lines | no violation; with run 17b's partition filled as run 23 is, 51,520 squares all under a line | `make check-tm2`, runs 17b and 21 |
-| Flat timing across the hierarchy | >= 0 | setup -0.317 ns, hold -0.178 ns (capture, fast), as the levels' own sign-off, and -0.053 ns seen flat only (open) | `make check-flat-timing`, runs 17b and 21 |
-| Scan shift through every chain | all chains | 20 chains, 46,597 flops, pass | `make scan-sim-top`, runs 17b and 21 |
-| Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 17b and 21 |
-| BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles | `make bist-netlist`, runs 17b and 21 |
+| Late change sign-off | SIGNOFF PASS | 25 groups pass (frozen layers, equivalence with the patched RTL and the patched bench among them); the static drop, slack, antenna, LVS and levels miss as run 25's, and the record waits; DRC not run | `signoff/aradec_top_eco.toml` on run 25 |
+| Hand-off views | every view loads | pass, setup and hold equal sign-off's | `make handoff`, runs 17b and 21 (not run on runs 25 and 26) |
+| Decap share, both levels | >= 4% of cell area | 4.49% (partition), 4.49% (top) | `make check-decap`, runs 26 and 25 |
+| Spare groups, one per 150 um square | every square served | 131 (partition), 24 (top), all served | `make check-spares`, runs 26 and 25 |
+| TopMetal2 spacing and fill | TM2.bR, fill under lines | no violation; run 26's fill: 12,880 squares, none within 3 um of a line inside the partition, and at the top all 51,520 under a line | `make check-tm2`, runs 26 and 25 |
+| Flat timing across the hierarchy | >= 0 | setup -0.537 ns (the top's, as its sign-off) and -0.255 ns (partitions); hold -0.188 ns (slow) and -0.161 ns (fast) from the east partitions' output queue into the merger, seen flat only (open; runs 17b and 21: -0.053 ns) | `make check-flat-timing`, runs 25 and 26 |
+| Scan shift through every chain | all chains | 20 chains, 46,785 flops, pass (a cut chain in each partition fails) | `make scan-sim-top`, runs 26 and 25 (after the late change) |
+| Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 26 and 25 (after the late change) |
+| BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles; a stuck bit in one memory reported alone, and memories that never write fail | `make bist-netlist`, runs 26 and 25 (after the late change) |
 | Sign-off, every level | SIGNOFF PASS | not reached | `make signoff` |
 
 ## RTL freeze
