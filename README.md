@@ -55,7 +55,7 @@ every run.
 | Partition parasitics | every loaded net | one tie net of a spare group with partial parasitics, where the database wire is whole (open, a `tool:` row) | sign-off `parasitics`, run 26 |
 | Partition density | every density rule | pass (run 26, the command's density rules); run 23's deck run: Activ 36.10%, TopMetal2 38.28%, TopMetal1 29.91%, Metal1 45.01% | sign-off `drc`, run 26; kit's density deck, run 23 |
 | Partition DRC / LVS | clean | DRC clean with the kit's main, density and extra rules (5,743 s); LVS clean (11 of 11 items) | sign-off `drc`, `lvs`, run 26 |
-| Top setup / hold WNS | >= 0 | setup -0.537 ns (4 endpoints, `out_ready` into the merger's entry clock gate); functional hold passes; shift hold -0.149 ns and capture hold -0.081 ns (fast), which the ECO's test-mode session, now off, repaired before (open; run 21: -0.021 / -0.177 ns) | sign-off `slack`, run 25 |
+| Top setup / hold WNS | >= 0 | setup -0.537 ns (4 endpoints, `out_ready` into the merger's entry clock gate, and the loader's `sym_ready` at -0.024 ns from its own `beat_count`); functional hold passes; shift hold -0.149 ns and capture hold -0.081 ns (fast), which the ECO's test-mode session, now off, repaired before (open; run 21: -0.021 / -0.177 ns) | sign-off `slack`, run 25 |
 | Top clocks | pass | pass: port skew 0.202 ns (decode clock, limit 0.5), 0.867 ns (test clock in shift, limit 1.5), clock-pin slew 62 ps | sign-off `clocks`, run 25 |
 | Top slew, capacitance, static drop | within limits | slew and capacitance pass; static drop VSS 0.966% against 0.96% in the merger's end of the channel (open; run 21: 0.45%), VDD 0.835% | sign-off `electrical`, `ir`, run 25 |
 | Top structure, crossings, macros, routing | pass | pass (crossings after the chain ends in the configuration were renamed to run 25's) | sign-off, runs 25 and 25r |
