@@ -127,7 +127,8 @@ equal, the timing views are not), so a clean build, which runs the whole
 top on the final views, need not give run 25's figures. The ECO stages'
 later edits (a hook for the top in the shared repair) came after run 26
 was made. The parasitics stand-in is the command's own LVS, not an own
-check. The east
+check. The top's test-mode hold session repeats the shared repair's loop
+over the nets of new cells. The east
 partitions' output queue into the merger's `in_beat` registers misses hold
 by up to 0.053 ns at the fast corner in flat timing alone, because the
 partition's timing view has one clock-to-output arc for setup and hold.
