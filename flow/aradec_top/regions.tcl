@@ -42,7 +42,10 @@ proc fence { name box units } {
 # their registers within its reach after the tree. The merger keeps its
 # 500 um, on which it routed in runs 20 to 24: sized the same way (981 um)
 # in run 25a, it added 43% of wire and overflowed by 407 at its own west end
-# and at the crossing of the channels.
+# and at the crossing of the channels. At 500 um (run 25) its rows were
+# about 0.9 full after the tree, and the ECO found no site there for 32 of
+# 74 test-mode hold cells. At 650 um the same cells fill about 0.7 of the
+# rows, and the merger spreads 150 um west, a third of run 25a's spread.
 proc stretch_length { units } {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -67,7 +70,7 @@ proc stretch_length { units } {
 # edge, the routes there overflowed into the partitions.
 set port_room     150.0
 set loader_length [stretch_length {u_loader u_dispatch}]
-set merger_length 500.0
+set merger_length 650.0
 fence loader_end [list [expr {$channel_west + $port_room}] $channel_south \
                        [expr {$channel_west + $port_room + $loader_length}] $channel_north] {u_loader u_dispatch}
 fence merger_end [list [expr {$channel_east - $merger_length}] $channel_south $channel_east $channel_north] {u_merger}
