@@ -110,13 +110,22 @@ $(CORE_OUT)/6_final.gds: $(CORE_OUT)/6_final.odb
 # ============================================================================
 
 # Setup, hold, slew and capacitance repaired on the routed database, with
-# parasitics extracted from its wires, as a flow variant of its own, which
-# also fills to the kit's metal densities. Its final database and GDS are
-# the partition's from then on.
+# parasitics extracted from its wires, as flow variants of their own, which
+# also fill to the kit's metal densities. The second round's final
+# database and GDS are the partition's from then on.
+#
+# Two rounds. The first reads the flow's routed partition and trims the
+# port registers' clock arrivals. The second reads the first round's final
+# database, whose extracted wires include the nets that the first round
+# added and could judge only without wire, and holds each output's earliest
+# arrival near its latest (eco_outputs.tcl). Each round routes only the
+# nets that it touched, along the kept global routes of the others.
+CORE_ROUND1    = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/eco1
 CORE_FINAL     = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/eco
-CORE_ECO       = $(CORE_ORFS) FLOW_VARIANT=eco ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_edits.tcl \
-                 FILL_CONFIG=$(ROOT)/$(ECO_FILL_RULES) POST_DENSITY_FILL_TCL=$(ROOT)/flow/eco/fill_clear.tcl
 ECO_FILL_RULES = flow/lib/fill.json
+CORE_ECO_FILL  = FILL_CONFIG=$(ROOT)/$(ECO_FILL_RULES) POST_DENSITY_FILL_TCL=$(ROOT)/flow/eco/fill_clear.tcl
+CORE_ECO1      = $(CORE_ORFS) FLOW_VARIANT=eco1 ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_edits.tcl $(CORE_ECO_FILL)
+CORE_ECO       = $(CORE_ORFS) FLOW_VARIANT=eco ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_outputs.tcl $(CORE_ECO_FILL)
 ECO_REPAIR     = flow/eco/repair.tcl flow/eco/parasitics.tcl
 ECO_ROUTE      = flow/eco/route.tcl flow/eco/parasitics.tcl
 CORE_FINAL_RUN = $(CORE_ECO) run RUN_SCRIPT
@@ -125,35 +134,36 @@ CORE_FINAL_RUN = $(CORE_ECO) run RUN_SCRIPT
 
 eco-core: $(CORE_FINAL)/6_final.gds
 
-$(CORE_STAMP)/eco: $(CORE_STAMP)/final $(CORE_FLOW)/eco_edits.tcl $(ECO_REPAIR) FORCE
+$(CORE_STAMP)/eco1: $(CORE_STAMP)/final $(CORE_FLOW)/eco_edits.tcl $(ECO_REPAIR) FORCE
 	$(write_stamp)
-# The stage of a level: its stamps, its routed results, the ECO variant's
-# results and the flow command of that variant
+$(CORE_STAMP)/eco2: $(CORE_STAMP)/eco1_fill $(CORE_FLOW)/eco_outputs.tcl $(ECO_REPAIR) FORCE
+	$(write_stamp)
+
+# One round of a level: its stamp, the database that it reads, its
+# results and the flow command of its variant
 define eco_stage
-$(1)/eco_route: $(1)/eco $(ECO_ROUTE) FORCE
+$(1)_route: $(1) $(ECO_ROUTE) FORCE
 	$$(write_stamp)
 
-$(3)/5_1_eco.odb: $(1)/eco | $(2)/6_final.odb
+$(3)/5_1_eco.odb: $(1) | $(2)
 	mkdir -p $(3)
-	cp $(2)/6_final.odb $(3)/5_0_routed.odb
-	cp $(2)/6_final.sdc $(3)/5_0_routed.sdc
-	cp $(2)/6_final.sdc $(3)/5_1_grt.sdc
+	cp $(2) $(3)/5_0_routed.odb
+	cp $(basename $(2)).sdc $(3)/5_0_routed.sdc
+	cp $(basename $(2)).sdc $(3)/5_1_grt.sdc
 	$(4) run RUN_SCRIPT=$(ROOT)/flow/eco/repair.tcl RUN_LOG_NAME_STEM=5_0_eco ECO_IN=5_0_routed ECO_OUT=5_1_eco
 
-# One round. A second round from the first round's extracted wires (run
-# 15) judged its own new cells without wire again, and the full route that
-# followed changed every other net: setup went from -0.32 to -0.78 ns.
-$(3)/5_2_route.odb: $(1)/eco_route | $(3)/5_1_eco.odb
+$(3)/5_2_route.odb: $(1)_route | $(3)/5_1_eco.odb
 	$(4) run RUN_SCRIPT=$(ROOT)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_1_eco_route ECO_IN=5_1_eco ECO_OUT=5_2_route
 
-$(1)/eco_fill: $(1)/eco_route $(ECO_FILL_RULES) flow/eco/fill_clear.tcl FORCE
+$(1)_fill: $(1)_route $(ECO_FILL_RULES) flow/eco/fill_clear.tcl FORCE
 	$$(write_stamp)
 
-$(3)/6_final.odb: $(1)/eco_fill | $(3)/5_2_route.odb
+$(3)/6_final.odb: $(1)_fill | $(3)/5_2_route.odb
 	$(4) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 endef
 
-$(eval $(call eco_stage,$(CORE_STAMP),$(CORE_OUT),$(CORE_FINAL),$(CORE_ECO)))
+$(eval $(call eco_stage,$(CORE_STAMP)/eco1,$(CORE_OUT)/6_final.odb,$(CORE_ROUND1),$(CORE_ECO1)))
+$(eval $(call eco_stage,$(CORE_STAMP)/eco2,$(CORE_ROUND1)/6_final.odb,$(CORE_FINAL),$(CORE_ECO)))
 
 $(CORE_FINAL)/6_final.gds: $(CORE_FINAL)/6_final.odb
 	$(CORE_ECO) do-gds

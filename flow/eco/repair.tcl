@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 }
 
 
-# Edits of the level's own, ahead of the first round's repair
+# Edits of the level's own, ahead of the round's repair
 if { [info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne "" } {
   source $::env(ECO_EDITS_TCL)
 }
@@ -142,6 +142,17 @@ foreach inst [$block getInsts] {
     if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
       dict set touched [$net getName] $net
     }
+  }
+}
+
+# Nets that the level's edits name in ::eco_reroute are routed again too
+if { [info exists ::eco_reroute] } {
+  foreach name $::eco_reroute {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      utl::error FLW 986 "No net $name to route again"
+    }
+    dict set touched $name $net
   }
 }
 
