@@ -133,13 +133,14 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(CORE_FINAL)/6_final.gds
 # reach, and legalized further away their nets broke the antenna rule
 # (31 nets) where the diodes found no site either.
 TOP_FINAL = $(TOP_WORK)/results/$(PLATFORM)/aradec_top/eco
-TOP_ECO   = $(TOP_ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=0.0 ECO_ROOM_TCL=$(ROOT)/$(TOP_FLOW)/eco_room.tcl
+TOP_ECO   = $(TOP_ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=0.0 ECO_ROOM_TCL=$(ROOT)/$(TOP_FLOW)/eco_room.tcl \
+            ECO_EDITS_TCL=$(ROOT)/$(TOP_FLOW)/eco_edits.tcl
 TOP_ECO_TEST_HOLD ?= 0
 
 .PHONY: eco-top
 eco-top: $(TOP_FINAL)/6_final.gds
 
-$(TOP_STAMP)/eco: $(TOP_STAMP)/final $(TOP_FLOW)/eco_test_hold.tcl $(TOP_FLOW)/eco_room.tcl $(ECO_REPAIR) FORCE
+$(TOP_STAMP)/eco: $(TOP_STAMP)/final $(TOP_FLOW)/eco_test_hold.tcl $(TOP_FLOW)/eco_room.tcl $(TOP_FLOW)/eco_edits.tcl $(ECO_REPAIR) FORCE
 	$(write_stamp)
 $(TOP_STAMP)/eco_route: $(TOP_STAMP)/eco $(ECO_ROUTE) FORCE
 	$(write_stamp)
