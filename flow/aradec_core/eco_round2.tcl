@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
-# eco_clock_slew.tcl
-# Partition edits ahead of the third ECO round's repair
+# eco_round2.tcl
+# Partition edits ahead of the second ECO round's repair
 # ----------------------------------------------------------------------------
 
 # Clock-pin slew
@@ -51,3 +51,10 @@ foreach pin $over {
     [expr {[get_property $pin slew_max] * 1000}]]
 }
 utl::info FLW 993 "$split register clock pins given a buffer for slew"
+
+# A tie net that extraction reads apart
+# OpenRCX writes the SCD pin of spare_98_low as an island in runs 23 and 26:
+# the net's Metal2 segment that joins the SCD pin's via to the D pin's via
+# is missing from its SPEF. The net is routed again here (repair.tcl routes
+# the nets named in ::eco_reroute).
+lappend ::eco_reroute spare_98_low
