@@ -32,6 +32,50 @@ set_drive 0 [all_inputs]
 write_timing_model -scene $::env(CORNERS) -library_name aradec_core_$::env(CORNERS) \
   $::env(RESULTS_DIR)/aradec_core_$::env(CORNERS).lib
 
+# Output windows
+# The timing view gives each output one arc, its latest clock-to-output
+# time, so a top that times hold against it reads the outputs too late: in
+# run 26 dq_data[8] arrived from 1.93 ns at the fast corner against an arc
+# of about 2.5 ns, and flat timing of top run 25 missed hold at the
+# merger's in_beat registers where the top's own timing passed them. Each
+# output's earliest and latest arrival from the clock port are written
+# beside the view, for the top's ECO to take the earliest as the arc's
+# minimum delay (flow/aradec_top/windows.tcl).
+proc path_time { port min_max } {
+  set paths [find_timing_paths -to $port -path_delay $min_max]
+  if { [llength $paths] != 1 } {
+    return ""
+  }
+  set path [lindex $paths 0]
+  # The path's pins run back from the output to the clock port, where a
+  # register launches it; an output fed from a data input has no arc
+  set start [lindex [[$path path] pins] end]
+  if { [get_full_name $start] ne "dec_clk" } {
+    return ""
+  }
+  # The path ends give seconds
+  return [expr {[$path data_arrival_time] * 1e9}]
+}
+set windows_file $::env(RESULTS_DIR)/aradec_core_$::env(CORNERS).windows
+set windows [open $windows_file w]
+puts $windows "# Output arrival windows of aradec_core at the $::env(CORNERS) corner, in ns from the clock port:"
+puts $windows "# port earliest latest. Written by flow/aradec_core/views.tcl from $::env(ABSTRACT_SOURCE).odb."
+set count 0
+foreach port [all_outputs] {
+  set earliest [path_time $port min]
+  set latest   [path_time $port max]
+  if { $earliest eq "" || $latest eq "" } {
+    continue
+  }
+  puts $windows [format "%s %.4f %.4f" [get_full_name $port] $earliest $latest]
+  incr count
+}
+close $windows
+if { $count == 0 } {
+  utl::error FLW 995 "No output arrival windows written to $windows_file"
+}
+utl::info FLW 996 "$count output arrival windows written to $windows_file"
+
 # Abstract
 # Metal1 to Metal5 are covered whole but for a window at each pin, so that
 # the abstract does not change when the partition is routed again and the

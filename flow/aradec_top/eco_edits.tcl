@@ -3,6 +3,10 @@
 # Top edits ahead of the ECO repair
 # ----------------------------------------------------------------------------
 
+# Partitions' earliest clock-to-output times, ahead of every figure below
+source $::env(ARADEC_ROOT)/flow/aradec_top/windows.tcl
+annotate_output_windows
+
 # Hold cells on failing setup paths
 # The tree step pads the input ports' short paths at the pin with the most
 # setup slack on placement estimates (clock.tcl, input_hold_*), and hold

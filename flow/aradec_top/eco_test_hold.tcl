@@ -37,6 +37,8 @@ foreach inst [$block getInsts] {
 # functional inputs, as in the tree's session
 set ::clock_tree_built 1
 extract_and_report $::env(ECO_IN)
+source $::env(ARADEC_ROOT)/flow/aradec_top/windows.tcl
+annotate_output_windows
 
 # The routed global routes are kept, and the nets of the new cells get new
 # ones, which the ECO's detailed route follows. Without them (run 25's first

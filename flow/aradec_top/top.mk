@@ -34,7 +34,7 @@ $(VIEWS_WORK)/aradec_core.lef: $(CORE_STAMP)/views
 	if [ -f $(VIEWS_FROM)/$(VIEWS_SOURCE).spef ]; then cp $(VIEWS_FROM)/$(VIEWS_SOURCE).spef $(VIEWS_OUT)/; fi
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_ORFS) CORNERS=$(corner) \
 	  run RUN_SCRIPT=$(ROOT)/$(CORE_FLOW)/views.tcl RUN_LOG_NAME_STEM=views_$(corner) && \
-	  cp $(VIEWS_OUT)/aradec_core_$(corner).lib $(VIEWS_WORK)/ &&) true
+	  cp $(VIEWS_OUT)/aradec_core_$(corner).lib $(VIEWS_OUT)/aradec_core_$(corner).windows $(VIEWS_WORK)/ &&) true
 	cp $(VIEWS_OUT)/aradec_core.lef $(VIEWS_WORK)/
 
 # ============================================================================
@@ -140,7 +140,11 @@ TOP_ECO_TEST_HOLD ?= 0
 .PHONY: eco-top
 eco-top: $(TOP_FINAL)/6_final.gds
 
-$(TOP_STAMP)/eco: $(TOP_STAMP)/final $(TOP_FLOW)/eco_test_hold.tcl $(TOP_FLOW)/eco_room.tcl $(TOP_FLOW)/eco_edits.tcl $(ECO_REPAIR) FORCE
+TOP_WINDOWS = $(addprefix $(TOP_VIEWS)/,aradec_core_slow.windows aradec_core_fast.windows)
+$(TOP_WINDOWS): $(TOP_VIEWS)/aradec_core.lef
+
+$(TOP_STAMP)/eco: $(TOP_STAMP)/final $(TOP_FLOW)/eco_test_hold.tcl $(TOP_FLOW)/eco_room.tcl $(TOP_FLOW)/eco_edits.tcl \
+                  $(TOP_FLOW)/windows.tcl $(TOP_WINDOWS) $(ECO_REPAIR) FORCE
 	$(write_stamp)
 $(TOP_STAMP)/eco_route: $(TOP_STAMP)/eco $(ECO_ROUTE) FORCE
 	$(write_stamp)
