@@ -20,6 +20,13 @@ annotate_output_windows
 # clock's mean. Its loads go back onto its input net, which is routed
 # again.
 set hold_room 0.25
+
+# Paths within 0.3 ns of failing count as failing, since the ECO's route
+# took 0.2 to 0.5 ns of setup from the repair's figures on this top (run 27:
+# out_ready's path into the merger's entry clock gate passed at the repair
+# and missed by 0.35 ns after the route, with a 0.66 ns hold cell at the
+# port whose hold slack was 0.54 ns)
+set setup_room 0.30
 set block [ord::get_db_block]
 
 # The cell's delay where hold binds: the earliest arrivals, which the fast
@@ -39,7 +46,7 @@ proc pad_delay { inst } {
 }
 
 set pads [dict create]
-foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max $setup_room -group_path_count 1000 -endpoint_path_count 1] {
   foreach pin [[$path path] pins] {
     set name [get_full_name [$pin instance]]
     if { [regexp {(^|/)(input_hold_\d+|hold\d+)$} $name] } {
