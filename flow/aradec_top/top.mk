@@ -127,15 +127,15 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(CORE_FINAL)/6_final.gds
 # margin is 0, since at 0.1 ns in run 25 ten hold cells at the merger's
 # end of the channel found no free site there (no decap cell either).
 #
-# A session of its own can repair hold in the test modes first
-# (TOP_ECO_TEST_HOLD = 1). It is off: in run 25 the merger's end of the
-# channel had no free site for 32 of its 74 cells within the legalizer's
-# reach, and legalized further away their nets broke the antenna rule
-# (31 nets) where the diodes found no site either.
+# A session of its own repairs hold in the test modes first
+# (TOP_ECO_TEST_HOLD = 1, the default). In run 25 it was off, since the
+# merger's 500 um end of the channel had no free site for 32 of its 74
+# cells; with the 650 um stretch of run 27 it placed all of its cells (78,
+# and 143 once the partitions' earliest output times were annotated).
 TOP_FINAL = $(TOP_WORK)/results/$(PLATFORM)/aradec_top/eco
 TOP_ECO   = $(TOP_ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=0.0 ECO_ROOM_TCL=$(ROOT)/$(TOP_FLOW)/eco_room.tcl \
             ECO_EDITS_TCL=$(ROOT)/$(TOP_FLOW)/eco_edits.tcl
-TOP_ECO_TEST_HOLD ?= 0
+TOP_ECO_TEST_HOLD ?= 1
 
 .PHONY: eco-top
 eco-top: $(TOP_FINAL)/6_final.gds
