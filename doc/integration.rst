@@ -19,11 +19,14 @@ document, and the design in the aradec specification.
 The block is not signed off. The figures below are those of run 21 of the
 top, built on the partition of run 17b (run table), unless a row names
 another run, since the hand-off views (section 8) were last built from
-those runs. Runs 25 (top) and 26 (partition) are later and keep the same
-outlines, ports, pin positions and supply taps (these now rounded to the
-kit's 5 nm grid); their figures and open
-items are in the README's targets table and in the record "Closure pass,
-runs 25 and 26". Section 10 lists what is open.
+those runs. Runs 27 (top) and 28 (partition) are the latest and keep the
+same outlines, ports, pin positions and supply taps (these now rounded to
+the kit's 5 nm grid); their figures and open items are in the README's
+targets table and in the records "Closure pass, runs 25 and 26" and
+"Closure pass, runs 27 and 28". Beside each corner's Liberty, the
+partition's views now carry each output's earliest and latest arrival
+(``aradec_core_CORNER.windows``), since the Liberty arc is the latest time
+only. Section 10 lists what is open.
 
 2 Placement
 ===========

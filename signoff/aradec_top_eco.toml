@@ -232,7 +232,7 @@ reason = "each status bit is a register level with its own two-flop synchronizer
 # Scan outputs in the functional and BIST modes
 [[crossing]]
 scheme = "other"
-from   = ["u_core*.scan_out", "u_run_sync.settle[0]", "u_merger.out_beat[0]", "u_event_sync.u_toggle_sync.sync_out"]
+from   = ["u_core*.scan_out", "u_mbist.wait_count[1]", "u_merger.out_beat[0]", "u_event_sync.toggle_last"]
 to     = ["scan_out"]
 modes  = ["func", "bist"]
 reason = "the scan outputs carry the last register of each chain (which the stitching by location chooses anew in each layout) and are read by the tester only in the shift mode, where the test clock runs every register. With test_mode at 0 nothing reads them, and their budget on tck is false-pathed."

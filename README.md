@@ -11,66 +11,69 @@ JTAG TAP.
 ![Routed partition](runs/aradec_core_routed.png)
 
 The design is not signed off, and release 1.0 has not been made. Both
-levels were taken to a routed, filled GDS and judged by `signoff` in four
-passes. The latest (record "Closure pass, runs 25 and 26") made the
-partition's ECO again with ECO stages that keep the flow's global routes
-(run 26: setup -0.250 ns against -0.393 ns, hold -0.024 ns against
--0.045 ns, DRC clean with the kit's extra rules, every group run), and
-built the top again with the loader's stretch of the centre channel sized
-by area (run 25, on run 23's views, with its ECO on run 26's views). The
-late change (a saturating frame-error counter) is built as a metal-only
-ECO on spare cells of run 25 with its own sign-off configuration, and its
-base layers are unchanged. The checks that still miss are listed in
-`signoff/pending` with their figures. The RTL is frozen (section below).
+levels were taken to a routed, filled GDS and judged by `signoff` in five
+passes. The latest (record "Closure pass, runs 27 and 28") gave the
+partition's ECO a second round, which buffers the register clock pins over
+the slew limit and routes only the nets that it touches (run 28: setup
+-0.076 ns against -0.250 ns, hold and clocks pass, every group run), and
+built the top again with a wider merger stretch, its ECO's test-mode hold
+session on and the partitions' earliest output times annotated in its
+sessions (run 27: setup -0.217 ns at the loader's `sym_ready` against
+-0.537 ns, antennas, static drop and capture hold pass, and flat timing
+no longer misses hold). The late change (a saturating frame-error counter)
+is built as a metal-only ECO on spare cells of run 27 with its own sign-off
+configuration, and its base layers are unchanged. The checks that still
+miss are listed in `signoff/pending` with their figures. The RTL is frozen
+(section below).
 
 ## Targets and results
 
-Partition figures are from the full sign-off run of run 26 (every group,
-DRC with the kit's extra rules included; flow commit `d7b4643`, ECO
-scripts of commit `fc1d8d7`); top figures are from the sign-off of run 25
-(flow commits `8dcf3b2` to `f3c7f28`, every group but DRC), and those of
-the late change from its own sign-off on run 25. The RTL bench, coverage
-and mutant figures are the partition sign-off's of run 26 and the
-clean-checkout CI run of the commit named. The run table in `runs/` lists
-every run.
+Partition figures are from the full sign-off run of run 28 (every group,
+DRC with the kit's extra rules included; flow commit `d7b4643`, first ECO
+round of commit `fc1d8d7`, second of commit `e73b5ae`); top figures are
+from the sign-off of run 27 (flow commit `e3ffcf2`, ECO stage of commit
+`03a1d14` on run 28's views, every group but DRC), and those of the late
+change from its own sign-off on run 27. The RTL bench, coverage and mutant
+figures are the sign-offs' of runs 28 and 27 and the clean-checkout CI run
+of the commit named. The run table in `runs/` lists every run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, sign-off of run 26 and CI at `5a5441e` |
-| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, sign-off of run 26 and CI at `5a5441e` |
+| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, sign-offs of runs 28 and 27 and CI at `5a5441e` |
+| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, sign-offs of runs 28 and 27 and CI at `5a5441e` |
 | Decoded throughput | >= 73.7 Mb/s | 91.2 Mb/s | 1,024 bits / 1,293 cycles at 115.2 MHz |
-| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, sign-off of run 26 and CI at `5a5441e` |
-| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition) | sign-off `bench`, runs 25 and 26; `make ci` at `5a5441e` |
+| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, sign-offs of runs 28 and 27 and CI at `5a5441e` |
+| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition) | sign-off `bench`, runs 27 and 28; `make ci` at `5a5441e` |
 | RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench) | `make ci` at `5a5441e` |
-| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 29, 20 / 29, 19; the three survivors are proved to change no port | sign-off `mutants`, runs 25 and 26; `make proofs` at `5a5441e` |
-| Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 25 and 26 |
-| Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,865 (run 17b: 36,853) | sign-off `size`, run 26 |
-| Partition setup WNS, slow corner | >= 0 | -0.250 ns, 20 endpoints, TNS -1.78 ns (open; run 23: -0.393 ns at 28) | sign-off `slack`, run 26 |
-| Partition hold WNS, all corners | >= 0 | -0.024 ns (fast), 2 endpoints into one memory's BIST address (open; run 23: -0.045 ns at 24) | sign-off `slack`, run 26 |
-| Partition slew / capacitance | within limits | pass | sign-off `electrical`, run 26 |
-| Partition clocks | pass | one clock pin at 153.6 ps against 150 ps (typical corner, open; run 23 passed) | sign-off `clocks`, run 26 |
-| Partition power, static drop | reported; drop within limit | 74.5 mW on the workload; static drop within limit | sign-off `power`, `ir`, run 26 |
-| Partition outline and utilization | 1.5:1 at 50% | 1.500:1, 51.4% of the rows | `make check-clock-tree-core`, run 26 |
-| Partition routing and antennas | clean | clean | sign-off `routing`, `antenna`, run 26 |
-| Partition parasitics | every loaded net | one tie net of a spare group with partial parasitics, where the database wire is whole (open, a `tool:` row) | sign-off `parasitics`, run 26 |
-| Partition density | every density rule | pass (run 26, the command's density rules); run 23's deck run: Activ 36.10%, TopMetal2 38.28%, TopMetal1 29.91%, Metal1 45.01% | sign-off `drc`, run 26; kit's density deck, run 23 |
-| Partition DRC / LVS | clean | DRC clean with the kit's main, density and extra rules (5,743 s); LVS clean (11 of 11 items) | sign-off `drc`, `lvs`, run 26 |
-| Top setup / hold WNS | >= 0 | setup -0.537 ns (4 endpoints, `out_ready` into the merger's entry clock gate, and the loader's `sym_ready` at -0.024 ns from its own `beat_count`); functional hold passes; shift hold -0.149 ns and capture hold -0.081 ns (fast), which the ECO's test-mode session, now off, repaired before (open; run 21: -0.021 / -0.177 ns) | sign-off `slack`, run 25 |
-| Top clocks | pass | pass: port skew 0.202 ns (decode clock, limit 0.5), 0.867 ns (test clock in shift, limit 1.5), clock-pin slew 62 ps | sign-off `clocks`, run 25 |
+| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 29, 20 / 29, 19; the three survivors are proved to change no port | sign-off `mutants`, runs 27 and 28; `make proofs` at `5a5441e` |
+| Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 27 and 28 |
+| Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,865 (run 17b: 36,853) | sign-off `size`, run 28 |
+| Partition setup WNS, slow corner | >= 0 | -0.076 ns, 6 endpoints, TNS -0.225 ns (open; run 26: -0.250 ns at 20) | sign-off `slack`, run 28 |
+| Partition hold WNS, all corners | >= 0 | pass in every mode and corner (run 26: -0.024 ns at 2 endpoints) | sign-off `slack`, run 28 |
+| Partition slew / capacitance | within limits | one pin at 305.9 fF against 300 fF (`u_app/_182_/Y`, slow corner, open; run 26 passed); slew passes | sign-off `electrical`, run 28 |
+| Partition clocks | pass | pass: the five clock pins over 165 ps at the slow corner got a buffer each (run 26: 153.6 ps typical at one pin) | sign-off `clocks`, run 28 |
+| Partition power, static drop | reported; drop within limit | 74.5 mW on the workload; static drop 0.022% (VSS) against 0.64% | sign-off `power`, `ir`, run 28 |
+| Partition outline and utilization | 1.5:1 at 50% | 1.500:1, 51.4% of the rows | `make check-clock-tree-core`, run 28 |
+| Partition routing and antennas | clean | clean | sign-off `routing`, `antenna`, run 28 |
+| Partition parasitics | every loaded net | one tie net of a spare group with partial parasitics, where the database wire is whole, also after run 28 routed it again (open, a `tool:` row) | sign-off `parasitics`, runs 26 and 28 |
+| Partition density | every density rule | pass (run 28, the command's density rules); run 23's deck run: Activ 36.10%, TopMetal2 38.28%, TopMetal1 29.91%, Metal1 45.01% | sign-off `drc`, run 28; kit's density deck, run 23 |
+| Partition DRC / LVS | clean | DRC clean with the kit's main, density and extra rules (862 rules, 6,433 s); LVS clean (11 of 11 items) | sign-off `drc`, `lvs`, run 28 |
+| Top setup / hold WNS | >= 0 | setup -0.217 ns (2 endpoints, `sym_valid` into the loader's `sym_ready`, whose clock sits 0.75 ns before the input budget's reference at the slow corner); functional and capture hold pass; shift hold -0.108 ns (fast) at `scan_en` into `u_run_sync`'s first stage (open; run 25: setup -0.537 ns, shift hold -0.149 ns, capture hold -0.081 ns) | sign-off `slack`, run 27 |
+| Top clocks | pass | pass: port skew 0.239 ns (decode clock, limit 0.5), 0.753 ns (test clock in shift, limit 1.5), clock-pin slew 68 ps | sign-off `clocks`, run 27 |
 | Top slew, capacitance, static drop | within limits | slew and capacitance pass; static drop VSS 0.966% against 0.96% in the merger's end of the channel (open; run 21: 0.45%), VDD 0.835% | sign-off `electrical`, `ir`, run 25 |
-| Top structure, crossings, macros, routing | pass | pass (crossings after the chain ends in the configuration were renamed to run 25's) | sign-off, runs 25 and 25r |
-| Top antennas | clean | one net at ratio 390.69 after the ECO route (open; run 22e clean) | sign-off `antenna`, run 25 |
-| Top DRC / LVS | clean | DRC: no verdict from the command (open, a `tool:` row: its extra deck does not fit this machine); the own stand-in on run 21 (not run on run 25): extra deck with each partition as its outline and pins, 292 rules, no marker; main and density decks on the merged GDS (4.1 h), 3 of 598 rules broken, Activ 32.50% (AFil.g, with run 17b's partitions) and 32 off-grid TopMetal2 shapes of the supply, whose coordinates are now on the 5 nm grid. LVS: the top compares clean; the partition waits for its own PASS | `make check-drc-top-main` and `check-drc-top-extra` (run 21), sign-off `lvs` (run 25) |
-| Late change, base layers | no difference | none on 256 layers (a moved cell fails) | `make check-eco-xor`, run 25 |
-| Late change sign-off | SIGNOFF PASS | 25 groups pass (frozen layers, equivalence with the patched RTL and the patched bench among them); the static drop, slack, antenna, LVS and levels miss as run 25's, and the record waits; DRC not run | `signoff/aradec_top_eco.toml` on run 25 |
-| Hand-off views | every view loads | pass, setup and hold equal sign-off's | `make handoff`, runs 17b and 21 (not run on runs 25 and 26) |
-| Decap share, both levels | >= 4% of cell area | 4.49% (partition), 4.49% (top) | `make check-decap`, runs 26 and 25 |
-| Spare groups, one per 150 um square | every square served | 131 (partition), 24 (top), all served | `make check-spares`, runs 26 and 25 |
-| TopMetal2 spacing and fill | TM2.bR, fill under lines | no violation; run 26's fill: 12,880 squares, none within 3 um of a line inside the partition, and at the top all 51,520 under a line | `make check-tm2`, runs 26 and 25 |
-| Flat timing across the hierarchy | >= 0 | setup -0.537 ns (the top's, as its sign-off) and -0.255 ns (partitions); hold -0.188 ns (slow) and -0.161 ns (fast) from the east partitions' output queue into the merger, seen flat only (open; runs 17b and 21: -0.053 ns) | `make check-flat-timing`, runs 25 and 26 |
-| Scan shift through every chain | all chains | 20 chains, 46,785 flops, pass (a cut chain in each partition fails) | `make scan-sim-top`, runs 26 and 25 (after the late change) |
-| Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 26 and 25 (after the late change) |
-| BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles; a stuck bit in one memory reported alone, and memories that never write fail | `make bist-netlist`, runs 26 and 25 (after the late change) |
+| Top structure, crossings, macros, routing | pass | pass (crossings after the chain ends in the configuration were renamed to run 27's, run 27c) | sign-off, runs 27 and 27c |
+| Top antennas | clean | clean after one repair round of the ECO route (run 25: one net at ratio 390.69) | sign-off `antenna`, run 27 |
+| Top DRC / LVS | clean | DRC: no verdict from the command (open, a `tool:` row: its extra deck does not fit this machine); the own stand-in on run 21 (not run on runs 25 and 27): extra deck with each partition as its outline and pins, 292 rules, no marker; main and density decks on the merged GDS (4.1 h), 3 of 598 rules broken, Activ 32.50% (AFil.g, with run 17b's partitions) and 32 off-grid TopMetal2 shapes of the supply, whose coordinates are now on the 5 nm grid. LVS: the top compares clean; the partition waits for its own PASS | `make check-drc-top-main` and `check-drc-top-extra` (run 21), sign-off `lvs` (run 27) |
+| Late change, base layers | no difference | none on 256 layers (a moved cell fails) | `make check-eco-xor`, run 27 |
+| Late change sign-off | SIGNOFF PASS | 25 groups pass (frozen layers, equivalence with the patched RTL and the patched bench among them); slack, LVS and levels stay open as run 27's, and the antenna, static-drop and record rows of run 25 were removed, since nothing fails under them; DRC not run | `signoff/aradec_top_eco.toml` on run 27 |
+| Hand-off views | every view loads | pass, setup and hold equal sign-off's | `make handoff`, runs 17b and 21 (not run on runs 27 and 28) |
+| Decap share, both levels | >= 4% of cell area | 4.48% (partition), 4.39% (top) | `make check-decap`, runs 28 and 27 |
+| Spare groups, one per 150 um square | every square served | 131 (partition), 24 (top), all served | `make check-spares`, runs 28 and 27 |
+| TopMetal2 spacing and fill | TM2.bR, fill under lines | no violation; the partition's fill: 12,880 squares, none within 3 um of a line inside the partition, and at the top all 51,520 under a line | `make check-tm2`, runs 28 and 27 |
+| Flat timing across the hierarchy | >= 0 | 3 of 8 sessions fail, on the top's own misses: setup -0.217 ns (`sym_ready`) and shift hold -0.109 ns (`scan_en`); worst functional hold +0.032 ns (fast), so the partitions' outputs into the merger no longer miss (open; runs 25 and 26: hold -0.188 ns flat only) | `make check-flat-timing`, runs 28 and 27 |
+| Scan shift through every chain | all chains | 20 chains, 46,785 flops, pass (a cut chain in each partition fails) | `make scan-sim-top`, runs 28 and 27 (after the late change) |
+| Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 28 and 27 (after the late change) |
+| BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles; a stuck bit in one memory reported alone, and memories that never write fail | `make bist-netlist`, runs 28 and 27 (after the late change) |
 | Sign-off, every level | SIGNOFF PASS | not reached | `make signoff` |
 
 ## RTL freeze
@@ -101,37 +104,44 @@ layers, the hand-off views with their read-back, the integration notes
 (`doc/integration.rst`), proofs for the three mutants that change no port,
 and the project's own checks (below), each with a target that must fail on
 a damaged input. The partition's DRC is clean with the kit's main, density and
-extra rules (run 26).
+extra rules (run 28). Its hold and clock-pin slew pass (run 28), and the
+top's antennas, static drop, capture hold and crossings pass (run 27).
 
 Open (each is a row of `signoff/pending`, with its figures): the
-partition's setup (-0.250 ns) and hold (-0.024 ns at one memory's BIST
-address) and one clock pin over the slew limit (153.6 ps, run 26), and its
-one tie net whose extraction drops a segment that the database has (a
-`tool:` row); at the top (run 25), setup from `out_ready` into the
-merger's entry clock gate, hold in scan shift and capture (the ECO's
-test-mode session is off, since the merger's end of the channel has no
-free site), one antenna net and the static drop on VSS (0.966% against
-0.96%), the last three from the merger's full stretch of the channel; the
-top's DRC, which the command cannot finish on this machine (its extra deck
-needs more than the 48 GB of memory both flat and split), so that item is
-a `tool:` row; the top's levels and LVS items, which wait for the
-partition's own sign-off; flat timing across both levels; and the late
-change's sign-off, which carries the top's misses. Release 1.0 (a
-clean-checkout `make signoff` with every level signed off) is not made.
+partition's setup (-0.076 ns at 6 endpoints) and one driver 2% over the
+capacitance limit (305.9 fF, run 28), and its one tie net whose extraction
+drops a segment that the database has (a `tool:` row, which routing the
+net again did not change); at the top (run 27), setup from `sym_valid`
+into the loader's `sym_ready` (-0.217 ns), whose clock sits 0.75 ns before
+the input budget's reference at the slow corner and 0.35 ns after it at
+the fast one, and shift hold at `scan_en` into the run synchronizer's
+first stage (-0.108 ns); the top's DRC, which the command cannot finish on
+this machine (its extra deck needs more than the 48 GB of memory both flat
+and split), so that item is a `tool:` row; the top's levels and LVS items,
+which wait for the partition's own sign-off; flat timing, which reads the
+top's two misses; and the late change's sign-off, which carries the top's
+misses. Release 1.0 (a clean-checkout `make signoff` with every level
+signed off) is not made.
 
 Known weaknesses: the partition's worst setup path runs from a zero-flag
 copy through the variable unit's about 5 ns of logic and the crossbar into
-a lane, and stays the longest after the fan-out was removed. Run 25's
-flow ran on run 23's views and only its ECO on run 26's (the abstracts are
-equal, the timing views are not), so a clean build, which runs the whole
-top on the final views, need not give run 25's figures. The ECO stages'
-later edits (a hook for the top in the shared repair) came after run 26
-was made. The parasitics stand-in is the command's own LVS, not an own
-check. The top's test-mode hold session repeats the shared repair's loop
-over the nets of new cells. The east
-partitions' output queue into the merger's `in_beat` registers misses hold
-by up to 0.053 ns at the fast corner in flat timing alone, because the
-partition's timing view has one clock-to-output arc for setup and hold.
+a lane, and stays the longest after the fan-out was removed; each ECO round
+loses setup in its route in proportion to the nets it routes again (0.17
+ns for 98 nets in run 28). Run 27's flow ran on run 26's views and only its
+ECO on run 28's (the abstracts are equal, the timing views are not), and
+run 28 took run 26's first ECO round as it was, so a clean build need not
+give runs 27 and 28's figures. The partition's timing views give each
+output one arc, its latest time; the partitions' earliest output times
+reach only the top's ECO sessions (a file beside the views), so the top's
+sign-off, which reads the views alone, does not judge hold on the
+partitions' outputs, and flat timing does. The annotation applies the 5%
+early derate to the partition's whole latency, which reads the merger's
+hold up to 0.3 ns worse than flat timing does. The parasitics stand-in is
+the command's own LVS, not an own check. The top's test-mode hold session
+repeats the shared repair's loop over the nets of new cells. The top's
+run 27 power (11.6 mW in `runs/signoff.csv`) counts the top's own cells
+only, since the partition's run was not finished when it ran; see the
+record for the figure with the partitions.
 The partition's TopMetal2 fill lies under the top's supply lines, which the
 kit's deck accepts and a stricter deck may not. The late change still
 wraps when a write of 0xFFFF meets an increment in the same cycle. The
@@ -194,8 +204,8 @@ the netlists of all levels. Stages rerun when the content of their inputs
 changes. Other targets: `make place-core`, `make gds-core`, `make eco-core`
 (the partition's ECO stage, whose final database and GDS the views, the top
 and sign-off read), `make views-core`, `make gds-top`, `make eco-top` (the
-top's ECO stage, whose results are the top's final ones; `TOP_ECO_TEST_HOLD=1`
-adds its test-mode hold session, off by default), `make eco-metal`
+top's ECO stage, whose results are the top's final ones; `TOP_ECO_TEST_HOLD=0`
+leaves out its test-mode hold session, which is on by default), `make eco-metal`
 (the late change on spare cells), `make check-eco-xor`, `make handoff` (the
 hand-off views of both levels, each read back, with a manifest),
 `make check-drc-top-main` and `make check-drc-top-extra` (the own DRC
