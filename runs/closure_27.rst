@@ -226,6 +226,7 @@ shift hold, fast                -0.149 ns, 19 ends    -0.108 ns, 10 ends
 capture hold, fast              -0.081 ns, 2 ends     pass
 functional hold                 pass                  pass
 antenna                         1 net, ratio 390.69   pass
+static drop, VSS                0.966%                0.937% (27p)
 clocks                          pass                  pass
 crossings                       pass (25r)            pass (27c)
 bench / gatesim / mutants       17 / 24 / 29+20       17 / 24 / 29+20
@@ -238,6 +239,15 @@ synchronizer (``u_run_sync/u_run_sync/stage1``), which the ECO's test-mode
 session, at its 0.15 ns margin, read as passing. Its cause was not traced
 in this pass. The clock figures: port skew 0.239 ns (decode clock, limit
 0.5 ns), 0.753 ns (test clock in shift, limit 1.5 ns), clock-pin slew 68 ps.
+
+The top's first run read the power and static drop while the partition's
+run was still going, so they counted the top's own cells alone (11.6 mW).
+Run 27p is the power and ir groups again once the partition's run had
+ended: 309.7 mW on the workload with the four partitions, static drop
+0.937% on VSS at ``delaybuf_115_dec_clk`` (3811.44, 1579.65 um, the
+merger's end of the channel) and 0.820% on VDD, against 0.96% (run 25:
+0.966% on VSS). Its power figure replaced the first in
+``runs/signoff.csv``, for the top and the late change alike.
 
 The late change on run 27 (``make eco-metal``, commit 79c3048) was judged
 by its own configuration in the same way: 25 groups pass, and slack, LVS

@@ -29,7 +29,7 @@ aradec_top,exceptions,24
 aradec_top,hold_slack_ns,-0.108365
 aradec_top,max_delays_ns,8.68
 aradec_top,period_ns,8.68
-aradec_top,power_mw,11.6383
+aradec_top,power_mw,309.651
 aradec_top,setup_slack_ns,-0.217115
 aradec_top,synth_cells,1611
 aradec_top,timed_endpoints,5818
@@ -47,7 +47,7 @@ aradec_top_eco,exceptions,24
 aradec_top_eco,hold_slack_ns,-0.108312
 aradec_top_eco,max_delays_ns,8.68
 aradec_top_eco,period_ns,8.68
-aradec_top_eco,power_mw,11.6377
+aradec_top_eco,power_mw,309.651
 aradec_top_eco,setup_slack_ns,-0.217115
 aradec_top_eco,synth_cells,1623
 aradec_top_eco,timed_endpoints,5818

@@ -60,7 +60,7 @@ of the commit named. The run table in `runs/` lists every run.
 | Partition DRC / LVS | clean | DRC clean with the kit's main, density and extra rules (862 rules, 6,433 s); LVS clean (11 of 11 items) | sign-off `drc`, `lvs`, run 28 |
 | Top setup / hold WNS | >= 0 | setup -0.217 ns (2 endpoints, `sym_valid` into the loader's `sym_ready`, whose clock sits 0.75 ns before the input budget's reference at the slow corner); functional and capture hold pass; shift hold -0.108 ns (fast) at `scan_en` into `u_run_sync`'s first stage (open; run 25: setup -0.537 ns, shift hold -0.149 ns, capture hold -0.081 ns) | sign-off `slack`, run 27 |
 | Top clocks | pass | pass: port skew 0.239 ns (decode clock, limit 0.5), 0.753 ns (test clock in shift, limit 1.5), clock-pin slew 68 ps | sign-off `clocks`, run 27 |
-| Top slew, capacitance, static drop | within limits | slew and capacitance pass; static drop VSS 0.966% against 0.96% in the merger's end of the channel (open; run 21: 0.45%), VDD 0.835% | sign-off `electrical`, `ir`, run 25 |
+| Top slew, capacitance, static drop | within limits | pass; static drop VSS 0.937% and VDD 0.820% against 0.96%, with the partitions' power from run 28 (309.7 mW on the workload; run 25: VSS 0.966%) | sign-off `electrical`, run 27; `power`, `ir`, run 27p |
 | Top structure, crossings, macros, routing | pass | pass (crossings after the chain ends in the configuration were renamed to run 27's, run 27c) | sign-off, runs 27 and 27c |
 | Top antennas | clean | clean after one repair round of the ECO route (run 25: one net at ratio 390.69) | sign-off `antenna`, run 27 |
 | Top DRC / LVS | clean | DRC: no verdict from the command (open, a `tool:` row: its extra deck does not fit this machine); the own stand-in on run 21 (not run on runs 25 and 27): extra deck with each partition as its outline and pins, 292 rules, no marker; main and density decks on the merged GDS (4.1 h), 3 of 598 rules broken, Activ 32.50% (AFil.g, with run 17b's partitions) and 32 off-grid TopMetal2 shapes of the supply, whose coordinates are now on the 5 nm grid. LVS: the top compares clean; the partition waits for its own PASS | `make check-drc-top-main` and `check-drc-top-extra` (run 21), sign-off `lvs` (run 27) |
@@ -138,10 +138,8 @@ partitions' outputs, and flat timing does. The annotation applies the 5%
 early derate to the partition's whole latency, which reads the merger's
 hold up to 0.3 ns worse than flat timing does. The parasitics stand-in is
 the command's own LVS, not an own check. The top's test-mode hold session
-repeats the shared repair's loop over the nets of new cells. The top's
-run 27 power (11.6 mW in `runs/signoff.csv`) counts the top's own cells
-only, since the partition's run was not finished when it ran; see the
-record for the figure with the partitions.
+repeats the shared repair's loop over the nets of new cells.
+The top's static drop passes by 0.02 points of 0.96%.
 The partition's TopMetal2 fill lies under the top's supply lines, which the
 kit's deck accepts and a stricter deck may not. The late change still
 wraps when a write of 0xFFFF meets an increment in the same cycle. The
