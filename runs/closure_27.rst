@@ -308,4 +308,9 @@ Left
   branch against the reference across corners.
 * Top shift hold at ``scan_en`` into ``u_run_sync``'s first stage: the ECO's
   test-mode session read it as passing at its margin; not traced.
-* Hand-off views were not built again on runs 27 and 28.
+* Hand-off views: ``make handoff`` on run 28 fails. The LEF, the three
+  Liberty views, the netlist and the GDS read back, and the 12 timing
+  sessions stop on the SPEF, in which ``spare_98_low`` is partly annotated,
+  as in sign-off's extraction; the top's views wait on the partition's and
+  were not built on run 27. The net's parasitics are the next thing to
+  settle: both extractions are OpenRCX, and LVS of the same GDS is clean.

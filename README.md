@@ -66,7 +66,7 @@ of the commit named. The run table in `runs/` lists every run.
 | Top DRC / LVS | clean | DRC: no verdict from the command (open, a `tool:` row: its extra deck does not fit this machine); the own stand-in on run 21 (not run on runs 25 and 27): extra deck with each partition as its outline and pins, 292 rules, no marker; main and density decks on the merged GDS (4.1 h), 3 of 598 rules broken, Activ 32.50% (AFil.g, with run 17b's partitions) and 32 off-grid TopMetal2 shapes of the supply, whose coordinates are now on the 5 nm grid. LVS: the top compares clean; the partition waits for its own PASS | `make check-drc-top-main` and `check-drc-top-extra` (run 21), sign-off `lvs` (run 27) |
 | Late change, base layers | no difference | none on 256 layers (a moved cell fails) | `make check-eco-xor`, run 27 |
 | Late change sign-off | SIGNOFF PASS | 25 groups pass (frozen layers, equivalence with the patched RTL and the patched bench among them); slack, LVS and levels stay open as run 27's, and the antenna, static-drop and record rows of run 25 were removed, since nothing fails under them; DRC not run | `signoff/aradec_top_eco.toml` on run 27 |
-| Hand-off views | every view loads | pass, setup and hold equal sign-off's | `make handoff`, runs 17b and 21 (not run on runs 27 and 28) |
+| Hand-off views | every view loads | runs 17b and 21: pass, setup and hold equal sign-off's. Run 28: fails, 5 of 17 read-back sessions pass; the 12 timing sessions stop on the SPEF, which leaves `spare_98_low` partly annotated as sign-off's extraction does; the top's views were therefore not built on run 27 | `make handoff`, runs 17b/21 and 28 |
 | Decap share, both levels | >= 4% of cell area | 4.48% (partition), 4.39% (top) | `make check-decap`, runs 28 and 27 |
 | Spare groups, one per 150 um square | every square served | 131 (partition), 24 (top), all served | `make check-spares`, runs 28 and 27 |
 | TopMetal2 spacing and fill | TM2.bR, fill under lines | no violation; the partition's fill: 12,880 squares, none within 3 um of a line inside the partition, and at the top all 51,520 under a line | `make check-tm2`, runs 28 and 27 |
