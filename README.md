@@ -119,7 +119,8 @@ first stage (-0.108 ns); the top's DRC, which the command cannot finish on
 this machine (its extra deck needs more than the 48 GB of memory both flat
 and split), so that item is a `tool:` row; the top's levels and LVS items,
 which wait for the partition's own sign-off; flat timing, which reads the
-top's two misses; and the late change's sign-off, which carries the top's
+top's two misses; the hand-off views of run 28, whose SPEF read-back stops
+on the same tie net; and the late change's sign-off, which carries the top's
 misses. Release 1.0 (a clean-checkout `make signoff` with every level
 signed off) is not made.
 
