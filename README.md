@@ -186,10 +186,10 @@ the four-state reset simulation and its fault case, and the proofs
 (`make proofs`, `make proofs-fault`); the `mutants` group on both levels;
 and the partition placed, its floorplan and scan checks with their fault
 cases, the placed partition's chains simulated and `signoff run --early`
-on both levels. A clean checkout of commit `773e8d1` with an empty HOME
-passed 13 of 13 targets in 1,693 s with the machine otherwise idle (commit
-`5a5441e`: 2,664 s beside a partition route on 8 threads; the serial run of
-commit `3a93e40` took about 3,100 s).
+on both levels. A clean checkout of commit `80dd37c` with an empty HOME
+passed 13 of 13 targets in 2,116 s, beside two sign-off runs of four jobs
+and the hand-off build (commit `773e8d1`: 1,693 s with the machine
+otherwise idle; the serial run of commit `3a93e40` took about 3,100 s).
 
     make signoff
 
