@@ -14,6 +14,10 @@ proc extract_and_report { stem } {
     exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $::env(RESULTS_DIR)/$stem.spef > $spef
     read_spef -corner $corner $spef
   }
+  # Counts of drivers without or with partial parasitics: unconnected
+  # outputs (spares) have none, and a partial one is a net that extraction
+  # read apart (spare_98_low in runs 23 to 28)
+  report_parasitic_annotation
   report_worst_slack -max
   report_worst_slack -min
   report_tns
