@@ -45,17 +45,21 @@ proc pad_delay { inst } {
   return $delay
 }
 
+# Each pad on a failing path, with the pins of the first such path after
+# it, for the bypass below
 set pads [dict create]
 foreach path [find_timing_paths -path_delay max -slack_max $setup_room -group_path_count 1000 -endpoint_path_count 1] {
+  set names [lmap pin [[$path path] pins] { get_full_name $pin }]
   foreach pin [[$path path] pins] {
     set name [get_full_name [$pin instance]]
-    if { [regexp {(^|/)(input_hold_\d+|hold\d+)$} $name] } {
-      dict set pads $name 1
+    if { [regexp {(^|/)(input_hold_\d+|hold\d+)$} $name] && ![dict exists $pads $name] } {
+      dict set pads $name $names
     }
   }
 }
 
 set removed 0
+set kept {}
 foreach name [dict keys $pads] {
   set inst [$block findInst $name]
   if { $inst eq "NULL" } {
@@ -70,6 +74,7 @@ foreach name [dict keys $pads] {
   set delay [pad_delay $inst]
   if { $hold eq "INF" || $hold - $delay < $hold_room } {
     utl::info FLW 988 [format "%s kept: hold slack %.3f ns, delay %.3f ns" $name $hold $delay]
+    lappend kept $name
     continue
   }
   foreach iterm [$out_net getITerms] {
@@ -85,3 +90,92 @@ foreach name [dict keys $pads] {
   utl::info FLW 989 [format "%s taken out: hold slack %.3f ns, delay %.3f ns" $name $hold $delay]
 }
 utl::info FLW 990 "$removed of [dict size $pads] hold cells on failing setup paths taken out"
+
+# Bypass of a kept pad
+# A pad that stays for the hold of another load can still leave the failing
+# path, where the path leaves the pad's chain at a net that also feeds that
+# other load. In run 27 sym_valid reached u_loader/sym_ready through a
+# 0.73 ns pad (hold1974), an input pad and the input buffer, 1.08 ns at the
+# slow corner, whose net also feeds u_loader/pin_valid, the load that needs
+# the pad (hold slack 0.23 ns at the fast corner against the pad's 0.26 ns);
+# sym_ready missed setup by 0.217 ns while its hold from sym_valid had
+# 0.33 ns, less the chain's 0.38 ns at the fast corner. The failing path's
+# load at that net is moved onto a cell of its own, driven from the pad's
+# input net: the smallest of the cells below that leaves that load 0.10 ns
+# of hold slack over the corners loaded, which covers scan capture (0.011 ns
+# less than the functional mode on that path in run 27), whose hold repair
+# ran before this session.
+set bypass_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set bypass_hold 0.10
+set bypassed 0
+set done_ends {}
+foreach name $kept {
+  set pins [dict get $pads $name]
+  set at [lsearch -exact $pins $name/X]
+  # One bypass per failing path: the pins after the first one are stale
+  if { $at < 0 || [lindex $pins end] in $done_ends } {
+    continue
+  }
+  # The first net after the pad that also feeds a load off the path
+  set load ""
+  for { set i $at } { $i + 1 < [llength $pins] } { incr i 2 } {
+    set driver [get_pins [lindex $pins $i]]
+    set next [lindex $pins [expr {$i + 1}]]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction==input"]
+    if { [llength $loads] > 1 } {
+      set load $next
+      break
+    }
+  }
+  if { $load eq "" } {
+    utl::info FLW 1010 "$name: no branch after it on the failing path"
+    continue
+  }
+  set inst    [$block findInst $name]
+  set in_net  [[$inst findITerm A] getNet]
+  regexp {^(.*)/([^/]+)$} $load -> load_name load_pin
+  set load_iterm [[$block findInst $load_name] findITerm $load_pin]
+  set old_net [$load_iterm getNet]
+  set setup_before [get_property [get_pins $load] slack_max]
+  set hold_before  [get_property [get_pins $load] slack_min]
+  incr bypassed
+  set cell_name bypass_$bypassed
+  set net [odb::dbNet_create $block bypass_net_$bypassed]
+  set load_inst [$load_iterm getInst]
+  set cell ""
+  foreach master_name $bypass_cells {
+    set master [[ord::get_db] findMaster $master_name]
+    if { $cell eq "" } {
+      set cell [odb::dbInst_create $block $master $cell_name]
+      lassign [$load_inst getLocation] x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $in_net
+      [$cell findITerm X] connect $net
+      $load_iterm disconnect
+      $load_iterm connect $net
+    } else {
+      $cell swapMaster $master
+    }
+    set hold  [get_property [get_pins $load] slack_min]
+    set setup [get_property [get_pins $load] slack_max]
+    if { $hold ne "INF" && $hold >= $bypass_hold } {
+      break
+    }
+  }
+  if { $hold eq "INF" || $hold < $bypass_hold || $setup <= $setup_before } {
+    # Back as it was
+    $load_iterm disconnect
+    $load_iterm connect $old_net
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    utl::info FLW 1011 [format "%s: no bypass of %s (hold %s, setup %s against %.3f)" $load $name $hold $setup $setup_before]
+    incr bypassed -1
+    continue
+  }
+  lappend ::eco_reroute [$in_net getName] [$old_net getName]
+  lappend done_ends [lindex $pins end]
+  utl::info FLW 1012 [format "%s moved off %s onto %s (%s): setup %.3f -> %.3f ns, hold %.3f -> %.3f ns" \
+    $load [$old_net getName] $cell_name [[$cell getMaster] getName] $setup_before $setup $hold_before $hold]
+}
+utl::info FLW 1013 "$bypassed loads moved off kept pads"

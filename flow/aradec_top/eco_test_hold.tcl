@@ -46,7 +46,14 @@ annotate_output_windows
 # fifteen passes.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+# Capture holds scan_en at 0, and reading the shift constraints over them
+# does not free it: in run 27 this session saw no path from scan_en, and
+# sign-off found shift hold missed by up to 0.108 ns at ten scan-enable
+# pins (u_run_sync, u_mbist, u_ahb). scan_en is freed before shift is read.
 foreach mode {capture shift} {
+  if { $mode eq "shift" } {
+    unset_case_analysis [get_ports scan_en]
+  }
   read_sdc $::env(ARADEC_ROOT)/constraints/aradec_top_$mode.sdc
   set_propagated_clock [all_clocks]
   report_worst_slack -min
