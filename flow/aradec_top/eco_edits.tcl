@@ -49,7 +49,11 @@ proc pad_delay { inst } {
 # it, for the bypass below
 set pads [dict create]
 foreach path [find_timing_paths -path_delay max -slack_max $setup_room -group_path_count 1000 -endpoint_path_count 1] {
+  # The path's pins from its start to its end
   set names [lmap pin [[$path path] pins] { get_full_name $pin }]
+  if { [lindex $names 0] eq [get_full_name [$path pin]] } {
+    set names [lreverse $names]
+  }
   foreach pin [[$path path] pins] {
     set name [get_full_name [$pin instance]]
     if { [regexp {(^|/)(input_hold_\d+|hold\d+)$} $name] && ![dict exists $pads $name] } {
@@ -116,11 +120,17 @@ foreach name $kept {
   if { $at < 0 || [lindex $pins end] in $done_ends } {
     continue
   }
-  # The first net after the pad that also feeds a load off the path
+  # The first net after the pad that also feeds a load off the path,
+  # reached through buffers only, so that the load sees the same logic value
+  # from the pad's input net
   set load ""
   for { set i $at } { $i + 1 < [llength $pins] } { incr i 2 } {
     set driver [get_pins [lindex $pins $i]]
     set next [lindex $pins [expr {$i + 1}]]
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    if { ![regexp {^sg13g2_(buf|dlygate)} $master] || [get_property $driver direction] ne "output" } {
+      break
+    }
     set loads [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction==input"]
     if { [llength $loads] > 1 } {
       set load $next
