@@ -54,8 +54,10 @@ foreach path [find_timing_paths -path_delay max -slack_max $setup_room -group_pa
   if { [lindex $names 0] eq [get_full_name [$path pin]] } {
     set names [lreverse $names]
   }
-  foreach pin [[$path path] pins] {
-    set name [get_full_name [$pin instance]]
+  foreach pin_name $names {
+    if { ![regexp {^(.*)/[^/]+$} $pin_name -> name] } {
+      continue
+    }
     if { [regexp {(^|/)(input_hold_\d+|hold\d+)$} $name] && ![dict exists $pads $name] } {
       dict set pads $name $names
     }
