@@ -128,7 +128,11 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(CORE_FINAL)/6_final.gds
 # end of the channel found no free site there (no decap cell either).
 #
 # A session of its own repairs hold in the test modes first
-# (TOP_ECO_TEST_HOLD = 1, the default). In run 25 it was off, since the
+# (TOP_ECO_TEST_HOLD = 1, the default), and its cells are routed before the
+# functional repair reads the extracted wires: in run 29's trials the
+# functional session saw the test session's new nets without wire (no
+# parasitics) and read setup from sym_valid into the loader 0.98 ns better
+# than the route that followed. In run 25 it was off, since the
 # merger's 500 um end of the channel had no free site for 32 of its 74
 # cells; with the 650 um stretch of run 27 it placed all of its cells (78,
 # and 143 once the partitions' earliest output times were annotated).
@@ -144,7 +148,7 @@ TOP_WINDOWS = $(addprefix $(TOP_VIEWS)/,aradec_core_slow.windows aradec_core_fas
 $(TOP_WINDOWS): $(TOP_VIEWS)/aradec_core.lef
 
 $(TOP_STAMP)/eco: $(TOP_STAMP)/final $(TOP_FLOW)/eco_test_hold.tcl $(TOP_FLOW)/eco_room.tcl $(TOP_FLOW)/eco_edits.tcl \
-                  $(TOP_FLOW)/windows.tcl $(TOP_WINDOWS) $(ECO_REPAIR) FORCE
+                  $(TOP_FLOW)/windows.tcl $(TOP_WINDOWS) $(ECO_REPAIR) $(ECO_ROUTE) FORCE
 	$(write_stamp)
 $(TOP_STAMP)/eco_route: $(TOP_STAMP)/eco $(ECO_ROUTE) FORCE
 	$(write_stamp)
@@ -157,7 +161,9 @@ $(TOP_FINAL)/5_1_eco.odb: $(TOP_STAMP)/eco | $(TOP_OUT)/6_final.odb
 	cp $(TOP_OUT)/6_final.sdc $(TOP_FINAL)/5_0_routed.sdc
 	cp $(TOP_OUT)/6_final.sdc $(TOP_FINAL)/5_1_grt.sdc
 	$(if $(filter 1,$(TOP_ECO_TEST_HOLD)),$(TOP_ECO) run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco_test_hold.tcl \
-	  RUN_LOG_NAME_STEM=5_0_eco_test ECO_IN=5_0_final ECO_OUT=5_0_routed,cp $(TOP_FINAL)/5_0_final.odb $(TOP_FINAL)/5_0_routed.odb)
+	  RUN_LOG_NAME_STEM=5_0_eco_test ECO_IN=5_0_final ECO_OUT=5_0_test && \
+	  $(TOP_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_0_eco_test_route \
+	  ECO_IN=5_0_test ECO_OUT=5_0_routed,cp $(TOP_FINAL)/5_0_final.odb $(TOP_FINAL)/5_0_routed.odb)
 	$(TOP_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco/repair.tcl RUN_LOG_NAME_STEM=5_0_eco ECO_IN=5_0_routed ECO_OUT=5_1_eco
 
 $(TOP_FINAL)/5_2_route.odb: $(TOP_STAMP)/eco_route | $(TOP_FINAL)/5_1_eco.odb
