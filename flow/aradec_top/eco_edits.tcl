@@ -127,8 +127,12 @@ foreach name $kept {
   # from the pad's input net
   set load ""
   for { set i $at } { $i + 1 < [llength $pins] } { incr i 2 } {
-    set driver [get_pins [lindex $pins $i]]
+    # A pin of a pad taken out above ends the walk
+    set driver [get_pins -quiet [lindex $pins $i]]
     set next [lindex $pins [expr {$i + 1}]]
+    if { $driver eq "" || [get_pins -quiet $next] eq "" } {
+      break
+    }
     set master [get_property [get_cells -of_objects $driver] ref_name]
     if { ![regexp {^sg13g2_(buf|dlygate)} $master] || [get_property $driver direction] ne "output" } {
       break
