@@ -21,24 +21,19 @@ foreach name $long_drivers {
   if { $inst eq "NULL" } {
     utl::error FLW 1014 "No instance $name"
   }
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set output $iterm
-    }
-  }
-  set net [$output getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { $iterm ne $output } {
-      lappend loads [format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    }
-  }
+  set output [get_pins -of_objects [get_cells $name] -filter "direction==output"]
+  set old_net [get_nets -of_objects $output]
+  set loads [get_pins -of_objects $old_net -filter "direction==input"]
   lassign [$inst getLocation] x y
   incr split
-  insert_buffer -buffer_cell sg13g2_buf_4 \
-    -load_pins [get_pins $loads] \
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name long_wire_buffer_$split -net_name long_wire_net_$split
+  # The loads must now hang on a new net
+  foreach load $loads {
+    if { [get_full_name [get_nets -of_objects $load]] eq [get_full_name $old_net] } {
+      utl::error FLW 1016 "[get_full_name $load] is still on [get_full_name $old_net]"
+    }
+  }
   utl::info FLW 1015 [format "%s: %d loads behind a sg13g2_buf_4" $name [llength $loads]]
 }
