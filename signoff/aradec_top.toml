@@ -14,6 +14,8 @@ patience = 3
 top = "build/aradec_top"
 core = "build/aradec_core"
 views = "build/aradec_core_views"
+# The partition's own sign-off of the GDS that the top merges
+core_signoff = "build/signoff/aradec_core"
 
 [files]
 synth = "$top/results/ihp-sg13g2/aradec_top/base/1_2_yosys.v"
@@ -25,6 +27,7 @@ name = "aradec_core"
 lef  = "$views/aradec_core.lef"
 gds  = "$core/results/ihp-sg13g2/aradec_core/eco/6_final.gds"
 lib  = { slow = "$views/aradec_core_slow.lib", typical = "$views/aradec_core_typ.lib", fast = "$views/aradec_core_fast.lib" }
+report = "$core_signoff/report.json"
 
 [[macro]]
 name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -16,6 +16,8 @@ top = "build/aradec_top"
 frozen = "eco"
 core = "build/aradec_core"
 views = "build/aradec_core_views"
+# The partition's own sign-off of the GDS that the top merges
+core_signoff = "build/signoff/aradec_core"
 
 # The ECO variant of the top: its patched synthesis, which equiv proves the
 # layout equal to, and its routed database and GDS
@@ -44,6 +46,7 @@ name = "aradec_core"
 lef  = "$views/aradec_core.lef"
 gds  = "$core/results/ihp-sg13g2/aradec_core/eco/6_final.gds"
 lib  = { slow = "$views/aradec_core_slow.lib", typical = "$views/aradec_core_typ.lib", fast = "$views/aradec_core_fast.lib" }
+report = "$core_signoff/report.json"
 
 [[macro]]
 name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
