@@ -107,16 +107,19 @@ utl::info FLW 990 "$removed of [dict size $pads] hold cells on failing setup pat
 # sym_ready missed setup by 0.217 ns while its hold from sym_valid had
 # 0.33 ns, less the chain's 0.38 ns at the fast corner. The failing path's
 # load at that net is moved onto a cell of its own, driven from the pad's
-# input net: the smallest of the cells below that leaves that load 0.30 ns
+# input net: the smallest of the cells below that leaves that load 0.24 ns
 # of hold slack over the corners loaded. The setup repair that follows
 # sizes down the hold cell that the test-mode session put after the branch
-# (u_loader/hold1975, 0.24 ns less at the fast corner in run 29's trials),
-# and with 0.10 ns left the hold repair then put a 0.90 ns delay cell back
-# on sym_valid's path. Scan capture read 0.011 ns less hold than the
-# functional mode on that path in run 27; its repair ran before this
-# session.
+# (u_loader/hold1975): in run 29's trials that took 0.24 ns of hold from
+# the moved load at the fast corner, and where the bypass had left 0.19 ns
+# (a sg13g2_buf_1) the hold repair then put a 0.90 ns delay cell back on
+# sym_valid's path (setup after route -0.42 ns); with a
+# sg13g2_dlygate4sd3_1 (0.39 ns left) hold after route was 0.26 ns and
+# setup +0.01 ns, since the route adds wire to both. Scan capture read
+# 0.011 ns less hold than the functional mode on that path in run 27; its
+# repair ran before this session.
 set bypass_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set bypass_hold 0.30
+set bypass_hold 0.24
 set bypassed 0
 set done_ends {}
 foreach name $kept {
@@ -179,6 +182,7 @@ foreach name $kept {
     }
     set hold  [get_property [get_pins $load] slack_min]
     set setup [get_property [get_pins $load] slack_max]
+    utl::info FLW 1017 "$load behind $master_name: hold $hold, setup $setup"
     if { $hold ne "INF" && $hold >= $bypass_hold } {
       break
     }
