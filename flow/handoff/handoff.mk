@@ -144,11 +144,15 @@ handoff-core:
 # ============================================================================
 
 # The top is loaded with the partition's hand-off views, so that its own
-# Liberty rests on exactly the views that go with it
+# Liberty rests on exactly the views that go with it. The top's final
+# database is the late change's (the metal-only ECO on the top's own ECO);
+# HANDOFF_TOP_VARIANT=eco hands off the top before the change.
+HANDOFF_TOP_VARIANT ?= $(METAL_VARIANT)
+HANDOFF_TOP_FINAL    = $(TOP_WORK)/results/$(PLATFORM)/aradec_top/$(HANDOFF_TOP_VARIANT)
 HANDOFF_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-                   DESIGN_CONFIG=$(ROOT)/$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco CORE_VIEWS=$(HANDOFF_CORE) \
+                   DESIGN_CONFIG=$(ROOT)/$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(HANDOFF_TOP_VARIANT) CORE_VIEWS=$(HANDOFF_CORE) \
                    NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(HANDOFF_LOGS)/aradec_top/flow
-HANDOFF_TOP_COPIES = aradec_top.gds=$(TOP_FINAL)/6_final.gds \
+HANDOFF_TOP_COPIES = aradec_top.gds=$(HANDOFF_TOP_FINAL)/6_final.gds \
                      $(foreach file,$(wildcard constraints/aradec_top_*.sdc),sdc/$(notdir $(file))=$(ROOT)/$(file))
 
 handoff-top: handoff-core
@@ -161,7 +165,7 @@ handoff-top: handoff-core
 	  run RUN_SCRIPT=$(HANDOFF_SCRIPTS)/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$(corner) \
 	  HANDOFF_DB=6_final HANDOFF_DIR=$(HANDOFF_TOP) &&) true
 	$(call handoff_read,aradec_top,$(HANDOFF_TOP),$(HANDOFF_LOGS)/aradec_top)
-	$(call handoff_manifest,aradec_top,$(TOP_FINAL)/6_final.odb,$(HANDOFF_TOP_COPIES))
+	$(call handoff_manifest,aradec_top,$(HANDOFF_TOP_FINAL)/6_final.odb,$(HANDOFF_TOP_COPIES))
 
 # ============================================================================
 # Fault
