@@ -77,12 +77,13 @@ signoff:
 # Layout pictures for the run records
 # ============================================================================
 
-# Written from the final databases into runs/, where they are committed
+# Written from the final databases (both levels' ECO stages) into runs/,
+# where they are committed
 .PHONY: images
 images:
 	$(CORE_FINAL_RUN)=$(ROOT)/flow/check/image.tcl RUN_LOG_NAME_STEM=image CHECK_DB=6_final.odb \
 	  IMAGE_RESOLUTION=3.0 IMAGE_FILE=$(ROOT)/runs/aradec_core_routed.png
-	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/check/image.tcl RUN_LOG_NAME_STEM=image CHECK_DB=6_final.odb \
+	$(TOP_RUN)=$(ROOT)/flow/check/image.tcl RUN_LOG_NAME_STEM=image CHECK_DB=6_final.odb \
 	  IMAGE_RESOLUTION=5.0 IMAGE_FILE=$(ROOT)/runs/aradec_top_routed.png
 
 # ============================================================================
