@@ -16,15 +16,11 @@ and the supply comes in through ten TopMetal2 taps on the north and south
 edges. What the ports and registers do is given in the aradec interface
 document, and the design in the aradec specification.
 
-The block is not signed off. The figures below are those of run 21 of the
-top, built on the partition of run 17b (run table), unless a row names
-another run, since the hand-off views (section 8) were last built from
-those runs. Runs 27 (top) and 28 (partition) are the latest and keep the
-same outlines, ports, pin positions and supply taps (these now rounded to
-the kit's 5 nm grid); their figures and open items are in the README's
-targets table and in the records "Closure pass, runs 25 and 26" and
-"Closure pass, runs 27 and 28". Beside each corner's Liberty, the
-partition's views now carry each output's earliest and latest arrival
+The block is not signed off as a whole (section 10). The figures below are
+those of run 29 of the top with the late change, built on the partition of
+run 30 (run table), unless a row names another run; the hand-off views
+(section 8) come from the same runs. Beside each corner's Liberty, the
+partition's views carry each output's earliest and latest arrival
 (``aradec_core_CORNER.windows``), since the Liberty arc is the latest time
 only. Section 10 lists what is open.
 
@@ -64,7 +60,8 @@ The signal pins are listed by edge in the following table. Every budget is
 an input or output delay from 0 ns to the figure shown, counted from the
 mean arrival of the named clock at the top's own registers (section 4), with
 an ``sg13g2_buf_2`` driving each input and 20 fF on each output. The spans
-are read from run 21's routed database.
+are read from run 29's routed database (the pins have not moved since run
+21).
 
 =====  ===============================================  =========================  ==============  ========================
 Edge   Pins                                             Layer and span (um)        Budget          Clock (modes)
@@ -95,30 +92,34 @@ inputs reach no register that the chains load, so they are not timed there.
 
 The budgets assume that the chip's registers on each interface see their
 clock when the block's registers do. Any difference between the chip's
-insertion delay and the block's, in section 4, comes out of the budget. As
-the block stands in run 21, the loader's ready register misses setup by
-0.021 ns (slow corner) and hold by 0.131 ns (fast corner) on the path from
-``sym_valid``, so until that is closed the west inputs have 5.579 ns rather
-than 5.6 ns and must hold for 0.131 ns after the clock edge.
+insertion delay and the block's, in section 4, comes out of the budget. In
+run 29 every port path meets its budget in every mode and corner (worst
+setup +0.107 ns at the slow corner, worst hold +0.082 ns at the fast
+corner). Each input budget counts from the late clock arrival of the
+register nearest the mean, with the 5% late derate, against the capturing
+register's early arrival, and the timer gives no common-path credit
+between the two: on the path from ``sym_valid`` into the loader that was
+0.75 ns at the slow corner in run 27, where the two registers share 7.1 ns
+of the tree.
 
 4 Clocks
 ========
 
 The clocks are listed in the following table. The mean arrival is the mean
 latency from the clock pin to the top's own registers of that clock, which
-sign-off reports with the port skew (run 21, ``clocks``), and it is the
+sign-off reports with the port skew (run 29, ``clocks``), and it is the
 reference of every budget in section 3.
 
 ===========  ==============  ===============  ================================  ================================
 Clock        Period          Uncertainty      Mean arrival, slow / typ / fast   Registers
                              (setup / hold)
 ===========  ==============  ===============  ================================  ================================
-``dec_clk``  8.680 ns        0.261 / 0.050    7.645 / 4.844 / 3.330 ns          partitions, loader, dispatch,
+``dec_clk``  8.680 ns        0.261 / 0.050    7.716 / 4.890 / 3.367 ns          partitions, loader, dispatch,
              (115.2 MHz)     ns                                                 merger, BIST controller
-``hclk``     20.833 ns       0.625 / 0.050    1.648 / 1.017 / 0.658 ns          AHB slave
+``hclk``     20.833 ns       0.625 / 0.050    1.519 / 0.945 / 0.618 ns          AHB slave
              (48 MHz)        ns
-``tck``      50.0 ns         1.500 / 0.050    9.528 / 5.930 / 3.971 ns (func),  TAP, and in the test modes every
-             (20 MHz)        ns               9.558 / 6.007 / 4.081 ns (shift)  register
+``tck``      50.0 ns         1.500 / 0.050    9.776 / 6.083 / 4.075 ns (func),  TAP, and in the test modes every
+             (20 MHz)        ns               9.781 / 6.166 / 4.206 ns (shift)  register
 ===========  ==============  ===============  ================================  ================================
 
 ``dec_clk`` is twice the demodulator's 57.6 MHz sample clock, and the symbol
@@ -185,20 +186,19 @@ iteration limit) at the typical corner is given in the following table.
 ==========================  ==========  ======
 Part                        Power       Run
 ==========================  ==========  ======
-one partition               72.9 mW     17b
-four partitions             291.6 mW    17b
-top's own logic             11.6 mW     21
-block                       303.2 mW    \-
+one partition               74.6 mW     30
+four partitions             298.5 mW    30
+top's own logic             11.6 mW     29
+block                       310.1 mW    29
 ==========================  ==========  ======
 
 The static drop limit of 2% per rail at 1.25 times this power is shared
 between the two levels as 0.64% in the partition (from its TopMetal1 pins)
 and 0.96% at the top (from the taps to the partition pins), both at the
-workload's power. The partition drops 0.024% (run 17b). The top drops 0.45%
-on VSS (5.36 mV) and 0.44% on VDD (5.23 mV) in run 21. The top's figure is an
-estimate, because the partition's timing view carries no power, so it counts
-the top's own 11.6 mW and none of the 291.6 mW that the partitions draw
-through the TopMetal2 lines.
+workload's power. The partition drops 0.022% on VSS and 0.020% on VDD (run
+30). The top drops 0.937% on VSS (11.2 mV) and 0.821% on VDD (9.85 mV) with
+the partitions' power drawn through the TopMetal2 lines (run 29, sign-off's
+``power`` and ``ir`` groups with the partition's own run).
 
 The whole 2% is shared between the block's two levels, from the taps to the
 cells, and none of it is left for the chip. The chip's own drop ahead of the
@@ -213,19 +213,20 @@ taps adds to the block's and must be held by the chip's budget.
 Scan is used with ``test_mode`` at 1, ``scan_en`` at 1 to shift and at 0 to
 capture, with ``tck`` at 20 MHz (aradec interface, section 8). In functional
 use both pins must be held at 0. The chains are listed in the following
-table, with their lengths on run 21's netlists.
+table, with their lengths on the netlists of runs 30 and 29 (the late
+change's).
 
 =================  ======================  ===========  ==========================
 Chains             Ports                   Registers    Length
 =================  ======================  ===========  ==========================
 4                  ``scan_in[3:0]``        top          159, 160, 38, 44
-4 per partition    ``scan_in[4k+7:4k+4]``  partition k  2,887, 2,887, 2,887, 2,888
+4 per partition    ``scan_in[4k+7:4k+4]``  partition k  2,899, 2,899, 2,899, 2,899
 =================  ======================  ===========  ==========================
 
-The 20 chains hold 46,597 registers, and the longest loads in 2,888 cycles
-(144.4 us at 20 MHz). The TAP's registers are on no chain (aradec
+The 20 chains hold 46,785 registers, and the longest loads in 2,899 cycles
+(145.0 us at 20 MHz). The TAP's registers are on no chain (aradec
 specification, section 8). A shift simulation of the final netlists passes
-through every chain (``make scan-sim-top``, runs 17b and 21).
+through every chain (``make scan-sim-top``, runs 30 and 29).
 
 7.2 Memory BIST
 ---------------
@@ -237,103 +238,123 @@ FAIL bits names one SRAM of one partition. ``dec_clk`` must run throughout.
 Decoding stops at the next frame boundary, the frames held are decoded and
 sent out, and decoding resumes after the test. A run takes 10,332
 ``dec_clk`` cycles from the TAP's start to DONE (bench ``bist``, and
-``make bist-netlist`` on the netlists of runs 17b and 21), against a limit
+``make bist-netlist`` on the netlists of runs 30 and 29, the late change's
+at the top), against a limit
 of 50,000.
 
 8 Views and timing models
 =========================
 
-The views of the block are listed in the following table. The results lie in
-``build/aradec_top/results/ihp-sg13g2/aradec_top/base/``.
+``make handoff`` writes the views of each level from its final database
+into one folder per level (``build/handoff/aradec_core`` and
+``build/handoff/aradec_top``), reads each view back with the tool that uses
+it, and writes a manifest that names the commit, the run, the database
+and the sha1 of every view. The views of record are those of partition run
+30 and of the late change on top run 29 (section 9); each manifest names
+its commit.
 
-===============  ==========================================  ========================================
-View             Source                                      State
-===============  ==========================================  ========================================
-GDS              ``6_final.gds``, the partitions' GDS        filled, run 21 (DRC has no verdict,
-                 merged in                                   section 10)
-netlist          ``6_final.v``, partitions as instances      run 21, LVS clean at the top
-                 of ``aradec_core``
-parasitics       ``6_final.spef``, the top's own nets        run 21
-constraints      ``constraints/aradec_top_*.sdc``, one       each file sources the sign-off
-                 file for each mode                          command's ``sdc.tcl`` for
-                                                             ``at_mean_arrival``
-abstract         none                                        not built yet
-timing view      none                                        not built yet
-===============  ==========================================  ========================================
+===============  ===========================================================
+View             Files of each level
+===============  ===========================================================
+GDS              ``LEVEL.gds``, filled; the top's holds the partition's
+                 cells by the partition's own GDS
+abstract         ``LEVEL.lef``; the partition's covers Metal1 to Metal5 with
+                 a window at each pin, the top's blocks every layer that it
+                 uses over the whole outline, so that the chip reaches the
+                 pins at the die edge from outside
+timing view      ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``, timing
+                 models of the final layout from extracted parasitics
+netlist          ``LEVEL.v`` for timing, ``LEVEL_physical.v`` with fill,
+                 decap and tie cells
+parasitics       ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``; the top's
+                 stop at the partitions' pins
+constraints      ``sdc/``, one file for each mode and the port budgets; each
+                 sources the sign-off command's ``sdc.tcl`` for
+                 ``at_mean_arrival``
+===============  ===========================================================
 
-The chip's own timing can therefore read the block flat, as
-``make check-flat-timing`` does, with the top's netlist and SPEF and the
-partition's netlist and SPEF under each of its four instances. Its figures
-rest on no abstract. The top's own sign-off reads each partition through the
-partition's views instead, a Liberty timing model for each of the slow,
-typical and fast corners from extracted parasitics, and an abstract that
-covers Metal1 to Metal5 with a window at each pin. These views leave out the
-paths inside the partition and its power. Top figures on the paths to and
-from the partitions rest on them and are estimates, as are the top's power
-and static drop (section 6.2). The SRAMs have the kit's Liberty at all three
-corners, so no figure rests on a typical-only SRAM model. Power is at the
-typical corner throughout, SRAM power from the macros' Liberty, and glitch
-power is left out.
+The read-back loads the abstract and each Liberty view into OpenROAD and
+compares their pins, reads the netlist with each corner's SPEF into
+OpenSTA in every mode and corner (every loaded net must be annotated), and
+reads the GDS into KLayout against the abstract's outline; ``make
+handoff-fault`` damages one view of each kind and each read-back fails on
+its view.
+
+What the views leave out:
+
+* The SPEF of both levels comes from one OpenRCX extraction at the typical
+  corner; the slow and fast files scale its wire capacitance by 1.12 and
+  0.88, as sign-off does, and keep its resistance. They are estimates.
+* Each Liberty view gives one arc per output, its latest clock-to-output
+  time. The partition's earliest and latest output times per corner are in
+  ``aradec_core_CORNER.windows`` beside its views, and the top's own ECO
+  reads them; the chip's timing of paths that start in a partition reads
+  the block flat to see the earliest times.
+* The top's views time each partition by the partition's views, so the
+  top's paths to and from the partitions rest on an abstract and are
+  estimates. The views carry no power.
+* The SRAMs have the kit's Liberty at all three corners (the fast one at
+  -55 C, the cells at -40 C), so no figure rests on a typical-only SRAM
+  model.
+
+The chip's own timing can read the block flat, as ``make
+check-flat-timing`` does, with the top's netlist and SPEF and the
+partition's netlist and SPEF under each of its four instances. Power is at
+the typical corner throughout, SRAM power from the macros' Liberty, and
+glitch power is left out.
 
 9 Late change
 =============
 
-The one late change makes the frame-error counter (``FRAME_ERRORS.COUNT``)
-saturate at 0xFFFF instead of wrapping. Until it is made, the counter wraps
-(aradec interface, section 5.3). It is planned as a metal-only ECO and has
-not been started, so nothing in this section has been run.
+The late change makes the frame-error counter (``FRAME_ERRORS.COUNT``)
+saturate at 0xFFFF instead of wrapping: a failed frame at 0xFFFF leaves the
+count there, and a write in the same cycle as an increment still adds it.
+It is built as a metal-only ECO on the top's final routed database, so the
+frozen RTL and scripts still rebuild the top before the change.
 
-The plan is as follows. The frozen design's RTL and scripts stay as they are,
-so that make still rebuilds the routed top of record. A script on that
-database builds an all-ones detect next to the counter (``u_ahb/error_count``)
-from spare NAND2, NOR2 and inverters and gates the counter's count enable with
-it, using the five spare groups placed beside the counter for that purpose,
-on metal and via layers only. The RTL change is a patch in ``eco/`` that make
-applies to a copy of the RTL. The ECO has its own sign-off configuration
-(``signoff/aradec_top_eco.toml``), with the top's limits, a ``[frozen]``
-table that holds the base layers, placement, pins and outline of the
-database it starts from, and targets of its own. A base-layer XOR of the
-GDS before and after the ECO must show no difference.
+* ``eco/frame_errors.patch`` changes the counter and the bench's
+  expectation in a copy of the RTL; the patched bench reads 0xFFFE, 0xFFFF
+  and 0xFFFF again after two more failed frames, and the base bench keeps
+  its wrap test.
+* ``make eco-metal`` synthesizes the patched RTL, maps the changed cone onto
+  free spare cells beside the counter (``u_ahb/error_count``), routes the
+  55 touched nets and streams the GDS. Only metal and via layers change,
+  and the metal fill is cleared and laid again around the new wires alone.
+* ``make check-eco-xor`` compares every front-end layer of the kit's layer
+  map between the GDS before and after the change, fill included: no
+  difference on 256 layers (run 29). A copy with one cell moved fails.
+* ``signoff/aradec_top_eco.toml`` judges the changed top with the top's
+  locked limits, a ``[frozen]`` table on the database before the change
+  (base layers, placement, pins and outline kept) and equivalence between
+  the patched RTL and the changed netlist.
 
-For the chip the ECO is to change no pin, outline, placement or base layer.
-The chip takes the ECO's GDS, netlist and parasitics in place of run 21's
-once the ECO passes its sign-off.
+For the chip the change moves no pin, outline, placement or base layer.
+The hand-off's top is the changed one (section 8).
 
 10 Open items
 =============
 
-The items still open are listed in the following table. Each row but the
-last three stands in the open-item list of the sign-off configuration with
+The items still open are listed in the following table; each stands in the
+open-item list of the sign-off configurations (``signoff/pending``) with
 its figures.
 
 =============================  ==========================================================  ======
 Item                           Figure                                                      Run
 =============================  ==========================================================  ======
-partition setup                -0.297 ns at 84 endpoints, from the scheduler's             17b
-                               ``var_zero`` into a lane input
-partition slew, capacitance    4 pins over slew (an SRAM data pin and three clock-gate     17b
-                               enables), 2 to 3 over capacitance (fanout buffers that
-                               the partition's ECO added)
-partition clocks               port skew 0.657 ns at one of 596 port registers, clock-pin  17b
-                               slew 163 ps at 6 pins (limit 150 ps)
-partition densities            Activ 33.67% (minimum 35%), and TopMetal2 0%, the layer     17b
-                               of the top's supply lines over it
-top setup and hold             setup -0.021 ns (slow), hold -0.131 ns (fast) and           21
-                               -0.177 ns (capture) at the loader's ready register,
-                               shift hold -0.107 ns at a BIST scan enable
-top antennas                   one net of the merger at ratio 249 (limit 200)              21
-top DRC                        no verdict, since the command's extra deck does not fit     16
-                               this machine. Run 16's density deck fails Activ
-                               (33.85%) and TopMetal1 (19.17%)
-top LVS and levels             the top compares clean (71,754 instances), and both items   21
-                               wait for the partition's own sign-off
-flat timing                    setup -0.317 ns, hold -1.062 ns (func, slow),               17b, 21
-                               shift hold -0.870 ns (slow), at port paths
-late change                    metal-only ECO not started                                  \-
-top views                      no abstract or timing view of the top is built              \-
-gate-level bench               passed on runs 15 and 16, not run on runs 17b, 20 and 21    15, 16
+top DRC                        no verdict from the sign-off command, whose extra deck      21, 29
+                               does not fit this machine's memory; the own stand-in on
+                               run 21 broke 3 of 598 rules of the main and density decks
+                               (Activ 32.50%, off-grid supply shapes since moved onto
+                               the grid) and none of the extra deck on the top with
+                               each partition as its outline and pins; not run since
+flat timing                    recovery at the partitions' reset misses by 0.065 ns        30, 29
+                               (func and bist, slow corner) when the block is read flat;
+                               both levels' own sign-offs pass it
+release 1.0                    not made                                                    \-
 =============================  ==========================================================  ======
 
-The hold misses of the flat timing are port paths, whose budgets the flat
-session counts from a mean arrival over the partitions' registers too, where
-the top's sign-off counts the top's registers only.
+The reset recovery miss lies on the path from the top's reset synchronizer
+(``u_dec_rst_sync``) through the top's reset fan-out to each partition's
+``rst_n`` and on to the variable units' registers; it is a miss of the
+release of the decode reset by 65 ps at the slow corner, which only the
+flat reading of the block shows.

@@ -43,6 +43,9 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 27    aradec_core, d5e13ec       ECO          \-               -0.39     -4.33      +0.04     0          0 rte  2245.4 x 1496.9
 27    aradec_top, 03a1d14        sign-off     \-               -0.217    -0.24      -0.108    0          0 rte  4550.9 x 3133.6
 28    aradec_core, e73b5ae       sign-off     36,865 synth     -0.076    -0.23      pass      0          0      2245.4 x 1496.9
+29    aradec_core, fa66c53       ECO          \-               +0.10     0.00       +0.03     0          0 rte  2245.4 x 1496.9
+29    aradec_top, 8ef1407        sign-off     \-               +0.107    0.00       +0.082    0          0 rte  4550.9 x 3133.6
+30    aradec_core, 710cc96       sign-off     36,865 synth     +0.044    0.00       +0.049    0          0      2245.4 x 1496.9
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -134,14 +137,7 @@ run 19"). Runs 20 and 21 are the top built from synthesis on run 17b's
 views, at commits 66e30de and fdc4981, on 8 threads, to GDS (record "Top
 trims and hold, run 18", section "Runs 20 and 21"). Their sign-off left
 out the RTL and bench groups, the mutants and the DRC deck. Their TNS is the functional mode's setup total and their
-hold figure the worst of every mode and corner. Runs 27 and 28 are the third
-closure pass (record "Closure pass, runs 27 and 28"). The partition's run 27
-is a second ECO round on run 26 (commit d5e13ec, 6 threads) that was not
-kept; its figures are the ECO route's own extraction. Run 28 is the second
-ECO round of commit e73b5ae on run 26's final database, on 8 threads,
-judged by a full sign-off run. The top's run 27 is the flow of commit
-e3ffcf2 from synthesis on run 26's views (8 threads), with its ECO stage of
-commit 03a1d14 on run 28's views, judged by every sign-off group but DRC. Trials 20t and 20A stopped
+hold figure the worst of every mode and corner. Trials 20t and 20A stopped
 at global routing and trial 20u reached the final database on run 17b's
 views before its ECO; they are named in that record only.
 
@@ -174,3 +170,15 @@ ECO round of commit e73b5ae on run 26's final database, on 8 threads,
 judged by a full sign-off run. The top's run 27 is the flow of commit
 e3ffcf2 from synthesis on run 26's views (8 threads), with its ECO stage of
 commit 03a1d14 on run 28's views, judged by every sign-off group but DRC.
+
+Runs 29 and 30 are the fourth closure pass (record "Closure pass, runs 29
+and 30"). The partition's run 29 is a third ECO round (commit fa66c53, 8
+threads) on run 28's final database; its figures are the ECO route's own
+extraction, and its sign-off ran every group but DRC, which was stopped
+once run 30 was ready (setup, hold, clocks and parasitics passed, one pin
+over its capacitance limit). Run 30 is a fourth round (commit 710cc96, 8
+threads) on run 29's final database, judged by a full sign-off run. The
+top's run 29 is run 27's base database with the ECO stage of commit 8ef1407
+on run 30's views (8 threads), judged by every sign-off group but DRC; its
+hold figure is the capture mode's at the fast corner. Six ECO trials on run
+27's base database with run 28's views are named in that record only.

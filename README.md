@@ -10,71 +10,77 @@ JTAG TAP.
 
 ![Routed partition](runs/aradec_core_routed.png)
 
-The design is not signed off, and release 1.0 has not been made. Both
-levels were taken to a routed, filled GDS and judged by `signoff` in five
-passes. The latest (record "Closure pass, runs 27 and 28") gave the
-partition's ECO a second round, which buffers the register clock pins over
-the slew limit and routes only the nets that it touches (run 28: setup
--0.076 ns against -0.250 ns, hold and clocks pass, every group run), and
-built the top again with a wider merger stretch, its ECO's test-mode hold
-session on and the partitions' earliest output times annotated in its
-sessions (run 27: setup -0.217 ns at the loader's `sym_ready` against
--0.537 ns, antennas, static drop and capture hold pass, and flat timing
-no longer misses hold). The late change (a saturating frame-error counter)
-is built as a metal-only ECO on spare cells of run 27 with its own sign-off
-configuration, and its base layers are unchanged. The checks that still
-miss are listed in `signoff/pending` with their figures. The RTL is frozen
-(section below).
+The partition is signed off (run 30: SIGNOFF PASS, every group run); the top and the late change are not, and release 1.0 has not been made. Both levels were taken to a routed, filled GDS and judged by
+`signoff` in six passes. The latest (record "Closure pass, runs 29 and 30")
+gave the partition's ECO a third round, which delays the clock of the lane
+input registers that ended every failing path (their clock came 0.70 ns
+before the variable units' that feed them) and gives one spare flop a tie
+of its own, so that extraction reads every net whole, and a fourth, which
+buffers a 1 mm enable wire over its driver's capacitance limit (run 30:
+SIGNOFF PASS, setup +0.044 ns, hold +0.049 ns, DRC clean with the kit's extra rules). At the top, the ECO's test-mode hold session now sees
+`scan_en` in shift (capture's case analysis had hidden it), its cells are
+routed before the functional repair reads the wires, and a failing path's
+load leaves a hold pad that another load needs (run 29 on run 30's views:
+setup +0.107 ns, hold +0.082 ns, every group but DRC passes; levels, LVS, power and static drop pass with the partition's PASS).
+The late change (a saturating frame-error counter) is built as a metal-only
+ECO on spare cells of run 29, its base layers are unchanged, and it passes
+its own sign-off's groups as the top does. The hand-off views of both
+levels read back. What still misses is listed in `signoff/pending` with
+its figures: the top's DRC, which the command cannot run on this machine
+(a `tool:` row), and flat timing, which misses recovery at the partitions'
+reset by 0.065 ns. The RTL is frozen (section below).
 
 ## Targets and results
 
-Partition figures are from the full sign-off run of run 28 (every group,
-DRC with the kit's extra rules included; flow commit `d7b4643`, first ECO
-round of commit `fc1d8d7`, second of commit `e73b5ae`); top figures are
-from the sign-off of run 27 (flow commit `e3ffcf2`, ECO stage of commit
-`03a1d14` on run 28's views, every group but DRC), and those of the late
-change from its own sign-off on run 27. The RTL bench, coverage and mutant
-figures are the sign-offs' of runs 28 and 27 and the clean-checkout CI run
+Partition figures are from the full sign-off run of run 30 (every group,
+DRC with the kit's extra rules included; ECO rounds 3 and 4 of commits
+`fa66c53` and `710cc96` on run 28); top figures are from the sign-off of
+run 29 (run 27's base database, ECO stage of commit `8ef1407` on run 30's
+views, every group but DRC; levels, LVS, power and static drop again once
+the partition's run had ended, run 29L), and those of the late change from
+its own sign-off on run 29. The own checks ran on the same databases and
+the sign-offs' netlists and parasitics. The RTL bench, coverage and mutant
+figures are the sign-offs' of runs 30 and 29 and the clean-checkout CI run
 of the commit named. The run table in `runs/` lists every run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, sign-offs of runs 28 and 27 and CI at `5a5441e` |
-| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, sign-offs of runs 28 and 27 and CI at `5a5441e` |
+| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, sign-offs of runs 30 and 29 and CI at `1f81e54` |
+| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, sign-offs of runs 30 and 29 and CI at `1f81e54` |
 | Decoded throughput | >= 73.7 Mb/s | 91.2 Mb/s | 1,024 bits / 1,293 cycles at 115.2 MHz |
-| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, sign-offs of runs 28 and 27 and CI at `5a5441e` |
-| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition) | sign-off `bench`, runs 27 and 28; `make ci` at `5a5441e` |
-| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench) | `make ci` at `5a5441e` |
-| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 29, 20 / 29, 19; the three survivors are proved to change no port | sign-off `mutants`, runs 27 and 28; `make proofs` at `5a5441e` |
-| Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 27 and 28 |
-| Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,865 (run 17b: 36,853) | sign-off `size`, run 28 |
-| Partition setup WNS, slow corner | >= 0 | -0.076 ns, 6 endpoints, TNS -0.225 ns (open; run 26: -0.250 ns at 20) | sign-off `slack`, run 28 |
-| Partition hold WNS, all corners | >= 0 | pass in every mode and corner (run 26: -0.024 ns at 2 endpoints) | sign-off `slack`, run 28 |
-| Partition slew / capacitance | within limits | one pin at 305.9 fF against 300 fF (`u_app/_182_/Y`, slow corner, open; run 26 passed); slew passes | sign-off `electrical`, run 28 |
-| Partition clocks | pass | pass: the five clock pins over 165 ps at the slow corner got a buffer each (run 26: 153.6 ps typical at one pin) | sign-off `clocks`, run 28 |
-| Partition power, static drop | reported; drop within limit | 74.5 mW on the workload; static drop 0.022% (VSS) against 0.64% | sign-off `power`, `ir`, run 28 |
-| Partition outline and utilization | 1.5:1 at 50% | 1.500:1, 51.4% of the rows | `make check-clock-tree-core`, run 28 |
-| Partition routing and antennas | clean | clean | sign-off `routing`, `antenna`, run 28 |
-| Partition parasitics | every loaded net | one tie net of a spare group with partial parasitics, where the database wire is whole, also after run 28 routed it again (open, a `tool:` row) | sign-off `parasitics`, runs 26 and 28 |
-| Partition density | every density rule | pass (run 28, the command's density rules); run 23's deck run: Activ 36.10%, TopMetal2 38.28%, TopMetal1 29.91%, Metal1 45.01% | sign-off `drc`, run 28; kit's density deck, run 23 |
-| Partition DRC / LVS | clean | DRC clean with the kit's main, density and extra rules (862 rules, 6,433 s); LVS clean (11 of 11 items) | sign-off `drc`, `lvs`, run 28 |
-| Top setup / hold WNS | >= 0 | setup -0.217 ns (2 endpoints, `sym_valid` into the loader's `sym_ready`, whose clock sits 0.75 ns before the input budget's reference at the slow corner); functional and capture hold pass; shift hold -0.108 ns (fast) at `scan_en` into `u_run_sync`'s first stage (open; run 25: setup -0.537 ns, shift hold -0.149 ns, capture hold -0.081 ns) | sign-off `slack`, run 27 |
-| Top clocks | pass | pass: port skew 0.239 ns (decode clock, limit 0.5), 0.753 ns (test clock in shift, limit 1.5), clock-pin slew 68 ps | sign-off `clocks`, run 27 |
-| Top slew, capacitance, static drop | within limits | pass; static drop VSS 0.937% and VDD 0.820% against 0.96%, with the partitions' power from run 28 (309.7 mW on the workload; run 25: VSS 0.966%) | sign-off `electrical`, run 27; `power`, `ir`, run 27p |
-| Top structure, crossings, macros, routing | pass | pass (crossings after the chain ends in the configuration were renamed to run 27's, run 27c) | sign-off, runs 27 and 27c |
-| Top antennas | clean | clean after one repair round of the ECO route (run 25: one net at ratio 390.69) | sign-off `antenna`, run 27 |
-| Top DRC / LVS | clean | DRC: no verdict from the command (open, a `tool:` row: its extra deck does not fit this machine); the own stand-in on run 21 (not run on runs 25 and 27): extra deck with each partition as its outline and pins, 292 rules, no marker; main and density decks on the merged GDS (4.1 h), 3 of 598 rules broken, Activ 32.50% (AFil.g, with run 17b's partitions) and 32 off-grid TopMetal2 shapes of the supply, whose coordinates are now on the 5 nm grid. LVS: the top compares clean; the partition waits for its own PASS | `make check-drc-top-main` and `check-drc-top-extra` (run 21), sign-off `lvs` (run 27) |
-| Late change, base layers | no difference | none on 256 layers (a moved cell fails) | `make check-eco-xor`, run 27 |
-| Late change sign-off | SIGNOFF PASS | 25 groups pass (frozen layers, equivalence with the patched RTL and the patched bench among them); slack, LVS and levels stay open as run 27's, and the antenna, static-drop and record rows of run 25 were removed, since nothing fails under them; DRC not run | `signoff/aradec_top_eco.toml` on run 27 |
-| Hand-off views | every view loads | runs 17b and 21: pass, setup and hold equal sign-off's. Run 28: fails, 5 of 17 read-back sessions pass; the 12 timing sessions stop on the SPEF, which leaves `spare_98_low` partly annotated as sign-off's extraction does; the top's views were therefore not built on run 27 | `make handoff`, runs 17b/21 and 28 |
-| Decap share, both levels | >= 4% of cell area | 4.48% (partition), 4.39% (top) | `make check-decap`, runs 28 and 27 |
-| Spare groups, one per 150 um square | every square served | 131 (partition), 24 (top), all served | `make check-spares`, runs 28 and 27 |
-| TopMetal2 spacing and fill | TM2.bR, fill under lines | no violation; the partition's fill: 12,880 squares, none within 3 um of a line inside the partition, and at the top all 51,520 under a line | `make check-tm2`, runs 28 and 27 |
-| Flat timing across the hierarchy | >= 0 | 3 of 8 sessions fail, on the top's own misses: setup -0.217 ns (`sym_ready`) and shift hold -0.109 ns (`scan_en`); worst functional hold +0.032 ns (fast), so the partitions' outputs into the merger no longer miss (open; runs 25 and 26: hold -0.188 ns flat only) | `make check-flat-timing`, runs 28 and 27 |
-| Scan shift through every chain | all chains | 20 chains, 46,785 flops, pass (a cut chain in each partition fails) | `make scan-sim-top`, runs 28 and 27 (after the late change) |
-| Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 28 and 27 (after the late change) |
-| BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles; a stuck bit in one memory reported alone, and memories that never write fail | `make bist-netlist`, runs 28 and 27 (after the late change) |
-| Sign-off, every level | SIGNOFF PASS | not reached | `make signoff` |
+| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, sign-offs of runs 30 and 29 and CI at `1f81e54` |
+| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition) | sign-off `bench`, runs 29 and 30; `make ci` at `1f81e54` |
+| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench) | sign-off `coverage`, run 29; `make ci` at `1f81e54` |
+| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 29, 20 / 29, 19; the three survivors are proved to change no port | sign-off `mutants`, runs 29 and 30; `make proofs` at `1f81e54` |
+| Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 29 and 30 |
+| Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,865 (run 17b: 36,853) | sign-off `size`, run 30 |
+| Partition setup WNS, slow corner | >= 0 | +0.044 ns (`g_slot[7].u_var/zero_stored` into `g_lane[0].u_lane/lane_input[2]`) (run 28: -0.076 ns at 6 endpoints) | sign-off `slack`, run 30 |
+| Partition hold WNS, all corners | >= 0 | +0.049 ns (fast, func and shift); every mode and corner passes | sign-off `slack`, run 30 |
+| Partition slew / capacitance | within limits | pass; worst capacitance 53.1 fF of 64 fF at an SRAM data pin (slow corner) (run 28: 305.9 fF at `u_app/_182_/Y`, now behind a buffer) | sign-off `electrical`, run 30 |
+| Partition clocks | pass | pass (clock-pin slew, port skew) | sign-off `clocks`, run 30 |
+| Partition power, static drop | reported; drop within limit | 74.6 mW on the workload; static drop 0.022% (VSS) and 0.020% (VDD) against 0.64% | sign-off `power`, `ir`, run 30 |
+| Partition outline and utilization | 1.5:1 at 50% | 1.500:1, limits met at slow and fast | `make check-clock-tree-core`, run 30 |
+| Partition routing and antennas | clean | clean | sign-off `routing`, `antenna`, run 30 |
+| Partition parasitics | every loaded net | every loaded net annotated at every corner (runs 23 to 28: `spare_98_low` partial; the spare flop of group 98 has a tie of its own since run 29) | sign-off `parasitics`, run 30 |
+| Partition DRC / LVS | clean | DRC clean with the kit's main, density and extra rules (862 rules, 0 markers, 5,761 s at 8 jobs); LVS clean (11 of 11 items) | sign-off `drc`, `lvs`, run 30 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 groups pass; frozen, rebuilt, levels, faults and record not applicable) | `signoff run signoff/aradec_core.toml`, run 30 |
+| Top setup / hold WNS | >= 0 | setup +0.107 ns (slow), hold +0.082 ns (capture, fast); every mode and corner passes (run 27: setup -0.217 ns at `sym_ready`, shift hold -0.108 ns at `scan_en`) | sign-off `slack`, run 29 |
+| Top clocks | pass | pass: port skew 0.238 ns (decode clock, limit 0.5), 0.758 ns (test clock in shift, limit 1.5), clock-pin slew 67 ps | sign-off `clocks`, run 29 |
+| Top slew, capacitance, static drop | within limits | pass; static drop VSS 0.937% and VDD 0.821% against 0.96%, with the partitions' power from run 30 (310.1 mW on the workload) | sign-off `electrical`, run 29; `power`, `ir`, run 29L |
+| Top structure, crossings, macros, routing, antennas | pass | pass | sign-off, run 29 |
+| Top DRC / LVS | clean | DRC: no verdict from the command (open, a `tool:` row: its extra deck does not fit this machine); the own stand-in on run 21 (not run since): extra deck with each partition as its outline and pins, 292 rules, no marker; main and density decks on the merged GDS (4.1 h), 3 of 598 rules broken, Activ 32.50% (AFil.g, with run 17b's partitions) and 32 off-grid TopMetal2 shapes of the supply, whose coordinates are now on the 5 nm grid. LVS: clean at the top, and the merged partition by its own run's PASS (10 of 10 items) | `make check-drc-top-main` and `check-drc-top-extra` (run 21), sign-off `lvs` (run 29L) |
+| Top levels | the partition's own PASS | pass: the partition's run 30 says PASS on the GDS that the top merges | sign-off `levels`, run 29L |
+| Late change, base layers | no difference | none on 256 layers (a moved cell fails) | `make check-eco-xor`, run 29 |
+| Late change sign-off | SIGNOFF PASS | every group but DRC passes (frozen database 11 of 11, equivalence with the patched RTL, the patched bench, setup +0.107 ns and hold +0.082 ns as the top's, levels and LVS with run 30); DRC is the top's `tool:` row | `signoff/aradec_top_eco.toml` on run 29 |
+| Hand-off views | every view loads | both levels, 17 read-back sessions each, manifests with 21 verdicts; setup and hold equal sign-off's; a damaged SPEF, LEF and GDS each fail on their view | `make handoff`, `make handoff-fault`, runs 30 and 29 (the late change) |
+| Decap share, both levels | >= 4% of cell area | 4.48% (partition), 4.39% (top) | `make check-decap`, runs 30 and 29 |
+| Spare groups, one per 150 um square | every square served | 131 (partition), 24 (top), all served | `make check-spares`, runs 30 and 29 |
+| TopMetal2 spacing and fill | TM2.bR, fill under lines | no violation; the partition's fill: 12,880 squares, none under a line inside the partition, and at the top all 51,520 under a line | `make check-tm2`, runs 30 and 29 |
+| Flat timing across the hierarchy | >= 0 | 6 of 8 sessions pass; func and bist at the slow corner miss recovery at the partitions' reset by 0.065 ns (flat only); worst hold +0.045 ns (fast) (open; runs 28 and 27: 3 of 8 failed on the top's own misses) | `make check-flat-timing`, runs 30 and 29 |
+| Scan shift through every chain | all chains | 20 chains, 46,785 flops, pass; 4 chains, 11,596 flops in the partition alone; a cut chain in each partition fails | `make scan-sim-core`, `scan-sim-top`, runs 30 and 29 (after the late change) |
+| Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 30 and 29 (after the late change) |
+| BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles; a stuck bit in one memory reported alone, and memories that never write fail | `make bist-netlist`, runs 30 and 29 (after the late change) |
+| Sign-off, every level | SIGNOFF PASS | partition: SIGNOFF PASS (run 30); top and late change: every group but DRC passes (runs 29 and 29L), DRC a `tool:` row; flat timing, an own check, misses | `make signoff` |
 
 ## RTL freeze
 
@@ -100,60 +106,57 @@ both levels, the ECO stages of both levels, the partition's density fill
 with TopMetal2 under the top's lines, a partition abstract that does not
 change with the partition's routing, the top's [[allow]] and [[crossing]]
 lists, the metal-only ECO of the late change with its XOR of the base
-layers, the hand-off views with their read-back, the integration notes
-(`doc/integration.rst`), proofs for the three mutants that change no port,
-and the project's own checks (below), each with a target that must fail on
-a damaged input. The partition's DRC is clean with the kit's main, density and
-extra rules (run 28). Its hold and clock-pin slew pass (run 28), and the
-top's antennas, static drop, capture hold and crossings pass (run 27).
+layers, the hand-off views of both levels with their read-back (runs 30
+and 29), the integration notes (`doc/integration.rst`), proofs for the
+three mutants that change no port, and the project's own checks (below),
+each with a target that must fail on a damaged input. The partition is signed off (run 30, SIGNOFF PASS from a full run, DRC clean with the kit's main, density and extra rules). At the top (run 29, with 29L) and for the late change every sign-off group but DRC passes, levels and LVS with the partition's PASS.
 
-Open (each is a row of `signoff/pending`, with its figures): the
-partition's setup (-0.076 ns at 6 endpoints) and one driver 2% over the
-capacitance limit (305.9 fF, run 28), and its one tie net whose extraction
-drops a segment that the database has (a `tool:` row, which routing the
-net again did not change); at the top (run 27), setup from `sym_valid`
-into the loader's `sym_ready` (-0.217 ns), whose clock sits 0.75 ns before
-the input budget's reference at the slow corner and 0.35 ns after it at
-the fast one, and shift hold at `scan_en` into the run synchronizer's
-first stage (-0.108 ns); the top's DRC, which the command cannot finish on
-this machine (its extra deck needs more than the 48 GB of memory both flat
-and split), so that item is a `tool:` row; the top's levels and LVS items,
-which wait for the partition's own sign-off; flat timing, which reads the
-top's two misses; the hand-off views of run 28, whose SPEF read-back stops
-on the same tie net; and the late change's sign-off, which carries the top's
-misses. Release 1.0 (a clean-checkout `make signoff` with every level
-signed off) is not made.
+Open (each is a row of `signoff/pending`, with its figures): the top's
+DRC, which the command cannot finish on this machine (its extra deck needs
+more than the 48 GB of memory both flat and split), so that item is a
+`tool:` row at the top and for the late change, and the own stand-in last
+ran on run 21; flat timing, which misses recovery at the partitions' reset
+by 0.065 ns in the functional and BIST modes at the slow corner (runs 30
+and 29), a path that neither level's sign-off reads whole. Release 1.0 (a
+clean-checkout `make signoff` with every level signed off) is not made.
 
-Known weaknesses: the partition's worst setup path runs from a zero-flag
-copy through the variable unit's about 5 ns of logic and the crossbar into
-a lane, and stays the longest after the fan-out was removed; each ECO round
-loses setup in its route in proportion to the nets it routes again (0.17
-ns for 98 nets in run 28). Run 27's flow ran on run 26's views and only its
-ECO on run 28's (the abstracts are equal, the timing views are not), and
-run 28 took run 26's first ECO round as it was, so a clean build need not
-give runs 27 and 28's figures. The partition's timing views give each
-output one arc, its latest time; the partitions' earliest output times
-reach only the top's ECO sessions (a file beside the views), so the top's
-sign-off, which reads the views alone, does not judge hold on the
-partitions' outputs, and flat timing does. The annotation applies the 5%
-early derate to the partition's whole latency, which reads the merger's
-hold up to 0.3 ns worse than flat timing does. The parasitics stand-in is
-the command's own LVS, not an own check. The top's test-mode hold session
-repeats the shared repair's loop over the nets of new cells.
-The top's static drop passes by 0.02 points of 0.96%.
-The partition's TopMetal2 fill lies under the top's supply lines, which the
+Known weaknesses: the partition's longest path (a zero-flag copy through
+the variable unit's about 5 ns of logic and the crossbar into a lane)
+passes by the clock skew that the third ECO round gives the lane inputs'
+registers (one delay cell at each of 44 clock pins), not by a shorter
+path. Each ECO round routes every net again along the kept global routes,
+and the route moved setup by 0.06 to 0.48 ns from the repair's figure in
+runs 26 to 30. The partition was built in four ECO rounds from run 23's
+route, each on the last one's database, so a clean build runs all four
+(hours) and need not give the same figures; the top's run 29 is run 27's
+base database with a new ECO stage. The top's bypass of a kept hold pad
+asks for 0.24 ns of hold at the moved load, a figure set from this top's
+trials on one path, which covers the setup repair's later sizing of the
+test-mode cell after the branch. Each input budget counts from the
+reference register's late clock arrival against the capture's early one
+with no common-path credit, which costs about 0.75 ns at the slow corner
+on the loader's paths. The partition's timing views give each output one
+arc, its latest time; the partitions' earliest output times reach only the
+top's ECO sessions (a file beside the views), so the top's sign-off, which
+reads the views alone, does not judge hold on the partitions' outputs, and
+flat timing does; flat timing also finds a recovery miss at the
+partitions' reset that neither level's sign-off reads whole. The top's
+static drop passes by a small margin (section "Targets and results"). The
+partition's TopMetal2 fill lies under the top's supply lines, which the
 kit's deck accepts and a stricter deck may not. The late change still
 wraps when a write of 0xFFFF meets an increment in the same cycle. The
 partition BIST bench that catches the collar's range flip is an extra
 bench, which the sign-off's bench group does not run. The DRC stand-in's
 extra deck runs on the top with each partition's interior replaced by its
 outline and pins, so shapes of the top near a partition's interior are
-checked by the main deck only. The DRC stand-in's time-out lives in its
-own process. The top's gate-level runs simulate the partitions by their
-RTL; the partition's own gate-level runs cover its netlist. The netlist
-benches repeat declarations of the main bench, and the proofs' harnesses
-repeat the port and register declarations of the units they copy. The ECO's sign-off
-configuration copies the top's and must be kept with it.
+checked by the main deck only, and the stand-in last ran on run 21. The
+top's gate-level runs simulate the partitions by their RTL; the
+partition's own gate-level runs cover its netlist. The netlist benches
+repeat declarations of the main bench, the proofs' harnesses repeat the
+port and register declarations of the units they copy, and the second and
+third ECO rounds' edits repeat the buffering of a register's clock pin.
+The ECO's sign-off configuration copies the top's and must be kept with
+it.
 
 ## Mutants and proofs
 
@@ -186,10 +189,11 @@ the four-state reset simulation and its fault case, and the proofs
 (`make proofs`, `make proofs-fault`); the `mutants` group on both levels;
 and the partition placed, its floorplan and scan checks with their fault
 cases, the placed partition's chains simulated and `signoff run --early`
-on both levels. A clean checkout of commit `80dd37c` with an empty HOME
-passed 13 of 13 targets in 2,116 s, beside two sign-off runs of four jobs
-and the hand-off build (commit `773e8d1`: 1,693 s with the machine
-otherwise idle; the serial run of commit `3a93e40` took about 3,100 s).
+on both levels. A clean checkout of commit `1f81e54` with an empty HOME
+passed 13 of 13 targets in 2,218 s, beside the partition's sign-off run
+of eight jobs and the late change's of three, the flat timing sessions and
+the netlist simulations (commit `80dd37c`: 2,116 s beside two sign-off
+runs; commit `773e8d1`: 1,693 s with the machine otherwise idle).
 
     make signoff
 
