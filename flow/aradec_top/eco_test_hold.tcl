@@ -61,6 +61,11 @@ foreach mode {capture shift} {
   report_worst_slack -min
 }
 
+# Repeaters on the partitions' reset wires, placed and routed with this
+# session's cells, after the hold repair, which would read their new nets
+# without wire
+source $::env(ARADEC_ROOT)/flow/aradec_top/eco_reset_repeaters.tcl
+
 # Only the new cells move
 set added 0
 foreach inst [$block getInsts] {
@@ -83,7 +88,7 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
-utl::info FLW 945 "$added delay cells for hold in the test modes"
+utl::info FLW 945 "$added delay cells for hold in the test modes and repeaters"
 
 # The nets of the new cells lose their wires and get global routes
 set touched [dict create]

@@ -147,7 +147,7 @@ eco-top: $(TOP_FINAL)/6_final.gds
 TOP_WINDOWS = $(addprefix $(TOP_VIEWS)/,aradec_core_slow.windows aradec_core_fast.windows)
 $(TOP_WINDOWS): $(TOP_VIEWS)/aradec_core.lef
 
-$(TOP_STAMP)/eco: $(TOP_STAMP)/final $(TOP_FLOW)/eco_test_hold.tcl $(TOP_FLOW)/eco_room.tcl $(TOP_FLOW)/eco_edits.tcl \
+$(TOP_STAMP)/eco: $(TOP_STAMP)/final $(TOP_FLOW)/eco_test_hold.tcl $(TOP_FLOW)/eco_reset_repeaters.tcl $(TOP_FLOW)/eco_room.tcl $(TOP_FLOW)/eco_edits.tcl \
                   $(TOP_FLOW)/windows.tcl $(TOP_WINDOWS) $(ECO_REPAIR) $(ECO_ROUTE) FORCE
 	$(write_stamp)
 $(TOP_STAMP)/eco_route: $(TOP_STAMP)/eco $(ECO_ROUTE) FORCE
