@@ -16,7 +16,16 @@
 # channel between the partitions, since the partitions block Metal1 to
 # Metal5. Each single-load net of the buffer chain that drives a partition's
 # reset pin gets a repeater at the halfway point of its routed wire when
-# that wire is longer than repeater_length.
+# that wire is longer than repeater_length, and each buffer of the chain
+# is made at least chain_cell.
+#
+# The functional repair sizes a failing path only up to its margin on the
+# top's own timing, which reads this path 0.245 ns better than flat timing
+# does: in top run 31's second ECO the repeater took 0.9 ns of wire delay
+# from the chain, the repair then left its buffers smaller than in run 29
+# (sg13g2_buf_2 and buf_4 where run 29 had buf_8 and buf_16), and the path
+# ended 0.04 ns earlier than in run 29, at +0.17 ns on the top's timing.
+# The chain is sized here, ahead of the repair.
 #
 # The edit runs in the test-mode session, whose new cells are routed before
 # the functional repair reads the extracted wires: made in the functional
@@ -26,6 +35,12 @@
 # 0.095 ns. Sourced by eco_test_hold.tcl, which defines block.
 set repeater_length 2000.0
 set repeater_cell   sg13g2_buf_16
+set chain_cell      sg13g2_buf_8
+set small_cells     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+
+# Names of the cells resized here, which the session's legalization moves
+# and whose nets it routes again
+set ::reset_resized {}
 
 # The routed wire of a net as edges between points, a via joining the
 # points of its two layers
@@ -186,8 +201,14 @@ foreach inst [$block getInsts] {
     }
     # On through a buffer, and no further
     set driver [$driver_iterm getInst]
-    if { ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+    set master_name [[$driver getMaster] getName]
+    if { ![string match sg13g2_buf_* $master_name] } {
       break
+    }
+    if { $master_name in $small_cells && [$driver getName] ni $::reset_resized } {
+      $driver swapMaster [[ord::get_db] findMaster $chain_cell]
+      lappend ::reset_resized [$driver getName]
+      utl::info FLW 1022 "[$inst getName]/rst_n: [$driver getName] from $master_name to $chain_cell"
     }
     set load_iterm [$driver findITerm A]
   }
@@ -195,4 +216,4 @@ foreach inst [$block getInsts] {
 if { $reset_pins == 0 } {
   utl::error FLW 1018 "No partition reset pin (rst_n) found"
 }
-utl::info FLW 1021 "$repeaters repeaters on the reset fan-out of $reset_pins partitions"
+utl::info FLW 1021 "$repeaters repeaters and [llength $::reset_resized] resized buffers on the reset fan-out of $reset_pins partitions"

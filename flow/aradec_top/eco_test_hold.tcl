@@ -66,10 +66,10 @@ foreach mode {capture shift} {
 # without wire
 source $::env(ARADEC_ROOT)/flow/aradec_top/eco_reset_repeaters.tcl
 
-# Only the new cells move
+# Only the new and resized cells move
 set added 0
 foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] } {
+  if { [dict exists $before [$inst getName]] && [$inst getName] ni $::reset_resized } {
     if { [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
     }
@@ -88,12 +88,13 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
-utl::info FLW 945 "$added delay cells for hold in the test modes and repeaters"
+utl::info FLW 945 "$added new or resized cells: hold delay cells of the test modes, reset repeaters and buffers"
 
-# The nets of the new cells lose their wires and get global routes
+# The nets of the new and resized cells lose their wires and get global
+# routes
 set touched [dict create]
 foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] } {
+  if { [dict exists $before [$inst getName]] && [$inst getName] ni $::reset_resized } {
     continue
   }
   foreach iterm [$inst getITerms] {
