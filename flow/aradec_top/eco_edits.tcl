@@ -7,6 +7,9 @@
 source $::env(ARADEC_ROOT)/flow/aradec_top/windows.tcl
 annotate_output_windows
 
+# The partitions' supply shapes past their outlines, for the route
+source $::env(ARADEC_ROOT)/flow/aradec_top/eco_partition_edges.tcl
+
 # Hold cells on failing setup paths
 # The tree step pads the input ports' short paths at the pin with the most
 # setup slack on placement estimates (clock.tcl, input_hold_*), and hold

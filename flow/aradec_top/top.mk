@@ -138,7 +138,7 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(CORE_FINAL)/6_final.gds
 # and 143 once the partitions' earliest output times were annotated).
 TOP_FINAL = $(TOP_WORK)/results/$(PLATFORM)/aradec_top/eco
 TOP_ECO   = $(TOP_ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=0.0 ECO_ROOM_TCL=$(ROOT)/$(TOP_FLOW)/eco_room.tcl \
-            ECO_EDITS_TCL=$(ROOT)/$(TOP_FLOW)/eco_edits.tcl
+            ECO_EDITS_TCL=$(ROOT)/$(TOP_FLOW)/eco_edits.tcl CORE_ODB=$(CORE_FINAL)/6_final.odb
 TOP_ECO_TEST_HOLD ?= 1
 
 .PHONY: eco-top
@@ -148,6 +148,7 @@ TOP_WINDOWS = $(addprefix $(TOP_VIEWS)/,aradec_core_slow.windows aradec_core_fas
 $(TOP_WINDOWS): $(TOP_VIEWS)/aradec_core.lef
 
 $(TOP_STAMP)/eco: $(TOP_STAMP)/final $(TOP_FLOW)/eco_test_hold.tcl $(TOP_FLOW)/eco_reset_repeaters.tcl $(TOP_FLOW)/eco_room.tcl $(TOP_FLOW)/eco_edits.tcl \
+                  $(TOP_FLOW)/eco_partition_edges.tcl \
                   $(TOP_FLOW)/windows.tcl $(TOP_WINDOWS) $(ECO_REPAIR) $(ECO_ROUTE) FORCE
 	$(write_stamp)
 $(TOP_STAMP)/eco_route: $(TOP_STAMP)/eco $(ECO_ROUTE) FORCE
@@ -172,5 +173,10 @@ $(TOP_FINAL)/5_2_route.odb: $(TOP_STAMP)/eco_route | $(TOP_FINAL)/5_1_eco.odb
 $(TOP_FINAL)/6_final.odb: $(TOP_STAMP)/eco_fill | $(TOP_FINAL)/5_2_route.odb
 	$(TOP_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(CORE_FINAL)/6_final.gds
+# Activ fill of the margins goes into the streamed GDS, the same for the
+# late change's
+TOP_ACTIV_FILL = $(or $(PYTHON_EXE),python3) $(ROOT)/$(TOP_FLOW)/activ_fill.py --top aradec_top
+
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(CORE_FINAL)/6_final.gds $(TOP_FLOW)/activ_fill.py
 	$(TOP_ECO) ADDITIONAL_GDS=$(CORE_FINAL)/6_final.gds do-gds
+	$(TOP_ACTIV_FILL) $@
