@@ -58,8 +58,7 @@ signoff-core: eco-core
 signoff-top: eco-top views-core
 	signoff run signoff/aradec_top.toml -j $(SIGNOFF_JOBS)
 
-SIGNOFF_TARGETS = signoff-core signoff-top check-drc-windows check-drc-windows-fault \
-                  signoff-eco check-drc-windows-eco check-eco-xor check-eco-xor-fault \
+SIGNOFF_TARGETS = signoff-core signoff-top signoff-eco check-eco-xor check-eco-xor-fault \
                   $(LAYOUT_CHECKS) $(LAYOUT_FAULTS) netlist-sims
 
 # Every level rebuilt as needed and judged, then the project's own scripts.

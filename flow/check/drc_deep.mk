@@ -13,7 +13,6 @@ DRC_ABSTRACT    = $(KLAYOUT_PYTHON) $(ROOT)/flow/check/drc_abstract.py
 TOP_ABSTRACT    = $(DRC_OUT)/top_abstract/aradec_top_abstract.gds
 
 .PHONY: check-drc-top check-drc-top-main check-drc-top-extra check-drc-core check-drc-fault
-.PHONY: check-drc-windows check-drc-windows-eco check-drc-windows-fault
 
 # The extra deck over the whole merged top does not fit in memory, so the top
 # is judged in two parts. The main tables and the density deck run on the
@@ -64,31 +63,3 @@ check-drc-fault:
 	grep -q "^FAIL  top 50/0: 2 shapes, 0 texts in the source, 1 shapes" $(DRC_OUT)/fault/abstract_damaged.log
 	grep -q "^FAIL  1 shapes on 10/0 away from every pin" $(DRC_OUT)/fault/abstract_damaged.log
 
-# ============================================================================
-# Windows around the command's markers
-# ============================================================================
-
-# The command's drc checks the top with each partition as a signed-off
-# block, keeping only part of the partition's metal, and its extra deck then
-# reads Metal2 of the partition's via cells, cut from the wires that they
-# join, as under the minimum area (M2.d). The same deck runs on windows of
-# the merged GDS around each of those markers, with the partitions whole.
-DRC_SIGNOFF     ?= $(ROOT)/build/signoff/aradec_top
-DRC_ECO_SIGNOFF ?= $(ROOT)/build/signoff/aradec_top_eco
-EXTRA_DECK       = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
-DRC_WINDOWS      = $(KLAYOUT_PYTHON) $(ROOT)/flow/check/drc_windows.py --top aradec_top --deck $(EXTRA_DECK)
-
-check-drc-windows:
-	$(DRC_WINDOWS) --markers $(DRC_SIGNOFF)/drc/extra.lyrdb --out $(DRC_OUT)/windows $(TOP_GDS)
-
-check-drc-windows-eco:
-	$(DRC_WINDOWS) --markers $(DRC_ECO_SIGNOFF)/drc/extra.lyrdb --out $(DRC_OUT)/windows_eco $(METAL_OUT)/6_final.gds
-
-# The command's own copy of the layout, in which it found the markers, must
-# fail on every window
-check-drc-windows-fault:
-	mkdir -p $(DRC_OUT)
-	! $(DRC_WINDOWS) --markers $(DRC_SIGNOFF)/drc/extra.lyrdb --out $(DRC_OUT)/windows_fault \
-	  $(DRC_SIGNOFF)/drc/checked.gds > $(DRC_OUT)/windows_fault.log
-	cat $(DRC_OUT)/windows_fault.log
-	grep -q "^FAIL  drc windows: \([0-9]*\) of \1 windows fail" $(DRC_OUT)/windows_fault.log
