@@ -13,6 +13,11 @@
 # Activ, 1.1 um to Cont and GatPoly, 1.0 um to NWell, nBuLay and TRANS,
 # 1.5 um to PWell:block, all rounded up to 1.5 um, and 0.5 um from the die's
 # edge. The GDS is rewritten in place.
+#
+# With --copy-from, the filler of another GDS's top cell is copied instead:
+# the late change takes the frozen top's fill as it is, since its base
+# layers must not change, and new vias of its routes would otherwise keep
+# squares out (three squares near the south edge in run 32).
 
 import argparse
 import sys
@@ -26,6 +31,7 @@ parser.add_argument("--size", type=float, default=5.0, help="square size, um")
 parser.add_argument("--pitch", type=float, default=6.0, help="grid pitch, um")
 parser.add_argument("--keep", type=float, default=1.5, help="distance to cells and front-end shapes, um")
 parser.add_argument("--edge", type=float, default=0.5, help="distance to the die's edge, um")
+parser.add_argument("--copy-from", help="GDS whose top cell's Activ:filler is copied as it is")
 args = parser.parse_args()
 
 FILLER = (1, 22)
@@ -46,6 +52,27 @@ dbu = layout.dbu
 def um(value):
     return int(round(value / dbu))
 
+
+if args.copy_from:
+    source = db.Layout()
+    source.read(args.copy_from)
+    source_top = source.cell(args.top)
+    index = source.find_layer(*FILLER)
+    if source_top is None or index is None or source_top.shapes(index).is_empty():
+        print(f"FAIL  activ fill: no Activ:filler in {args.top} of {args.copy_from}")
+        sys.exit(1)
+    if source.dbu != dbu:
+        print(f"FAIL  activ fill: {args.copy_from} has a database unit of {source.dbu}, {args.gds} of {dbu}")
+        sys.exit(1)
+    target = layout.layer(*FILLER)
+    if not top.shapes(target).is_empty():
+        print(f"FAIL  activ fill: {args.gds} has Activ:filler already")
+        sys.exit(1)
+    squares = db.Region(source_top.shapes(index))
+    top.shapes(target).insert(squares)
+    layout.write(args.gds)
+    print(f"PASS  activ fill: {squares.count()} squares copied from {args.copy_from} into {args.gds}")
+    sys.exit(0)
 
 boundary_layer = layout.find_layer(*BOUNDARY)
 if boundary_layer is None or top.shapes(boundary_layer).is_empty():

@@ -97,9 +97,10 @@ $(METAL_OUT)/6_final.odb: $(METAL_OUT)/6_1_fill.odb
 
 # The partitions' layout comes from the partition's own final GDS, as in
 # the frozen top
-$(METAL_OUT)/6_final.gds: $(METAL_OUT)/6_final.odb $(CORE_FINAL)/6_final.gds $(TOP_FLOW)/activ_fill.py
+# The frozen top's Activ fill, as it is
+$(METAL_OUT)/6_final.gds: $(METAL_OUT)/6_final.odb $(CORE_FINAL)/6_final.gds $(METAL_FROZEN)/6_final.gds $(TOP_FLOW)/activ_fill.py
 	$(METAL_ORFS) ADDITIONAL_GDS=$(CORE_FINAL)/6_final.gds do-gds
-	$(TOP_ACTIV_FILL) $@
+	$(TOP_ACTIV_FILL) --copy-from $(METAL_FROZEN)/6_final.gds $@
 
 $(METAL_LOGS)/6_2_eco_timing.log: $(METAL_OUT)/6_final.odb
 	$(METAL_ORFS) run RUN_SCRIPT=$(ROOT)/$(METAL_FLOW)/timing.tcl RUN_LOG_NAME_STEM=6_2_eco_timing \
