@@ -11,8 +11,9 @@
 # spacings from every cell instance (taken by its outline) and from the
 # top cell's own shapes on the layers those spacings name: 0.42 um to
 # Activ, 1.1 um to Cont and GatPoly, 1.0 um to NWell, nBuLay and TRANS,
-# 1.5 um to PWell:block, all rounded up to 1.5 um, and 0.5 um from the die's
-# edge. The GDS is rewritten in place.
+# 1.5 um to PWell:block, all rounded up to 1.5 um, and as far from the die's
+# edge, so that the chip's own shapes outside it need no keep-out for the
+# fill. The GDS is rewritten in place.
 #
 # With --copy-from, the filler of another GDS's top cell is copied instead:
 # the late change takes the frozen top's fill as it is, since its base
@@ -30,7 +31,7 @@ parser.add_argument("--top", required=True, help="top cell")
 parser.add_argument("--size", type=float, default=5.0, help="square size, um")
 parser.add_argument("--pitch", type=float, default=6.0, help="grid pitch, um")
 parser.add_argument("--keep", type=float, default=1.5, help="distance to cells and front-end shapes, um")
-parser.add_argument("--edge", type=float, default=0.5, help="distance to the die's edge, um")
+parser.add_argument("--edge", type=float, default=1.5, help="distance to the die's edge, um")
 parser.add_argument("--copy-from", help="GDS whose top cell's Activ:filler is copied as it is")
 args = parser.parse_args()
 
