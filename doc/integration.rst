@@ -16,9 +16,10 @@ and the supply comes in through ten TopMetal2 taps on the north and south
 edges. What the ports and registers do is given in the aradec interface
 document, and the design in the aradec specification.
 
-The block is not signed off as a whole (section 10). The figures below are
-those of run 29 of the top with the late change, built on the partition of
-run 30 (run table), unless a row names another run; the hand-off views
+Both levels are signed off: the partition by run 30 and the top by run 32
+(section 10). The figures below are those of run 32 of the top with the
+late change, built on the partition of run 30 (run table), unless a row
+names another run; the hand-off views
 (section 8) come from the same runs. Beside each corner's Liberty, the
 partition's views carry each output's earliest and latest arrival
 (``aradec_core_CORNER.windows``), since the Liberty arc is the latest time
@@ -47,7 +48,10 @@ TopMetal2 bars     y = 0 to 30 and 3103.62 to 3133.62, whole width
 
 The block holds wires and fill on every metal layer from Metal1 to TopMetal2
 across its outline, so the chip must route, fill and lay its grid around it,
-never over it. The partitions keep Metal1 to Metal5 and their TopMetal1
+never over it. Its margins outside the placement rows carry Activ fill
+(Activ:filler squares of 5 um), kept 1.5 um from the die's edge, the
+largest of the kit's filler spacings, so the chip's own shapes outside the
+outline need no keep-out for it. The partitions keep Metal1 to Metal5 and their TopMetal1
 supply straps. The top routes its own signals on Metal2 to TopMetal1, and
 lays its TopMetal2 supply lines over every partition strap and its bars
 along the north and south edges. Each signal pin is a 0.30 x 1.00 um shape
@@ -60,7 +64,7 @@ The signal pins are listed by edge in the following table. Every budget is
 an input or output delay from 0 ns to the figure shown, counted from the
 mean arrival of the named clock at the top's own registers (section 4), with
 an ``sg13g2_buf_2`` driving each input and 20 fF on each output. The spans
-are read from run 29's routed database (the pins have not moved since run
+are read from run 32's routed database (the pins have not moved since run
 21).
 
 =====  ===============================================  =========================  ==============  ========================
@@ -93,8 +97,8 @@ inputs reach no register that the chains load, so they are not timed there.
 The budgets assume that the chip's registers on each interface see their
 clock when the block's registers do. Any difference between the chip's
 insertion delay and the block's, in section 4, comes out of the budget. In
-run 29 every port path meets its budget in every mode and corner (worst
-setup +0.107 ns at the slow corner, worst hold +0.082 ns at the fast
+run 32 every port path meets its budget in every mode and corner (worst
+setup +0.105 ns at the slow corner, worst hold +0.088 ns at the fast
 corner). Each input budget counts from the late clock arrival of the
 register nearest the mean, with the 5% late derate, against the capturing
 register's early arrival, and the timer gives no common-path credit
@@ -107,19 +111,19 @@ of the tree.
 
 The clocks are listed in the following table. The mean arrival is the mean
 latency from the clock pin to the top's own registers of that clock, which
-sign-off reports with the port skew (run 29, ``clocks``), and it is the
+sign-off reports with the port skew (run 32, ``clocks``), and it is the
 reference of every budget in section 3.
 
 ===========  ==============  ===============  ================================  ================================
 Clock        Period          Uncertainty      Mean arrival, slow / typ / fast   Registers
                              (setup / hold)
 ===========  ==============  ===============  ================================  ================================
-``dec_clk``  8.680 ns        0.261 / 0.050    7.716 / 4.890 / 3.367 ns          partitions, loader, dispatch,
+``dec_clk``  8.680 ns        0.261 / 0.050    7.749 / 4.917 / 3.387 ns          partitions, loader, dispatch,
              (115.2 MHz)     ns                                                 merger, BIST controller
-``hclk``     20.833 ns       0.625 / 0.050    1.519 / 0.945 / 0.618 ns          AHB slave
+``hclk``     20.833 ns       0.625 / 0.050    1.562 / 0.971 / 0.632 ns          AHB slave
              (48 MHz)        ns
-``tck``      50.0 ns         1.500 / 0.050    9.776 / 6.083 / 4.075 ns (func),  TAP, and in the test modes every
-             (20 MHz)        ns               9.781 / 6.166 / 4.206 ns (shift)  register
+``tck``      50.0 ns         1.500 / 0.050    9.864 / 6.134 / 4.105 ns (func),  TAP, and in the test modes every
+             (20 MHz)        ns               9.850 / 6.199 / 4.220 ns (shift)  register
 ===========  ==============  ===============  ================================  ================================
 
 ``dec_clk`` is twice the demodulator's 57.6 MHz sample clock, and the symbol
@@ -188,16 +192,16 @@ Part                        Power       Run
 ==========================  ==========  ======
 one partition               74.6 mW     30
 four partitions             298.5 mW    30
-top's own logic             11.6 mW     29
-block                       310.1 mW    29
+top's own logic             11.6 mW     32
+block                       310.1 mW    32
 ==========================  ==========  ======
 
 The static drop limit of 2% per rail at 1.25 times this power is shared
 between the two levels as 0.64% in the partition (from its TopMetal1 pins)
 and 0.96% at the top (from the taps to the partition pins), both at the
 workload's power. The partition drops 0.022% on VSS and 0.020% on VDD (run
-30). The top drops 0.937% on VSS (11.2 mV) and 0.821% on VDD (9.85 mV) with
-the partitions' power drawn through the TopMetal2 lines (run 29, sign-off's
+30). The top drops 0.938% on VSS (11.3 mV) and 0.821% on VDD (9.85 mV) with
+the partitions' power drawn through the TopMetal2 lines (run 32, sign-off's
 ``power`` and ``ir`` groups with the partition's own run).
 
 The whole 2% is shared between the block's two levels, from the taps to the
@@ -213,8 +217,8 @@ taps adds to the block's and must be held by the chip's budget.
 Scan is used with ``test_mode`` at 1, ``scan_en`` at 1 to shift and at 0 to
 capture, with ``tck`` at 20 MHz (aradec interface, section 8). In functional
 use both pins must be held at 0. The chains are listed in the following
-table, with their lengths on the netlists of runs 30 and 29 (the late
-change's).
+table, with their lengths on the netlists of runs 30 and 32 (before and
+after the late change).
 
 =================  ======================  ===========  ==========================
 Chains             Ports                   Registers    Length
@@ -226,7 +230,8 @@ Chains             Ports                   Registers    Length
 The 20 chains hold 46,785 registers, and the longest loads in 2,899 cycles
 (145.0 us at 20 MHz). The TAP's registers are on no chain (aradec
 specification, section 8). A shift simulation of the final netlists passes
-through every chain (``make scan-sim-top``, runs 30 and 29).
+through every chain (``make scan-sim-top``, runs 30 and 32, before and
+after the late change).
 
 7.2 Memory BIST
 ---------------
@@ -238,7 +243,7 @@ FAIL bits names one SRAM of one partition. ``dec_clk`` must run throughout.
 Decoding stops at the next frame boundary, the frames held are decoded and
 sent out, and decoding resumes after the test. A run takes 10,332
 ``dec_clk`` cycles from the TAP's start to DONE (bench ``bist``, and
-``make bist-netlist`` on the netlists of runs 30 and 29, the late change's
+``make bist-netlist`` on the netlists of runs 30 and 32, the late change's
 at the top), against a limit
 of 50,000.
 
@@ -250,7 +255,7 @@ into one folder per level (``build/handoff/aradec_core`` and
 ``build/handoff/aradec_top``), reads each view back with the tool that uses
 it, and writes a manifest that names the commit, the run, the database
 and the sha1 of every view. The views of record are those of partition run
-30 and of the late change on top run 29 (section 9); each manifest names
+30 and of the late change on top run 32 (section 9); each manifest names
 its commit.
 
 ===============  ===========================================================
@@ -319,10 +324,11 @@ frozen RTL and scripts still rebuild the top before the change.
 * ``make eco-metal`` synthesizes the patched RTL, maps the changed cone onto
   free spare cells beside the counter (``u_ahb/error_count``), routes the
   55 touched nets and streams the GDS. Only metal and via layers change,
-  and the metal fill is cleared and laid again around the new wires alone.
+  and the metal fill is cleared and laid again around the new wires alone;
+  the Activ fill of the margins is copied from the GDS before the change.
 * ``make check-eco-xor`` compares every front-end layer of the kit's layer
   map between the GDS before and after the change, fill included: no
-  difference on 256 layers (run 29). A copy with one cell moved fails.
+  difference on 256 layers (run 32). A copy with one cell moved fails.
 * ``signoff/aradec_top_eco.toml`` judges the changed top with the top's
   locked limits, a ``[frozen]`` table on the database before the change
   (base layers, placement, pins and outline kept) and equivalence between
@@ -334,27 +340,13 @@ The hand-off's top is the changed one (section 8).
 10 Open items
 =============
 
-The items still open are listed in the following table; each stands in the
-open-item list of the sign-off configurations (``signoff/pending``) with
-its figures.
+No sign-off item is open: ``signoff/pending`` is empty, the partition's
+run 30 and the top's run 32 say SIGNOFF PASS from full runs of every group,
+DRC included, and so does the late change's own run on run 32. Every own check passes on the same
+databases, flat timing of the whole block included (run 32: recovery at the
+partitions' reset +0.361 ns, worst setup +0.040 ns, worst hold +0.045 ns).
 
-=============================  ==========================================================  ======
-Item                           Figure                                                      Run
-=============================  ==========================================================  ======
-top DRC                        no verdict from the sign-off command, whose extra deck      21, 29
-                               does not fit this machine's memory; the own stand-in on
-                               run 21 broke 3 of 598 rules of the main and density decks
-                               (Activ 32.50%, off-grid supply shapes since moved onto
-                               the grid) and none of the extra deck on the top with
-                               each partition as its outline and pins; not run since
-flat timing                    recovery at the partitions' reset misses by 0.065 ns        30, 29
-                               (func and bist, slow corner) when the block is read flat;
-                               both levels' own sign-offs pass it
-release 1.0                    not made                                                    \-
-=============================  ==========================================================  ======
-
-The reset recovery miss lies on the path from the top's reset synchronizer
-(``u_dec_rst_sync``) through the top's reset fan-out to each partition's
-``rst_n`` and on to the variable units' registers; it is a miss of the
-release of the decode reset by 65 ps at the slow corner, which only the
-flat reading of the block shows.
+Release 1.0 is not made: it asks for a clean-checkout ``make signoff``,
+which rebuilds both levels, the partition's four ECO rounds included, and
+then runs the sign-offs one after another, longer than one working
+session.

@@ -46,6 +46,10 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 29    aradec_core, fa66c53       ECO          \-               +0.10     0.00       +0.03     0          0 rte  2245.4 x 1496.9
 29    aradec_top, 8ef1407        sign-off     \-               +0.107    0.00       +0.082    0          0 rte  4550.9 x 3133.6
 30    aradec_core, 710cc96       sign-off     36,865 synth     +0.044    0.00       +0.049    0          0      2245.4 x 1496.9
+31a   aradec_top, 7e4d798        ECO trial    \-               -0.09     -0.09      +0.11     0          0 rte  4550.9 x 3133.6
+31b   aradec_top, 8361c68        ECO trial    \-               +0.14     0.00       +0.11     0          0 rte  4550.9 x 3133.6
+31    aradec_top, 5c005b7        sign-off     \-               +0.106    0.00       +0.089    0          1      4550.9 x 3133.6
+32    aradec_top, 2666b7b        sign-off     \-               +0.105    0.00       +0.088    0          0      4550.9 x 3133.6
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -182,3 +186,14 @@ top's run 29 is run 27's base database with the ECO stage of commit 8ef1407
 on run 30's views (8 threads), judged by every sign-off group but DRC; its
 hold figure is the capture mode's at the fast corner. Six ECO trials on run
 27's base database with run 28's views are named in that record only.
+
+Runs 31 and 32 are the fifth closure pass (record "Closure pass, top runs
+31 and 32"), each run 27's base database with a new ECO stage on run 30's
+views. Runs 31a and 31b are tries of the reset repeater (commits 7e4d798
+and 8361c68, 8 threads) whose figures are the ECO route's own timing; run
+31 (commit 5c005b7, 8 threads) sized the reset chain too and was judged by
+a full sign-off run, whose DRC broke one rule (AFil.g). Run 32 is run 31's
+ECO stage with the partitions' supply shapes as obstructions (commit
+f354120, 4 threads), its GDS with the Activ fill of commit 2666b7b; its full
+sign-off run says SIGNOFF PASS, DRC clean. Its hold figure is the capture
+mode's at the fast corner.

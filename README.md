@@ -10,49 +10,49 @@ JTAG TAP.
 
 ![Routed partition](runs/aradec_core_routed.png)
 
-The partition is signed off (run 30: SIGNOFF PASS, every group run); the top and the late change are not, and release 1.0 has not been made. Both levels were taken to a routed, filled GDS and judged by
-`signoff` in six passes. The latest (record "Closure pass, runs 29 and 30")
-gave the partition's ECO a third round, which delays the clock of the lane
-input registers that ended every failing path (their clock came 0.70 ns
-before the variable units' that feed them) and gives one spare flop a tie
-of its own, so that extraction reads every net whole, and a fourth, which
-buffers a 1 mm enable wire over its driver's capacitance limit (run 30:
-SIGNOFF PASS, setup +0.044 ns, hold +0.049 ns, DRC clean with the kit's extra rules). At the top, the ECO's test-mode hold session now sees
-`scan_en` in shift (capture's case analysis had hidden it), its cells are
-routed before the functional repair reads the wires, and a failing path's
-load leaves a hold pad that another load needs (run 29 on run 30's views:
-setup +0.107 ns, hold +0.082 ns, every group but DRC passes; levels, LVS, power and static drop pass with the partition's PASS).
-The late change (a saturating frame-error counter) is built as a metal-only
-ECO on spare cells of run 29, its base layers are unchanged, and it passes
-its own sign-off's groups as the top does. The hand-off views of both
-levels read back. What still misses is listed in `signoff/pending` with
-its figures: the top's DRC, which the command cannot run on this machine
-(a `tool:` row), and flat timing, which misses recovery at the partitions'
-reset by 0.065 ns. The RTL is frozen (section below).
+Both levels are signed off: the partition by run 30 (SIGNOFF PASS, every
+group run) and the top by run 32 (SIGNOFF PASS, every group run, DRC
+included), and so is the late change (its own full run on run 32);
+release 1.0 has not been made. Both levels were taken to a
+routed, filled GDS and judged by `signoff` in seven passes. The latest
+(record "Closure pass, top runs 31 and 32") gave the top a new ECO stage on
+run 30's views: a repeater halfway along the 3.7 mm reset wire into
+`u_core0` and larger buffers on that reset chain, which flat timing had
+found 0.065 ns short of recovery at the partitions' registers (now +0.361
+ns, all eight flat sessions pass); routing obstructions from the
+partitions' supply shapes that reach past their outlines, which a top wire
+had come within 0.175 um of (M4.b); and Activ fill in the top's margins,
+whose global Activ density was 34.926% against 35% (AFil.g). The command's
+DRC now runs at the top, since its configuration names the partition's own
+sign-off, and judges the top around the signed-off partitions (run 32: 862
+rules and density, no marker). The late change (a saturating frame-error
+counter) is built as a metal-only ECO on spare cells of run 32, its base
+layers, Activ fill included, are unchanged, and the hand-off views of both
+levels read back. `signoff/pending` is empty. The RTL is frozen (section below).
 
 ## Targets and results
 
 Partition figures are from the full sign-off run of run 30 (every group,
 DRC with the kit's extra rules included; ECO rounds 3 and 4 of commits
-`fa66c53` and `710cc96` on run 28); top figures are from the sign-off of
-run 29 (run 27's base database, ECO stage of commit `8ef1407` on run 30's
-views, every group but DRC; levels, LVS, power and static drop again once
-the partition's run had ended, run 29L), and those of the late change from
-its own sign-off on run 29. The own checks ran on the same databases and
-the sign-offs' netlists and parasitics. The RTL bench, coverage and mutant
-figures are the sign-offs' of runs 30 and 29 and the clean-checkout CI run
-of the commit named. The run table in `runs/` lists every run.
+`fa66c53` and `710cc96` on run 28); top figures are from the full sign-off
+run of run 32 (run 27's base database, ECO stage of commit `f354120` on run
+30's views, GDS with the Activ fill of commit `2666b7b`), and those of the
+late change from its own full sign-off run on run 32. The own checks ran on
+the same databases and the sign-offs' netlists and parasitics. The RTL
+bench, coverage and mutant figures are the sign-offs' of runs 30 and 32 and
+the clean-checkout CI run of the commit named. The run table in `runs/`
+lists every run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, sign-offs of runs 30 and 29 and CI at `1f81e54` |
-| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, sign-offs of runs 30 and 29 and CI at `1f81e54` |
+| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, sign-offs of runs 30 and 32 and CI at `1f81e54` |
+| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, sign-offs of runs 30 and 32 and CI at `1f81e54` |
 | Decoded throughput | >= 73.7 Mb/s | 91.2 Mb/s | 1,024 bits / 1,293 cycles at 115.2 MHz |
-| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, sign-offs of runs 30 and 29 and CI at `1f81e54` |
-| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition) | sign-off `bench`, runs 29 and 30; `make ci` at `1f81e54` |
-| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench) | sign-off `coverage`, run 29; `make ci` at `1f81e54` |
-| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 29, 20 / 29, 19; the three survivors are proved to change no port | sign-off `mutants`, runs 29 and 30; `make proofs` at `1f81e54` |
-| Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 29 and 30 |
+| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, sign-offs of runs 30 and 32 and CI at `1f81e54` |
+| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition) | sign-off `bench`, runs 32 and 30; `make ci` at `1f81e54` |
+| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench) | sign-off `coverage`, run 32; `make ci` at `1f81e54` |
+| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 29, 20 / 29, 19; the three survivors are proved to change no port | sign-off `mutants`, runs 32 and 30; `make proofs` at `1f81e54` |
+| Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 32 and 30 |
 | Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,865 (run 17b: 36,853) | sign-off `size`, run 30 |
 | Partition setup WNS, slow corner | >= 0 | +0.044 ns (`g_slot[7].u_var/zero_stored` into `g_lane[0].u_lane/lane_input[2]`) (run 28: -0.076 ns at 6 endpoints) | sign-off `slack`, run 30 |
 | Partition hold WNS, all corners | >= 0 | +0.049 ns (fast, func and shift); every mode and corner passes | sign-off `slack`, run 30 |
@@ -64,23 +64,23 @@ of the commit named. The run table in `runs/` lists every run.
 | Partition parasitics | every loaded net | every loaded net annotated at every corner (runs 23 to 28: `spare_98_low` partial; the spare flop of group 98 has a tie of its own since run 29) | sign-off `parasitics`, run 30 |
 | Partition DRC / LVS | clean | DRC clean with the kit's main, density and extra rules (862 rules, 0 markers, 5,761 s at 8 jobs); LVS clean (11 of 11 items) | sign-off `drc`, `lvs`, run 30 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 groups pass; frozen, rebuilt, levels, faults and record not applicable) | `signoff run signoff/aradec_core.toml`, run 30 |
-| Top setup / hold WNS | >= 0 | setup +0.107 ns (slow), hold +0.082 ns (capture, fast); every mode and corner passes (run 27: setup -0.217 ns at `sym_ready`, shift hold -0.108 ns at `scan_en`) | sign-off `slack`, run 29 |
-| Top clocks | pass | pass: port skew 0.238 ns (decode clock, limit 0.5), 0.758 ns (test clock in shift, limit 1.5), clock-pin slew 67 ps | sign-off `clocks`, run 29 |
-| Top slew, capacitance, static drop | within limits | pass; static drop VSS 0.937% and VDD 0.821% against 0.96%, with the partitions' power from run 30 (310.1 mW on the workload) | sign-off `electrical`, run 29; `power`, `ir`, run 29L |
-| Top structure, crossings, macros, routing, antennas | pass | pass | sign-off, run 29 |
-| Top DRC / LVS | clean | DRC: no verdict from the command (open, a `tool:` row: its extra deck does not fit this machine); the own stand-in on run 21 (not run since): extra deck with each partition as its outline and pins, 292 rules, no marker; main and density decks on the merged GDS (4.1 h), 3 of 598 rules broken, Activ 32.50% (AFil.g, with run 17b's partitions) and 32 off-grid TopMetal2 shapes of the supply, whose coordinates are now on the 5 nm grid. LVS: clean at the top, and the merged partition by its own run's PASS (10 of 10 items) | `make check-drc-top-main` and `check-drc-top-extra` (run 21), sign-off `lvs` (run 29L) |
-| Top levels | the partition's own PASS | pass: the partition's run 30 says PASS on the GDS that the top merges | sign-off `levels`, run 29L |
-| Late change, base layers | no difference | none on 256 layers (a moved cell fails) | `make check-eco-xor`, run 29 |
-| Late change sign-off | SIGNOFF PASS | every group but DRC passes (frozen database 11 of 11, equivalence with the patched RTL, the patched bench, setup +0.107 ns and hold +0.082 ns as the top's, levels and LVS with run 30); DRC is the top's `tool:` row | `signoff/aradec_top_eco.toml` on run 29 |
-| Hand-off views | every view loads | both levels, 17 read-back sessions each, manifests with 21 verdicts; setup and hold equal sign-off's; a damaged SPEF, LEF and GDS each fail on their view | `make handoff`, `make handoff-fault`, runs 30 and 29 (the late change) |
-| Decap share, both levels | >= 4% of cell area | 4.48% (partition), 4.39% (top) | `make check-decap`, runs 30 and 29 |
-| Spare groups, one per 150 um square | every square served | 131 (partition), 24 (top), all served | `make check-spares`, runs 30 and 29 |
-| TopMetal2 spacing and fill | TM2.bR, fill under lines | no violation; the partition's fill: 12,880 squares, none under a line inside the partition, and at the top all 51,520 under a line | `make check-tm2`, runs 30 and 29 |
-| Flat timing across the hierarchy | >= 0 | 6 of 8 sessions pass; func and bist at the slow corner miss recovery at the partitions' reset by 0.065 ns (flat only); worst hold +0.045 ns (fast) (open; runs 28 and 27: 3 of 8 failed on the top's own misses) | `make check-flat-timing`, runs 30 and 29 |
-| Scan shift through every chain | all chains | 20 chains, 46,785 flops, pass; 4 chains, 11,596 flops in the partition alone; a cut chain in each partition fails | `make scan-sim-core`, `scan-sim-top`, runs 30 and 29 (after the late change) |
-| Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 30 and 29 (after the late change) |
-| BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles; a stuck bit in one memory reported alone, and memories that never write fail | `make bist-netlist`, runs 30 and 29 (after the late change) |
-| Sign-off, every level | SIGNOFF PASS | partition: SIGNOFF PASS (run 30); top and late change: every group but DRC passes (runs 29 and 29L), DRC a `tool:` row; flat timing, an own check, misses | `make signoff` |
+| Top setup / hold WNS | >= 0 | setup +0.105 ns (slow, `sym_data[2]` into the loader), hold +0.088 ns (capture, fast); every mode and corner passes | sign-off `slack`, run 32 |
+| Top clocks | pass | pass: port skew 0.249 ns (decode clock, limit 0.5), clock-pin slew 66 ps | sign-off `clocks`, run 32 |
+| Top slew, capacitance, static drop | within limits | pass; static drop VSS 0.938% and VDD 0.821% against 0.96%, with the partitions' power from run 30 (310.1 mW on the workload) | sign-off `electrical`, `power`, `ir`, run 32 |
+| Top structure, crossings, macros, routing, antennas | pass | pass | sign-off, run 32 |
+| Top DRC / LVS | clean | DRC clean: the kit's main, extra and density rules (862 rules and density, no marker, 4,984 s), with each partition judged by its own run 30 (run 31: Activ 34.926% against 35%, AFil.g; run 29: AFil.g and one Metal4 space of 0.175 um, M4.b). LVS: clean at the top, and the merged partition by its own run's PASS (10 of 10 items) | sign-off `drc`, `lvs`, run 32 |
+| Top levels | the partition's own PASS | pass: the partition's run 30 says PASS on the GDS that the top merges | sign-off `levels`, run 32 |
+| Late change, base layers | no difference | none on 256 layers, Activ fill included (a moved cell fails) | `make check-eco-xor`, run 32 |
+| Late change sign-off | SIGNOFF PASS | SIGNOFF PASS from a full run of every group: frozen database 11 of 11, equivalence with the patched RTL 6 of 6, the patched bench 17 of 17, setup +0.105 ns and hold +0.088 ns as the top's, DRC clean, levels and LVS with run 30 | `signoff/aradec_top_eco.toml` on run 32 |
+| Hand-off views | every view loads | both levels, 17 read-back sessions each; setup and hold equal sign-off's (top: +0.105 ns, +0.088 ns); a damaged SPEF, LEF and GDS each fail on their view | `make handoff`, `make handoff-fault`, runs 30 and 32 (the late change) |
+| Decap share, both levels | >= 4% of cell area | 4.48% (partition), 4.39% (top) | `make check-decap`, runs 30 and 32 |
+| Spare groups, one per 150 um square | every square served | 131 (partition), 24 (top), all served | `make check-spares`, runs 30 and 32 |
+| TopMetal2 spacing and fill | TM2.bR, fill under lines | no violation; the partition's fill: 12,880 squares, none under a line inside the partition, and at the top all 51,520 under a line | `make check-tm2`, runs 30 and 32 |
+| Flat timing across the hierarchy | >= 0 | 8 of 8 sessions pass: worst setup +0.040 ns (the partition's own path), recovery at the partitions' reset +0.361 ns, worst hold +0.045 ns (fast) (runs 30 and 29: -0.065 ns recovery at that reset) | `make check-flat-timing`, runs 30 and 32 |
+| Scan shift through every chain | all chains | 20 chains, 46,785 flops, pass; 4 chains, 11,596 flops in the partition alone; a cut chain in each partition fails | `make scan-sim-core`, `scan-sim-top`, runs 30 and 32 (before and after the late change) |
+| Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 30 and 32 (after the late change) |
+| BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles; a stuck bit in one memory reported alone, and memories that never write fail | `make bist-netlist`, runs 30 and 32 (after the late change) |
+| Sign-off, every level | SIGNOFF PASS | partition: SIGNOFF PASS (run 30); top: SIGNOFF PASS (run 32); late change: SIGNOFF PASS (run 32); every own check passes | `make signoff` |
 
 ## RTL freeze
 
@@ -107,18 +107,21 @@ with TopMetal2 under the top's lines, a partition abstract that does not
 change with the partition's routing, the top's [[allow]] and [[crossing]]
 lists, the metal-only ECO of the late change with its XOR of the base
 layers, the hand-off views of both levels with their read-back (runs 30
-and 29), the integration notes (`doc/integration.rst`), proofs for the
+and 32), the integration notes (`doc/integration.rst`), proofs for the
 three mutants that change no port, and the project's own checks (below),
-each with a target that must fail on a damaged input. The partition is signed off (run 30, SIGNOFF PASS from a full run, DRC clean with the kit's main, density and extra rules). At the top (run 29, with 29L) and for the late change every sign-off group but DRC passes, levels and LVS with the partition's PASS.
+each with a target that must fail on a damaged input. Both levels are
+signed off from full runs of every group: the partition by run 30 and the
+top by run 32, DRC clean at both levels with the kit's main, density and
+extra rules. The late change is signed off too (its own full run on run 32). Every own check passes on
+runs 30 and 32, flat timing included.
 
-Open (each is a row of `signoff/pending`, with its figures): the top's
-DRC, which the command cannot finish on this machine (its extra deck needs
-more than the 48 GB of memory both flat and split), so that item is a
-`tool:` row at the top and for the late change, and the own stand-in last
-ran on run 21; flat timing, which misses recovery at the partitions' reset
-by 0.065 ns in the functional and BIST modes at the slow corner (runs 30
-and 29), a path that neither level's sign-off reads whole. Release 1.0 (a
-clean-checkout `make signoff` with every level signed off) is not made.
+Open: release 1.0 (a clean-checkout `make signoff` with every level signed
+off, then `signoff run --release` on each) is not made: a clean build runs
+the partition's flow and its four ECO rounds and the top's flow and ECO
+stage (hours), and `make signoff` then runs the sign-offs one after another
+(1.6 h for the partition in run 30 at eight jobs, 1.3 h for the top in
+run 32 at six, and the late change's as long), longer than a working
+session. `signoff/pending` is empty.
 
 Known weaknesses: the partition's longest path (a zero-flag copy through
 the variable unit's about 5 ns of logic and the crossbar into a lane)
@@ -128,8 +131,16 @@ path. Each ECO round routes every net again along the kept global routes,
 and the route moved setup by 0.06 to 0.48 ns from the repair's figure in
 runs 26 to 30. The partition was built in four ECO rounds from run 23's
 route, each on the last one's database, so a clean build runs all four
-(hours) and need not give the same figures; the top's run 29 is run 27's
-base database with a new ECO stage. The top's bypass of a kept hold pad
+(hours) and need not give the same figures; the top's run 32 is run 27's
+base database with a new ECO stage. The top's reset repeater and chain
+sizing follow the partitions' `rst_n` pins by structure (buffers only) and
+were set from one path, the one that flat timing found short; flat timing,
+not the top's own sign-off, is what reads that path whole. The top's
+routing obstructions cover the partitions' supply shapes past their
+outlines, read from the partition's database; signal shapes past an outline
+would not be covered (run 30 has none). The Activ fill of the top's
+margins is a plain grid of 5 um squares, kept from every cell instance by
+its outline, so it is sparser than the kit's rules would allow. The top's bypass of a kept hold pad
 asks for 0.24 ns of hold at the moved load, a figure set from this top's
 trials on one path, which covers the setup repair's later sizing of the
 test-mode cell after the branch. Each input budget counts from the
@@ -139,17 +150,18 @@ on the loader's paths. The partition's timing views give each output one
 arc, its latest time; the partitions' earliest output times reach only the
 top's ECO sessions (a file beside the views), so the top's sign-off, which
 reads the views alone, does not judge hold on the partitions' outputs, and
-flat timing does; flat timing also finds a recovery miss at the
-partitions' reset that neither level's sign-off reads whole. The top's
+flat timing does; the partitions' reset, too, is read whole by flat
+timing alone, whose derates on the partition's own clock latency the views
+leave out (0.245 ns on that path in run 29). The top's
 static drop passes by a small margin (section "Targets and results"). The
 partition's TopMetal2 fill lies under the top's supply lines, which the
 kit's deck accepts and a stricter deck may not. The late change still
 wraps when a write of 0xFFFF meets an increment in the same cycle. The
 partition BIST bench that catches the collar's range flip is an extra
-bench, which the sign-off's bench group does not run. The DRC stand-in's
-extra deck runs on the top with each partition's interior replaced by its
-outline and pins, so shapes of the top near a partition's interior are
-checked by the main deck only, and the stand-in last ran on run 21. The
+bench, which the sign-off's bench group does not run. The command's DRC
+of the top judges each partition by its own run, and the copy of the GDS
+that it checks holds only part of the partition's metal near its outline; the own DRC stand-in of the top (which
+judged run 21) was not run on run 32. The
 top's gate-level runs simulate the partitions by their RTL; the
 partition's own gate-level runs cover its netlist. The netlist benches
 repeat declarations of the main bench, the proofs' harnesses repeat the
@@ -212,7 +224,8 @@ leaves out its test-mode hold session, which is on by default), `make eco-metal`
 (the late change on spare cells), `make check-eco-xor`, `make handoff` (the
 hand-off views of both levels, each read back, with a manifest),
 `make check-drc-top-main` and `make check-drc-top-extra` (the own DRC
-stand-in of the top), `make proofs` and `make images`.
+stand-in of the top, from the time when the command could not run the top's
+DRC; last run on run 21), `make proofs` and `make images`.
 
 The project needs the tools of this machine: `signoff` (the project's
 sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
