@@ -45,13 +45,13 @@ lists every run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, sign-offs of runs 30 and 32 and CI at `1f81e54` |
-| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, sign-offs of runs 30 and 32 and CI at `1f81e54` |
+| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, sign-offs of runs 30 and 32 and CI at `2666b7b` |
+| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, sign-offs of runs 30 and 32 and CI at `2666b7b` |
 | Decoded throughput | >= 73.7 Mb/s | 91.2 Mb/s | 1,024 bits / 1,293 cycles at 115.2 MHz |
-| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, sign-offs of runs 30 and 32 and CI at `1f81e54` |
-| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition) | sign-off `bench`, runs 32 and 30; `make ci` at `1f81e54` |
-| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench) | sign-off `coverage`, run 32; `make ci` at `1f81e54` |
-| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 29, 20 / 29, 19; the three survivors are proved to change no port | sign-off `mutants`, runs 32 and 30; `make proofs` at `1f81e54` |
+| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, sign-offs of runs 30 and 32 and CI at `2666b7b` |
+| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition) | sign-off `bench`, runs 32 and 30; `make ci` at `2666b7b` |
+| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench) | sign-off `coverage`, run 32; `make ci` at `2666b7b` |
+| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 29, 20 / 29, 19; the three survivors are proved to change no port | sign-off `mutants`, runs 32 and 30; `make proofs` at `2666b7b` |
 | Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 32 and 30 |
 | Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,865 (run 17b: 36,853) | sign-off `size`, run 30 |
 | Partition setup WNS, slow corner | >= 0 | +0.044 ns (`g_slot[7].u_var/zero_stored` into `g_lane[0].u_lane/lane_input[2]`) (run 28: -0.076 ns at 6 endpoints) | sign-off `slack`, run 30 |
@@ -112,16 +112,16 @@ three mutants that change no port, and the project's own checks (below),
 each with a target that must fail on a damaged input. Both levels are
 signed off from full runs of every group: the partition by run 30 and the
 top by run 32, DRC clean at both levels with the kit's main, density and
-extra rules. The late change is signed off too (its own full run on run 32). Every own check passes on
-runs 30 and 32, flat timing included.
+extra rules. The late change is signed off too (its own full run on run
+32). Every own check passes on runs 30 and 32, flat timing included.
 
 Open: release 1.0 (a clean-checkout `make signoff` with every level signed
 off, then `signoff run --release` on each) is not made: a clean build runs
 the partition's flow and its four ECO rounds and the top's flow and ECO
 stage (hours), and `make signoff` then runs the sign-offs one after another
 (1.6 h for the partition in run 30 at eight jobs, 1.3 h for the top in
-run 32 at six, and the late change's as long), longer than a working
-session. `signoff/pending` is empty.
+run 32 at six and 1.5 h for the late change's at three), longer than a
+working session. `signoff/pending` is empty.
 
 Known weaknesses: the partition's longest path (a zero-flag copy through
 the variable unit's about 5 ns of logic and the crossbar into a lane)
@@ -160,9 +160,9 @@ wraps when a write of 0xFFFF meets an increment in the same cycle. The
 partition BIST bench that catches the collar's range flip is an extra
 bench, which the sign-off's bench group does not run. The command's DRC
 of the top judges each partition by its own run, and the copy of the GDS
-that it checks holds only part of the partition's metal near its outline; the own DRC stand-in of the top (which
-judged run 21) was not run on run 32. The
-top's gate-level runs simulate the partitions by their RTL; the
+that it checks holds only part of the partition's metal near its
+outline; the own DRC stand-in of the top (which judged run 21) was not run
+on run 32. The top's gate-level runs simulate the partitions by their RTL; the
 partition's own gate-level runs cover its netlist. The netlist benches
 repeat declarations of the main bench, the proofs' harnesses repeat the
 port and register declarations of the units they copy, and the second and
@@ -201,11 +201,11 @@ the four-state reset simulation and its fault case, and the proofs
 (`make proofs`, `make proofs-fault`); the `mutants` group on both levels;
 and the partition placed, its floorplan and scan checks with their fault
 cases, the placed partition's chains simulated and `signoff run --early`
-on both levels. A clean checkout of commit `1f81e54` with an empty HOME
-passed 13 of 13 targets in 2,218 s, beside the partition's sign-off run
-of eight jobs and the late change's of three, the flat timing sessions and
-the netlist simulations (commit `80dd37c`: 2,116 s beside two sign-off
-runs; commit `773e8d1`: 1,693 s with the machine otherwise idle).
+on both levels. A clean checkout of commit `2666b7b` with an empty HOME
+passed 13 of 13 targets in 1,685 s, beside the late change's sign-off run
+of three jobs for its first ten minutes (commit `1f81e54`: 2,218 s beside
+the partition's sign-off run of eight jobs and other runs; commit
+`773e8d1`: 1,693 s with the machine otherwise idle).
 
     make signoff
 
