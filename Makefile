@@ -10,6 +10,16 @@ PLATFORM   = ihp-sg13g2
 
 export ARADEC_ROOT := $(ROOT)
 
+# Thread counts of the flow's stages, pinned, since a run repeats exactly
+# only at the same thread count. They are those of the runs of
+# record: the partition's run 30 (eight threads, six in its first ECO
+# round) and the top's run 32 (eight up to its final stage, four in its ECO
+# and the late change). NUM_CORES is the thread count of the checks.
+CORE_THREADS      ?= 8
+CORE_ECO1_THREADS ?= 6
+TOP_THREADS       ?= 8
+TOP_ECO_THREADS   ?= 4
+
 LIB_RTL       = $(wildcard rtl/lib/*.sv)
 CORE_RTL_DIR ?= $(ROOT)/rtl/core
 CORE_RTL      = $(wildcard $(CORE_RTL_DIR)/*.sv)
@@ -45,7 +55,7 @@ CORE_OUT   = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/base
 CORE_STAMP = $(CORE_WORK)/stamps
 CORE_FLOW  = flow/aradec_core
 CORE_ORFS  = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-             DESIGN_CONFIG=$(ROOT)/$(CORE_FLOW)/config.mk WORK_HOME=$(CORE_WORK) NUM_CORES=$(NUM_CORES) \
+             DESIGN_CONFIG=$(ROOT)/$(CORE_FLOW)/config.mk WORK_HOME=$(CORE_WORK) NUM_CORES=$(CORE_THREADS) \
              CORE_RTL_DIR=$(CORE_RTL_DIR)
 
 CORE_SDC       = $(CORE_FLOW)/flow.sdc $(wildcard constraints/aradec_core_*.sdc)
@@ -136,7 +146,7 @@ CORE_ROUND3    = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/eco3
 CORE_FINAL     = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/eco
 ECO_FILL_RULES = flow/lib/fill.json
 CORE_ECO_FILL  = FILL_CONFIG=$(ROOT)/$(ECO_FILL_RULES) POST_DENSITY_FILL_TCL=$(ROOT)/flow/eco/fill_clear.tcl
-CORE_ECO1      = $(CORE_ORFS) FLOW_VARIANT=eco1 ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_edits.tcl $(CORE_ECO_FILL)
+CORE_ECO1      = $(CORE_ORFS) FLOW_VARIANT=eco1 NUM_CORES=$(CORE_ECO1_THREADS) ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_edits.tcl $(CORE_ECO_FILL)
 CORE_ECO2      = $(CORE_ORFS) FLOW_VARIANT=eco2 ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_round2.tcl $(CORE_ECO_FILL)
 CORE_ECO3      = $(CORE_ORFS) FLOW_VARIANT=eco3 ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_round3.tcl $(CORE_ECO_FILL)
 CORE_ECO       = $(CORE_ORFS) FLOW_VARIANT=eco ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_round4.tcl $(CORE_ECO_FILL)
@@ -206,7 +216,7 @@ CORE_CHECKS = $(addprefix check-sdc-,$(CORE_MODES)) check-layout
 .PHONY: ci-flow
 CI_FLOW_CORES ?= 8
 ci-flow:
-	$(MAKE) place-core NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) place-core CORE_THREADS=$(CI_FLOW_CORES)
 	$(MAKE) -j5 $(CORE_CHECKS)
 
 check-sdc-%:

@@ -49,29 +49,64 @@ early-top: $(CORE_OUT)/3_place.odb
 # Sign-off of every level
 # ============================================================================
 
-# The partition's run stays in build/signoff, where the top's run finds it
-.PHONY: signoff signoff-core signoff-top
+# The partition's run stays in build/signoff, where the top's run finds it.
+# SIGNOFF_FLAGS = --release applies the release bars: every check runs and
+# no item may be open.
+.PHONY: signoff signoff-core signoff-top release-build release-lanes release-core release-top \
+        release-top-signoff release-eco-signoff release-checks
+
+SIGNOFF_FLAGS ?=
 
 signoff-core: eco-core
-	signoff run signoff/aradec_core.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/aradec_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: eco-top views-core
-	signoff run signoff/aradec_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/aradec_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-SIGNOFF_TARGETS = signoff-core signoff-top signoff-eco check-eco-xor check-eco-xor-fault \
-                  $(LAYOUT_CHECKS) $(LAYOUT_FAULTS) netlist-sims
+# The release: every level rebuilt as needed, judged by signoff with the
+# release bars, and every own check. The partition and its views are built
+# first. The partition's sign-off then runs beside the top's build and the
+# late change (7 jobs and 8 threads); the top's and the late change's
+# sign-offs read the partition's verdict, so they follow it, side by side
+# with the own checks (6 jobs, 4 jobs and 4 threads). Flat timing reads the
+# parasitics of both levels' sign-offs, so it follows the top's. Each target's output
+# goes to its own log in build/checks/release, and a failing target does
+# not stop the others.
+RELEASE_OUT    = $(ROOT)/build/checks/release
+RELEASE_BUILD  = eco-core views-core
+RELEASE_CORE   = signoff-core
+RELEASE_TOP    = eco-top eco-metal
+RELEASE_FLAT   = signoff-top check-flat-timing check-flat-timing-fault
+RELEASE_CHECKS = model-check proofs proofs-fault check-eco-xor check-eco-xor-fault \
+                 $(filter-out check-flat-timing%,$(LAYOUT_CHECKS) $(LAYOUT_FAULTS)) \
+                 netlist-sims handoff handoff-fault
+RELEASE_ALL    = $(RELEASE_BUILD) $(RELEASE_CORE) $(RELEASE_TOP) $(RELEASE_FLAT) signoff-eco $(RELEASE_CHECKS)
 
-# Every level rebuilt as needed and judged, then the project's own scripts.
-# A failing target does not stop the others.
+release-build:
+	$(call run_lane,$(RELEASE_OUT),$(RELEASE_BUILD),)
+release-core:
+	$(call run_lane,$(RELEASE_OUT),$(RELEASE_CORE),SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--release)
+release-top:
+	$(call run_lane,$(RELEASE_OUT),$(RELEASE_TOP),)
+release-top-signoff:
+	$(call run_lane,$(RELEASE_OUT),$(RELEASE_FLAT),SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release NUM_CORES=6)
+release-eco-signoff:
+	$(call run_lane,$(RELEASE_OUT),signoff-eco,SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release)
+release-checks:
+	$(call run_lane,$(RELEASE_OUT),$(RELEASE_CHECKS),NUM_CORES=4 SIGNOFF_JOBS=4)
+
 signoff:
-	@passed=0; failed=0; \
-	for target in $(SIGNOFF_TARGETS); do \
-	  echo "=== $$target"; \
-	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "FAILED: $$target"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -rf $(RELEASE_OUT) && mkdir -p $(RELEASE_OUT)
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory release-build; \
+	  $(MAKE) --no-print-directory -j2 release-core release-top; \
+	  $(MAKE) --no-print-directory -j3 release-top-signoff release-eco-signoff release-checks; \
+	  echo "release took $$(( $$(date +%s) - start )) s"
+	@echo "=== verdicts"; for target in signoff-core signoff-top signoff-eco; do \
+	  echo "$$target: $$(grep -h '^SIGNOFF' $(RELEASE_OUT)/$$target.log | tail -n 1)"; done
+	@echo "=== summary"; for target in $(RELEASE_ALL); do cat $(RELEASE_OUT)/$$target.status; done
+	@passed=$$(cat $(RELEASE_OUT)/*.status | grep -c '^passed'); \
+	  echo "$$passed of $(words $(RELEASE_ALL)) passed"; test $$passed -eq $(words $(RELEASE_ALL))
 
 # ============================================================================
 # Layout pictures for the run records
@@ -101,22 +136,22 @@ CI_SOURCE = model-check bench reset-sim reset-sim-fault proofs proofs-fault
 CI_MUTANT = mutants
 CI_LAYOUT = ci-flow check-floorplan check-floorplan-fault scan-sim-placed early-core early-top
 
-define ci_lane
+define run_lane
 	@for target in $(2); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory -j1 $$target $(3) > $(CI_OUT)/$$target.log 2>&1; then status=passed; else status=FAILED; fi; \
-	  echo "$$status $$target $$(( $$(date +%s) - start )) s" | tee $(CI_OUT)/$$target.status; \
+	  if $(MAKE) --no-print-directory -j1 $$target $(3) > $(1)/$$target.log 2>&1; then status=passed; else status=FAILED; fi; \
+	  echo "$$status $$target $$(( $$(date +%s) - start )) s" | tee $(1)/$$target.status; \
 	done
 endef
 
 .PHONY: ci ci-source ci-mutant ci-layout
 
 ci-source:
-	$(call ci_lane,source,$(CI_SOURCE),SIGNOFF_JOBS=4)
+	$(call run_lane,$(CI_OUT),$(CI_SOURCE),SIGNOFF_JOBS=4)
 ci-mutant:
-	$(call ci_lane,mutant,$(CI_MUTANT),SIGNOFF_JOBS=6)
+	$(call run_lane,$(CI_OUT),$(CI_MUTANT),SIGNOFF_JOBS=6)
 ci-layout:
-	$(call ci_lane,layout,$(CI_LAYOUT),SIGNOFF_JOBS=4 CI_FLOW_CORES=4)
+	$(call run_lane,$(CI_OUT),$(CI_LAYOUT),SIGNOFF_JOBS=4 CI_FLOW_CORES=4 TOP_THREADS=4)
 
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)

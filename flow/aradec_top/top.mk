@@ -47,7 +47,7 @@ TOP_STAMP = $(TOP_WORK)/stamps
 TOP_FLOW  = flow/aradec_top
 TOP_VIEWS ?= $(VIEWS_WORK)
 TOP_ORFS  = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-            DESIGN_CONFIG=$(ROOT)/$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) \
+            DESIGN_CONFIG=$(ROOT)/$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
             CORE_VIEWS=$(TOP_VIEWS)
 
 TOP_SETUP     = $(TOP_FLOW)/config.mk $(TOP_FLOW)/setup.tcl flow/lib/cells.mk $(TOP_FLOW)/outline.tcl $(wildcard flow/lib/*.tcl)
@@ -137,7 +137,7 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(CORE_FINAL)/6_final.gds
 # cells; with the 650 um stretch of run 27 it placed all of its cells (78,
 # and 143 once the partitions' earliest output times were annotated).
 TOP_FINAL = $(TOP_WORK)/results/$(PLATFORM)/aradec_top/eco
-TOP_ECO   = $(TOP_ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=0.0 ECO_ROOM_TCL=$(ROOT)/$(TOP_FLOW)/eco_room.tcl \
+TOP_ECO   = $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_THREADS) ECO_HOLD_MARGIN=0.0 ECO_ROOM_TCL=$(ROOT)/$(TOP_FLOW)/eco_room.tcl \
             ECO_EDITS_TCL=$(ROOT)/$(TOP_FLOW)/eco_edits.tcl CORE_ODB=$(CORE_FINAL)/6_final.odb
 TOP_ECO_TEST_HOLD ?= 1
 

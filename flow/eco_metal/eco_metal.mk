@@ -15,7 +15,7 @@ METAL_OUT       = $(TOP_WORK)/results/$(PLATFORM)/aradec_top/$(METAL_VARIANT)
 METAL_LOGS      = $(TOP_WORK)/logs/$(PLATFORM)/aradec_top/$(METAL_VARIANT)
 METAL_STAMP     = $(TOP_STAMP)/$(METAL_VARIANT)
 METAL_FLOW      = flow/eco_metal
-METAL_ORFS      = $(TOP_ORFS) FLOW_VARIANT=$(METAL_VARIANT)
+METAL_ORFS      = $(TOP_ORFS) FLOW_VARIANT=$(METAL_VARIANT) NUM_CORES=$(TOP_ECO_THREADS)
 METAL_CHECK_OUT = $(ROOT)/build/checks/eco_xor
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -130,4 +130,4 @@ check-eco-xor-fault: $(METAL_OUT)/6_final.gds $(METAL_FROZEN)/6_final.gds
 # ============================================================================
 
 signoff-eco: eco-metal views-core
-	signoff run signoff/aradec_top_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/aradec_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

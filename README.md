@@ -209,14 +209,21 @@ the partition's sign-off run of eight jobs and other runs; commit
 
     make signoff
 
-rebuilds both levels to GDS with their ECO stages (hours), runs `signoff`
-on each, builds the metal-only ECO of the late change and runs its own
-sign-off and the base-layer XOR with its fault case, then the project's own
-checks: decap share, spare groups, outline and clock figures, TopMetal2
-spacing, flat timing across the hierarchy, scan shift through every chain,
-the four-state reset simulation on the netlists and BIST from the TAP on
-the netlists of all levels. Stages rerun when the content of their inputs
-changes. Other targets: `make place-core`, `make gds-core`, `make eco-core`
+is the release: it rebuilds both levels to GDS with their ECO stages and
+the late change (hours), runs `signoff run --release` on each of the three
+configurations (every check, with the release bars, and no open item), and
+the project's own checks: the base-layer XOR with its fault case, decap
+share, spare groups, outline and clock figures, TopMetal2 spacing, flat
+timing across the hierarchy, scan shift through every chain, the
+four-state reset simulation on the netlists, BIST from the TAP on the
+netlists of all levels, the proofs and the hand-off views with their
+read-back, each check with its fault case. The partition's sign-off runs
+beside the top's build, and the top's and the late change's beside the own
+checks, each target logged apart in `build/checks/release`. The flow's
+thread counts are pinned in the Makefile (`CORE_THREADS`, `TOP_THREADS`
+and the ECO stages' own) at those that runs 30 and 32 were built with,
+since a run repeats exactly only at the same thread count. Stages rerun
+when the content of their inputs changes. Other targets: `make place-core`, `make gds-core`, `make eco-core`
 (the partition's ECO stage, whose final database and GDS the views, the top
 and sign-off read), `make views-core`, `make gds-top`, `make eco-top` (the
 top's ECO stage, whose results are the top's final ones; `TOP_ECO_TEST_HOLD=0`
