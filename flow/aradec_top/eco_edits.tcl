@@ -32,6 +32,19 @@ set hold_room 0.25
 set setup_room 0.30
 set block [ord::get_db_block]
 
+# An instance by its name in timing: the database escapes the brackets of
+# generate blocks (gen_entry\[0\].u_entry_gate), the timer does not. Run
+# 33 stopped at a hold cell inside the merger's entry gates, the first on a
+# failing path there.
+proc db_inst { name } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
 # The cell's delay where hold binds: the earliest arrivals, which the fast
 # corner gives
 proc pad_delay { inst } {
@@ -70,7 +83,7 @@ foreach path [find_timing_paths -path_delay max -slack_max $setup_room -group_pa
 set removed 0
 set kept {}
 foreach name [dict keys $pads] {
-  set inst [$block findInst $name]
+  set inst [db_inst $name]
   if { $inst eq "NULL" } {
     utl::error FLW 987 "No instance $name"
   }
@@ -157,10 +170,10 @@ foreach name $kept {
     utl::info FLW 1010 "$name: no branch after it on the failing path"
     continue
   }
-  set inst    [$block findInst $name]
+  set inst    [db_inst $name]
   set in_net  [[$inst findITerm A] getNet]
   regexp {^(.*)/([^/]+)$} $load -> load_name load_pin
-  set load_iterm [[$block findInst $load_name] findITerm $load_pin]
+  set load_iterm [[db_inst $load_name] findITerm $load_pin]
   set old_net [$load_iterm getNet]
   set setup_before [get_property [get_pins $load] slack_max]
   set hold_before  [get_property [get_pins $load] slack_min]
