@@ -11,14 +11,17 @@ PLATFORM   = ihp-sg13g2
 export ARADEC_ROOT := $(ROOT)
 
 # Thread counts of the flow's stages, pinned, since a run repeats exactly
-# only at the same thread count. They are those of the runs of
-# record: the partition's run 30 (eight threads, six in its first ECO
-# round) and the top's run 32 (eight up to its final stage, four in its ECO
-# and the late change). NUM_CORES is the thread count of the checks.
-CORE_THREADS      ?= 8
-CORE_ECO1_THREADS ?= 6
-TOP_THREADS       ?= 8
-TOP_ECO_THREADS   ?= 4
+# only at the same thread count: eight for the partition and the top's
+# flow, four for the top's ECO and the late change, as in the top's run
+# 32. A clean build of the partition differs from run 30 from detailed
+# routing on: run 30's stages up to there were built before commit 65f3f97,
+# which changed how the flow reads the cell LEF, and from the same global
+# routes the release's detailed routing assigned other tracks (43,090
+# vertical wires against 42,956). NUM_CORES is the thread count of the
+# checks.
+CORE_THREADS    ?= 8
+TOP_THREADS     ?= 8
+TOP_ECO_THREADS ?= 4
 
 LIB_RTL       = $(wildcard rtl/lib/*.sv)
 CORE_RTL_DIR ?= $(ROOT)/rtl/core
@@ -146,7 +149,7 @@ CORE_ROUND3    = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/eco3
 CORE_FINAL     = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/eco
 ECO_FILL_RULES = flow/lib/fill.json
 CORE_ECO_FILL  = FILL_CONFIG=$(ROOT)/$(ECO_FILL_RULES) POST_DENSITY_FILL_TCL=$(ROOT)/flow/eco/fill_clear.tcl
-CORE_ECO1      = $(CORE_ORFS) FLOW_VARIANT=eco1 NUM_CORES=$(CORE_ECO1_THREADS) ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_edits.tcl $(CORE_ECO_FILL)
+CORE_ECO1      = $(CORE_ORFS) FLOW_VARIANT=eco1 ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_edits.tcl $(CORE_ECO_FILL)
 CORE_ECO2      = $(CORE_ORFS) FLOW_VARIANT=eco2 ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_round2.tcl $(CORE_ECO_FILL)
 CORE_ECO3      = $(CORE_ORFS) FLOW_VARIANT=eco3 ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_round3.tcl $(CORE_ECO_FILL)
 CORE_ECO       = $(CORE_ORFS) FLOW_VARIANT=eco ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_round4.tcl $(CORE_ECO_FILL)

@@ -221,8 +221,8 @@ read-back, each check with its fault case. The partition's sign-off runs
 beside the top's build, and the top's and the late change's beside the own
 checks, each target logged apart in `build/checks/release`. The flow's
 thread counts are pinned in the Makefile (`CORE_THREADS`, `TOP_THREADS`
-and the ECO stages' own) at those that runs 30 and 32 were built with,
-since a run repeats exactly only at the same thread count. Stages rerun
+and `TOP_ECO_THREADS`), since a run repeats exactly only at the same
+thread count. Stages rerun
 when the content of their inputs changes. Other targets: `make place-core`, `make gds-core`, `make eco-core`
 (the partition's ECO stage, whose final database and GDS the views, the top
 and sign-off read), `make views-core`, `make gds-top`, `make eco-top` (the
