@@ -139,7 +139,18 @@ set bypass_hold 0.24
 set bypassed 0
 set done_ends {}
 foreach name $kept {
-  set pins [dict get $pads $name]
+  # The path's pins without those of pads taken out above, whose loads are
+  # now on their input nets: the path as it stands. In run 33 the walk
+  # ended at such a pad (input_hold_11734, between hold1989 and the input
+  # buffer of sym_valid), no load was moved, and the setup repair then
+  # sized hold1989 down, which left the loader's sym_ready 0.054 ns short of
+  # hold in scan capture.
+  set pins {}
+  foreach pin_name [dict get $pads $name] {
+    if { [get_pins -quiet $pin_name] ne "" } {
+      lappend pins $pin_name
+    }
+  }
   set at [lsearch -exact $pins $name/X]
   # One bypass per failing path: the pins after the first one are stale
   if { $at < 0 || [lindex $pins end] in $done_ends } {
@@ -150,7 +161,6 @@ foreach name $kept {
   # from the pad's input net
   set load ""
   for { set i $at } { $i + 1 < [llength $pins] } { incr i 2 } {
-    # A pin of a pad taken out above ends the walk
     set driver [get_pins -quiet [lindex $pins $i]]
     set next [lindex $pins [expr {$i + 1}]]
     if { $driver eq "" || [get_pins -quiet $next] eq "" } {
