@@ -134,7 +134,15 @@ utl::info FLW 990 "$removed of [dict size $pads] hold cells on failing setup pat
 # setup +0.01 ns, since the route adds wire to both. Scan capture read
 # 0.011 ns less hold than the functional mode on that path in run 27; its
 # repair ran before this session.
-set bypass_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Where the largest delay cell leaves too little hold, two cells in a row
+# are tried: in run 33b the bypass of hold1989 left u_ready_valid/S 0.157 ns
+# of hold behind sg13g2_dlygate4sd3_1, with 0.354 ns of setup, and was
+# undone.
+set bypass_cells {
+  sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1} {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+}
 set bypass_hold 0.24
 set bypassed 0
 set done_ends {}
@@ -192,8 +200,11 @@ foreach name $kept {
   set net [odb::dbNet_create $block bypass_net_$bypassed]
   set load_inst [$load_iterm getInst]
   set cell ""
-  foreach master_name $bypass_cells {
-    set master [[ord::get_db] findMaster $master_name]
+  set cell2 ""
+  set mid ""
+  foreach chain $bypass_cells {
+    lassign $chain first second
+    set master [[ord::get_db] findMaster $first]
     if { $cell eq "" } {
       set cell [odb::dbInst_create $block $master $cell_name]
       lassign [$load_inst getLocation] x y
@@ -206,9 +217,26 @@ foreach name $kept {
     } else {
       $cell swapMaster $master
     }
+    if { $second ne "" } {
+      set master2 [[ord::get_db] findMaster $second]
+      if { $cell2 eq "" } {
+        # A second cell between the first and the load
+        set mid [odb::dbNet_create $block bypass_net_${bypassed}_a]
+        [$cell findITerm X] disconnect
+        [$cell findITerm X] connect $mid
+        set cell2 [odb::dbInst_create $block $master2 ${cell_name}_b]
+        lassign [$load_inst getLocation] x y
+        $cell2 setLocation $x $y
+        $cell2 setPlacementStatus PLACED
+        [$cell2 findITerm A] connect $mid
+        [$cell2 findITerm X] connect $net
+      } else {
+        $cell2 swapMaster $master2
+      }
+    }
     set hold  [get_property [get_pins $load] slack_min]
     set setup [get_property [get_pins $load] slack_max]
-    utl::info FLW 1017 "$load behind $master_name: hold $hold, setup $setup"
+    utl::info FLW 1017 "$load behind [join $chain { and }]: hold $hold, setup $setup"
     if { $hold ne "INF" && $hold >= $bypass_hold } {
       break
     }
@@ -218,6 +246,10 @@ foreach name $kept {
     $load_iterm disconnect
     $load_iterm connect $old_net
     odb::dbInst_destroy $cell
+    if { $cell2 ne "" } {
+      odb::dbInst_destroy $cell2
+      odb::dbNet_destroy $mid
+    }
     odb::dbNet_destroy $net
     utl::info FLW 1011 [format "%s: no bypass of %s (hold %s, setup %s against %.3f)" $load $name $hold $setup $setup_before]
     incr bypassed -1
@@ -226,6 +258,6 @@ foreach name $kept {
   lappend ::eco_reroute [$in_net getName] [$old_net getName]
   lappend done_ends [lindex $pins end]
   utl::info FLW 1012 [format "%s moved off %s onto %s (%s): setup %.3f -> %.3f ns, hold %.3f -> %.3f ns" \
-    $load [$old_net getName] $cell_name [[$cell getMaster] getName] $setup_before $setup $hold_before $hold]
+    $load [$old_net getName] $cell_name [join $chain { and }] $setup_before $setup $hold_before $hold]
 }
 utl::info FLW 1013 "$bypassed loads moved off kept pads"
