@@ -50,6 +50,9 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 31b   aradec_top, 8361c68        ECO trial    \-               +0.14     0.00       +0.11     0          0 rte  4550.9 x 3133.6
 31    aradec_top, 5c005b7        sign-off     \-               +0.106    0.00       +0.089    0          1      4550.9 x 3133.6
 32    aradec_top, 2666b7b        sign-off     \-               +0.105    0.00       +0.088    0          0      4550.9 x 3133.6
+33    aradec_top, 0518e8c        sign-off     \-               +0.202    0.00       -0.054    0          \-     4550.9 x 3133.6
+33c   aradec_top, 7cdfd2b        sign-off     \-               -0.086    -0.09      +0.015    0          0      4550.9 x 3133.6
+34    aradec_core, a4364d6       ECO rnd 2    \-               -0.38     -2.85      +0.02     0          0 rte  2245.4 x 1496.9
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -197,3 +200,17 @@ ECO stage with the partitions' supply shapes as obstructions (commit
 f354120, 4 threads), its GDS with the Activ fill of commit 2666b7b; its full
 sign-off run says SIGNOFF PASS, DRC clean. Its hold figure is the capture
 mode's at the fast corner.
+
+Runs 33 and 34 belong to release 1.0 (record "Release 1.0: clean rebuild,
+runs 33 and 34"). Run 33 is the committed top flow from synthesis on
+partition run 30's views, in a clean clone (8 threads, ECO 4 threads), the
+first top built from synthesis since run 27; 33 is its ECO stage of commit
+0518e8c, judged with the release bars by every group but DRC, which was
+stopped, and 33c (commit 7cdfd2b) an ECO stage on the same base, judged by
+a full release run. Run 33b (commit bd12c2e) was stopped in its route.
+Run 34 is the partition's clean rebuild for the release (commits 2785eee
+to a4364d6, which change no stage input), 8 threads: its detailed route
+differs from run 30's, and its figures here are the second ECO round's own
+extraction (the first: -0.27 ns, TNS -1.78 ns, hold -0.02 ns); its later
+rounds had not ended when this was written.
+

@@ -13,7 +13,10 @@ JTAG TAP.
 Both levels are signed off: the partition by run 30 (SIGNOFF PASS, every
 group run) and the top by run 32 (SIGNOFF PASS, every group run, DRC
 included), and so is the late change (its own full run on run 32);
-release 1.0 has not been made. Both levels were taken to a
+release 1.0 has not been made: its clean rebuild is under way (record
+"Release 1.0: clean rebuild, runs 33 and 34"), and a clean build of the top
+on run 30's views does not yet pass (run 33c: setup -0.086 ns at the
+loader's `sym_ready`). Both levels were taken to a
 routed, filled GDS and judged by `signoff` in seven passes. The latest
 (record "Closure pass, top runs 31 and 32") gave the top a new ECO stage on
 run 30's views: a repeater halfway along the 3.7 mm reset wire into
@@ -115,13 +118,26 @@ top by run 32, DRC clean at both levels with the kit's main, density and
 extra rules. The late change is signed off too (its own full run on run
 32). Every own check passes on runs 30 and 32, flat timing included.
 
-Open: release 1.0 (a clean-checkout `make signoff` with every level signed
-off, then `signoff run --release` on each) is not made: a clean build runs
-the partition's flow and its four ECO rounds and the top's flow and ECO
-stage (hours), and `make signoff` then runs the sign-offs one after another
-(1.6 h for the partition in run 30 at eight jobs, 1.3 h for the top in
-run 32 at six and 1.5 h for the late change's at three), longer than a
-working session. `signoff/pending` is empty.
+Open: release 1.0 is not made. `make signoff` is now the release: it
+rebuilds every level from the committed files, runs `signoff run
+--release` on the partition, the top and the late change, and every own
+check (section "Use"). A clean build does not give runs 30 and 32 again.
+The partition's clean rebuild (run 34) repeats run 30 up to global
+routing, and its detailed routing differs from there, since run 30's early
+stages predate a change of how the flow reads the cell LEF (commit
+`65f3f97`); it runs the four committed ECO rounds, about 1.5 h each, of
+which two had ended when this was written: after the second, setup was
+-0.38 ns on the round's own extraction, against run 30's -0.08 ns, so
+the release's partition may need more than the committed rounds. The top, built from
+synthesis by the committed flow on run 30's views (run 33, the first top
+from synthesis since run 27), does not pass yet: the loader's `sym_ready`
+register is bound by its inputs' setup at the slow corner and their hold
+at the fast corner at once, and the ECO's trials missed hold by 0.054 ns
+(run 33, from `sym_valid` in scan capture) or setup by 0.086 ns (run 33c,
+from `sym_valid` through the bypass cells, with 0.015 ns of hold left from
+`sym_sof`). The top
+is to be built on the release partition's own views once its rounds end.
+`signoff/pending` is empty.
 
 Known weaknesses: the partition's longest path (a zero-flag copy through
 the variable unit's about 5 ns of logic and the crossbar into a lane)
@@ -143,7 +159,9 @@ margins is a plain grid of 5 um squares, kept from every cell instance by
 its outline, so it is sparser than the kit's rules would allow. The top's bypass of a kept hold pad
 asks for 0.24 ns of hold at the moved load, a figure set from this top's
 trials on one path, which covers the setup repair's later sizing of the
-test-mode cell after the branch. Each input budget counts from the
+test-mode cell after the branch; where one delay cell does not give it,
+two in a row are tried, and their placement, legalized after the choice,
+cost 0.13 ns of setup against the estimate in run 33c. Each input budget counts from the
 reference register's late clock arrival against the capture's early one
 with no common-path credit, which costs about 0.75 ns at the slow corner
 on the loader's paths. The partition's timing views give each output one
@@ -158,7 +176,10 @@ partition's TopMetal2 fill lies under the top's supply lines, which the
 kit's deck accepts and a stricter deck may not. The late change still
 wraps when a write of 0xFFFF meets an increment in the same cycle. The
 partition BIST bench that catches the collar's range flip is an extra
-bench, which the sign-off's bench group does not run. The command's DRC
+bench, which a release run of the sign-off does not count: there mutant 10
+(`g_collar[4].u_collar.in_range` inverted) survives, the bars still hold
+(probe without that bench, record "Release 1.0: clean rebuild, runs 33 and
+34"). The command's DRC
 of the top judges each partition by its own run, and the copy of the GDS
 that it checks holds only part of the partition's metal near its
 outline; the own DRC stand-in of the top (which judged run 21) was not run
