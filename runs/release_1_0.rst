@@ -37,7 +37,7 @@ of 2 items. Without the BIST bench mutant 10 (``bist_collar.sv:83``,
 ``g_collar[4].u_collar.in_range`` inverted) survives beside mutants 27 and
 98, which survive with it too; the BIST bench kills mutant 10 in every run
 that counts it (run 30). The bars (26 of 30, 14 of 20) still hold; the
-survivor is listed here and in the README's mutant section.
+survivor is listed here and among the README's known weaknesses.
 
 The partition's clean rebuild (run 34)
 ======================================
