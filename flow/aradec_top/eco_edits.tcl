@@ -144,6 +144,13 @@ set bypass_cells {
   {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
 }
 set bypass_hold 0.24
+# Where no hold cell follows the moved load on the failing path, no later
+# sizing can take hold from it, and 0.10 ns covers scan capture (0.011 ns
+# less hold than the functional mode in run 27, 0.021 ns in run 33c) and
+# the estimate, whose hold read within 0.014 ns of the route's in run 33c.
+# Its setup estimate was 0.13 ns optimistic there, so the smallest cell
+# that gives this hold also leaves the most setup.
+set bypass_hold_free 0.10
 set bypassed 0
 set done_ends {}
 foreach name $kept {
@@ -188,6 +195,15 @@ foreach name $kept {
     utl::info FLW 1010 "$name: no branch after it on the failing path"
     continue
   }
+  # The hold that the moved load needs
+  set need $bypass_hold_free
+  for { set j [expr {[lsearch -exact $pins $load] + 1}] } { $j < [llength $pins] } { incr j } {
+    if { [regexp {^(.*)/[^/]+$} [lindex $pins $j] -> after] && [regexp {(^|/)(input_hold_\d+|hold\d+)$} $after] } {
+      set need $bypass_hold
+      break
+    }
+  }
+  utl::info FLW 1026 [format "%s: %.2f ns of hold asked behind a bypass" $load $need]
   set inst    [db_inst $name]
   set in_net  [[$inst findITerm A] getNet]
   regexp {^(.*)/([^/]+)$} $load -> load_name load_pin
@@ -237,11 +253,11 @@ foreach name $kept {
     set hold  [get_property [get_pins $load] slack_min]
     set setup [get_property [get_pins $load] slack_max]
     utl::info FLW 1017 "$load behind [join $chain { and }]: hold $hold, setup $setup"
-    if { $hold ne "INF" && $hold >= $bypass_hold } {
+    if { $hold ne "INF" && $hold >= $need } {
       break
     }
   }
-  if { $hold eq "INF" || $hold < $bypass_hold || $setup <= $setup_before } {
+  if { $hold eq "INF" || $hold < $need || $setup <= $setup_before } {
     # Back as it was
     $load_iterm disconnect
     $load_iterm connect $old_net
