@@ -121,6 +121,20 @@ Run         Change                                             Result
                                                                ``u_loader/sym_ready`` through
                                                                the two cells (func and bist,
                                                                slow), hold passes
+33d         commit ``2d9d6c9``: 0.10 ns of hold asked at the   the bypass moved
+            moved load where no hold cell follows it on the    ``u_ready_valid/S`` behind one
+            failing path (0.24 ns where one does)              ``sg13g2_dlygate4sd3_1``
+                                                               (estimate: setup -0.140 to
+                                                               +0.355 ns, hold 0.157 ns);
+                                                               repair +0.12 ns setup, +0.09 ns
+                                                               hold; route -0.01 ns setup,
+                                                               +0.08 ns hold (flow's timing);
+                                                               sign-off ``--only slack``: 78 of
+                                                               78 items, setup +0.047 ns (func,
+                                                               slow), hold +0.003 ns (capture,
+                                                               fast, ``sym_sof`` into
+                                                               ``sym_ready``); no other group
+                                                               run
 ==========  =================================================  ==============================
 
 Run 33's hold miss: the repair session took out ten of 32 hold cells on
@@ -159,7 +173,12 @@ of route loss for setup), would have taken the single
 ``sg13g2_dlygate4sd3_1`` (estimate: hold 0.157 ns, setup 0.354 ns), which
 was not run, and in run 32's structure, where a test-mode hold cell after
 the moved load is later sized down, it would have taken a
-``sg13g2_buf_1``, the choice that run 29's trials showed to fail. The ECO's
+``sg13g2_buf_1``, the choice that run 29's trials showed to fail. Run 33d asks
+0.10 ns of hold where no hold cell follows the moved load, as here, and
+took the single ``sg13g2_dlygate4sd3_1``: its slack group passed (setup
++0.047 ns, hold +0.003 ns), the hold at ``sym_ready`` now bound by
+``sym_sof``'s path (+0.015 ns in run 33c), which no bypass touches. Run
+33d was judged by the slack group alone when this was written. The ECO's
 handling of this register is not settled: a bypass whose last cell drives the load from next to it,
 or a hold repair of the test modes after the functional repair, are the
 next trials, on the release's own partition views.
@@ -185,12 +204,12 @@ The late change on run 33c
 ==========================
 
 ``signoff run signoff/aradec_top_eco.toml --release`` on run 33c (2 jobs,
-beside the top's run): every group that had ended when this was written
-passed but ``slack``, which failed as the top's did (the same
-``sym_ready`` path; the late change touches only ``ahb_regs``):
-``frozen`` 11 of 11, ``equiv`` 6 of 6, ``bench`` 17 of 17, ``gatesim``
-24 of 24, ``lvs`` 10 of 10, ``mutants``, and the rest. Its DRC was still
-running when this was written.
+beside the top's run): SIGNOFF FAIL, 30 groups passed, two failed, as the
+top's did: ``slack`` (the same ``sym_ready`` path, -0.086 ns; the late
+change touches only ``ahb_regs``) and ``record`` (the same two figures
+against run 32's). ``frozen`` 11 of 11, ``equiv`` 6 of 6, ``bench`` 17
+of 17, ``gatesim`` 24 of 24, ``lvs`` 10 of 10, ``drc`` (no marker, 6,756
+s), ``levels``, ``mutants`` and the rest passed.
 
 Left
 ====

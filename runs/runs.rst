@@ -52,6 +52,7 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 32    aradec_top, 2666b7b        sign-off     \-               +0.105    0.00       +0.088    0          0      4550.9 x 3133.6
 33    aradec_top, 0518e8c        sign-off     \-               +0.202    0.00       -0.054    0          \-     4550.9 x 3133.6
 33c   aradec_top, 7cdfd2b        sign-off     \-               -0.086    -0.09      +0.015    0          0      4550.9 x 3133.6
+33d   aradec_top, 2d9d6c9        slack only   \-               +0.047    0.00       +0.003    0          \-     4550.9 x 3133.6
 34    aradec_core, a4364d6       ECO rnd 2    \-               -0.38     -2.85      +0.02     0          0 rte  2245.4 x 1496.9
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
@@ -207,7 +208,8 @@ partition run 30's views, in a clean clone (8 threads, ECO 4 threads), the
 first top built from synthesis since run 27; 33 is its ECO stage of commit
 0518e8c, judged with the release bars by every group but DRC, which was
 stopped, and 33c (commit 7cdfd2b) an ECO stage on the same base, judged by
-a full release run. Run 33b (commit bd12c2e) was stopped in its route.
+a full release run; 33d (commit 2d9d6c9) is another, judged by the slack
+group alone. Run 33b (commit bd12c2e) was stopped in its route.
 Run 34 is the partition's clean rebuild for the release (commits 2785eee
 to a4364d6, which change no stage input), 8 threads: its detailed route
 differs from run 30's, and its figures here are the second ECO round's own

@@ -16,7 +16,8 @@ included), and so is the late change (its own full run on run 32);
 release 1.0 has not been made: its clean rebuild is under way (record
 "Release 1.0: clean rebuild, runs 33 and 34"), and a clean build of the top
 on run 30's views does not yet pass (run 33c: setup -0.086 ns at the
-loader's `sym_ready`). Both levels were taken to a
+loader's `sym_ready`; run 33d passes the slack group alone, hold +0.003
+ns). Both levels were taken to a
 routed, filled GDS and judged by `signoff` in seven passes. The latest
 (record "Closure pass, top runs 31 and 32") gave the top a new ECO stage on
 run 30's views: a repeater halfway along the 3.7 mm reset wire into
@@ -135,7 +136,9 @@ register is bound by its inputs' setup at the slow corner and their hold
 at the fast corner at once, and the ECO's trials missed hold by 0.054 ns
 (run 33, from `sym_valid` in scan capture) or setup by 0.086 ns (run 33c,
 from `sym_valid` through the bypass cells, with 0.015 ns of hold left from
-`sym_sof`). The top
+`sym_sof`); run 33d, which asks less hold of a bypass where no hold cell
+follows its load, passed the slack group (setup +0.047 ns, hold +0.003 ns
+from `sym_sof`) and was not judged by the other groups. The top
 is to be built on the release partition's own views once its rounds end.
 `signoff/pending` is empty.
 
@@ -159,9 +162,11 @@ margins is a plain grid of 5 um squares, kept from every cell instance by
 its outline, so it is sparser than the kit's rules would allow. The top's bypass of a kept hold pad
 asks for 0.24 ns of hold at the moved load, a figure set from this top's
 trials on one path, which covers the setup repair's later sizing of the
-test-mode cell after the branch; where one delay cell does not give it,
-two in a row are tried, and their placement, legalized after the choice,
-cost 0.13 ns of setup against the estimate in run 33c. Each input budget counts from the
+test-mode cell after the branch, and 0.10 ns where no hold cell follows
+the load; where one delay cell does not give it, two in a row are tried,
+and their placement, legalized after the choice, cost 0.13 ns of setup
+against the estimate in run 33c. The loader's `sym_ready` keeps a few ps
+of hold from `sym_sof` on run 33d. Each input budget counts from the
 reference register's late clock arrival against the capture's early one
 with no common-path credit, which costs about 0.75 ns at the slow corner
 on the loader's paths. The partition's timing views give each output one
