@@ -227,10 +227,11 @@ the four-state reset simulation and its fault case, and the proofs
 (`make proofs`, `make proofs-fault`); the `mutants` group on both levels;
 and the partition placed, its floorplan and scan checks with their fault
 cases, the placed partition's chains simulated and `signoff run --early`
-on both levels. A clean checkout of commit `2666b7b` with an empty HOME
-passed 13 of 13 targets in 1,685 s, beside the late change's sign-off run
-of three jobs for its first ten minutes (commit `1f81e54`: 2,218 s beside
-the partition's sign-off run of eight jobs and other runs; commit
+on both levels. A clean checkout of commit `7cdfd2b` with an empty HOME
+passed 13 of 13 targets in 2,050 s, beside a partition ECO route of eight
+threads and two sign-off runs of five and two jobs; later commits change
+the top's ECO script, which CI does not run, and records (commit
+`2666b7b`: 1,685 s beside one sign-off run of three jobs; commit
 `773e8d1`: 1,693 s with the machine otherwise idle).
 
     make signoff
