@@ -32,18 +32,8 @@ set hold_room 0.25
 set setup_room 0.30
 set block [ord::get_db_block]
 
-# An instance by its name in timing: the database escapes the brackets of
-# generate blocks (gen_entry\[0\].u_entry_gate), the timer does not. Run
-# 33 stopped at a hold cell inside the merger's entry gates, the first on a
-# failing path there.
-proc db_inst { name } {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if { $inst eq "NULL" } {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  return $inst
-}
+# Instances by their timing names (db_inst)
+source $::env(ARADEC_ROOT)/flow/aradec_top/parasitics.tcl
 
 # The cell's delay where hold binds: the earliest arrivals, which the fast
 # corner gives

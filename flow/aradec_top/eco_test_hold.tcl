@@ -18,6 +18,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_IN).odb
 set block [ord::get_db_block]
 source $::env(ARADEC_ROOT)/flow/eco/parasitics.tcl
+# Cell names that the timer would read as hierarchy, escaped ahead of the
+# first extraction (flow/aradec_top/parasitics.tcl)
+source $::env(ARADEC_ROOT)/flow/aradec_top/parasitics.tcl
+escape_divider_names
 
 foreach inst [$block getInsts] {
   if { [string match sg13g2_fill_* [[$inst getMaster] getName]] } {
