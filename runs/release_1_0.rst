@@ -1,6 +1,6 @@
-==========================================
-Release 1.0: clean rebuild, runs 33 and 34
-==========================================
+=========================================
+Release 1.0: clean rebuild, runs 33 to 36
+=========================================
 
 Release 1.0 is a clean checkout's ``make signoff``: every level rebuilt to
 GDS from the committed files, the late change included, judged by
@@ -64,11 +64,18 @@ Round  Run 34 (setup, TNS, hold in ns)         Run 30 (setup, TNS, hold in ns)
 =====  ======================================  ======================================
 1      -0.27, -1.78, -0.02                     -0.25, -1.78, -0.02
 2      -0.38, -2.85, +0.02                     -0.08, -0.23, +0.04
+3      +0.04, 0.00, +0.04                      not kept
+4      +0.05, 0.00, +0.04                      +0.044 (sign-off), +0.049 hold
 =====  ======================================  ======================================
 
-The second round thus left run 34 further from closure than run 30; the
-third round's repair estimated +0.11 ns setup and +0.05 ns hold, and its
-route had not ended when this was written.
+The second round left run 34 further from closure than run 30, and the
+third closed it: its clock-pin delay cells went in front of 60 lane input
+registers (the round's script takes each one under 0.25 ns of setup slack
+whose outgoing paths keep 1 ns), its repair estimated +0.11 ns and +0.05
+ns, and 146 nets were routed again. The fourth round put the long enable
+wire of ``u_app/_182_`` behind its buffer and routed 15 nets (estimate
++0.13 ns and +0.05 ns). The rounds ran at eight threads in the clean
+clone, from round 2's result onwards in one ``make eco-core``.
 
 Top run 33 on run 30's views
 ============================
@@ -211,15 +218,135 @@ against run 32's). ``frozen`` 11 of 11, ``equiv`` 6 of 6, ``bench`` 17
 of 17, ``gatesim`` 24 of 24, ``lvs`` 10 of 10, ``drc`` (no marker, 6,756
 s), ``levels``, ``mutants`` and the rest passed.
 
+Run 35: a trial top on the third round's views
+===============================================
+
+Once round 3 had ended, its database gave trial views (``views.tcl`` by
+hand, one corner a session, four threads) and a trial top (the committed
+top flow of commit ``6e78c04`` from synthesis, six threads, four in the
+ECO), beside round 4's run, to find the top's misses before the
+partition's last round. The views' output windows were within 0.034 ns of
+run 30's (``scan_out[2]`` at the fast corner; every other output within
+0.014 ns). The ECO's bypass moved ``u_loader/u_ready_valid/S`` behind a
+``sg13g2_buf_1`` (0.24 ns of hold asked, since a hold cell,
+``u_loader/hold1988``, followed it), and the flow's route read -0.08 ns of
+setup and +0.08 ns of hold. Sign-off's slack group (partition judged by
+run 30's sign-off): FAIL, 75 of 78 items, setup -0.009 ns from ``sym_sof``
+into ``u_loader/pin_sof`` (func and bist, slow) behind two
+``sg13g2_dlygate4sd2_1`` pads whose hold slack was 0.21 ns, and hold
+-0.014 ns from ``sym_valid`` into ``u_loader/sym_ready`` (capture, fast):
+the setup repair had sized ``hold1988`` down to a ``sg13g2_buf_2`` for
+``sym_sof``'s setup through the same mux, and the bypass's buffer, whose
+setup slack was 0.48 ns, was left with too little hold. A query in
+sign-off's timing sessions gave the two paths' windows: ``sym_valid`` into
+``sym_ready`` 0.48 ns of setup against -0.014 ns of hold, ``sym_sof`` into
+``pin_sof`` -0.009 ns against 0.21 ns. Both had room; neither the bypass
+nor the repair judged the other side.
+
+Names the top's ECO sessions could not read
+===========================================
+
+The top's ECO sessions logged 48 to 56 warnings on reading their own
+extraction (STA-1648, STA-1650) in every run whose logs were read (the
+repair sessions of runs 27, 29, 33d and 35, and every session of run 35): the cells
+``clone_1_u_dec_clk_mux/u_cell`` and ``clone_2_u_dec_clk_mux/u_cell``, the
+timing repair's copies of the decode clock's root mux, sit in the top
+module with an unescaped divider, which the reader takes as a path into
+the hierarchy. Their output nets carry the decode and test clocks to the
+loader and the merger, and were timed without wire. The clock tree's own
+cells in the top module carry the escaped form
+(``clkbuf_0_u_ahb\/count_clk``), and the hand-off's sessions had escaped
+every flat name for their own SPEF reads (``flow/handoff/names.tcl``). The
+first ECO session of the top now renames the four top-module cells with
+an unescaped divider (the two clones and two scan tie cells of ``u_tap``)
+into that form (``flow/aradec_top/parasitics.tcl``), and no later session
+of run 36 logs either warning. On run 35's routed top, with the names
+escaped, the ECO's timing read the capture hold at ``sym_ready`` as
++0.003 ns against sign-off's -0.014 ns, where it had read no miss at all,
+and the functional setup at ``pin_sof`` and ``sym_ready`` as -0.036 and
+-0.011 ns against sign-off's -0.009 and +0.017 ns: 0.017 to 0.028 ns on
+the side of caution.
+
+The trim stage
+==============
+
+The last misses of the routed top are now mended by a scripted stage
+between the ECO's route and its fill (``flow/aradec_top/eco_trim_test.tcl``
+and ``eco_trim.tcl``, commit ``132686c``). A first session reads the
+routed wires in scan capture and shift, and writes the endpoints within
+0.03 ns of missing hold there, with their paths, and the test modes' worst
+hold at the output of every buffer and delay cell. A second reads the
+functional mode and, for each endpoint within 0.03 ns of failing (setup,
+hold, or the test modes' hold), tries each buffer and delay cell on the
+failing path as each cell of a ladder (``sg13g2_buf_4``, ``_2``, ``_1``,
+``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``), and keeps the one swap
+that leaves the most slack at that cell's output: the least of setup, hold
+and test-mode hold over every path through it, the last taken as the
+first session's figure moved by the functional hold's change. Only the
+swapped cells move; their nets are routed again, and the whole top then
+once more, as after every ECO round. On run 35 it made three swaps:
+``u_loader/input_hold_59782`` from ``sg13g2_dlygate4sd2_1`` to
+``sg13g2_buf_1`` (``pin_sof``: least slack -0.036 to +0.130 ns),
+``input175`` from ``sg13g2_buf_2`` to ``sg13g2_buf_4`` (``sym_ready``
+from ``sym_sof``: -0.011 to +0.093 ns) and ``bypass_1`` from
+``sg13g2_buf_1`` to ``sg13g2_dlygate4sd2_1`` (``sym_ready`` in capture:
++0.003 to +0.095 ns). After the route (flow: +0.14 ns setup, +0.07 ns
+hold) sign-off's slack group passed 78 of 78 items: setup +0.150 ns, hold
++0.024 ns (capture, fast, ``u_loader/pin_data[2]``).
+
+The partition's sign-off (run 34)
+=================================
+
+``signoff run signoff/aradec_core.toml --record`` on run 34's final
+database (7 jobs, clean clone, commit ``132686c``, whose changes reach the
+top's ECO only): SIGNOFF PASS, 29 groups passed; frozen, rebuilt, levels,
+faults and record not applicable. Setup +0.054 ns
+(``g_slot[7].u_var/zero_stored`` into ``g_lane[0].u_lane/lane_input[3]``,
+func and bist, slow; run 30: +0.044 ns), hold +0.044 ns (shift, fast;
+run 30: +0.049 ns), 84 of 84 slack items; DRC clean (862 rules and
+density, 5,704 s); LVS 11 of 11; power 74.65 mW on the workload; static
+drop 0.022%; bench 15 of 15; coverage 100% of lines and branches; mutants
+29 of 30 and 19 of 20; gatesim 24 of 24. A run cannot both write the
+record and apply the release bars (the command stops: "CI and releases
+compare figures with the record; write it in a run of your own"), so this
+run wrote the partition's figures to ``runs/signoff.csv`` without the
+release bars, which the release's own run applies.
+
+Run 36: the top on run 34's views
+=================================
+
+``make views-core eco-top eco-metal`` in the clean clone at commit
+``132686c``: the partition's views of run 34 (one corner a session), the
+top from synthesis (eight threads; 20 minutes to its final stage), its ECO
+at four threads, with the escaped names and the trim, and the late change
+on it. The bypass moved ``u_loader/u_ready_valid/S`` behind a
+``sg13g2_buf_1`` again (0.24 ns of hold asked); the ECO's route read +0.05
+ns of setup and +0.07 ns of hold, and the trim found no endpoint within
+0.03 ns of failing in any mode it reads, swapped nothing, and the top was
+routed once more (+0.04 ns, +0.08 ns). The whole ECO took 34 minutes, the
+late change 4.
+
+Its first sign-off run (``--record``, 4 jobs) was started while the
+partition's was still running, whose output folder a run empties first,
+so the five groups that read the partition's report (``drc``, ``lvs``,
+``power``, ``ir``, ``levels``) stopped with an error; the other 25 groups
+passed: slack 78 of 78, setup +0.123 ns (``u_dec_rst_sync/stage2`` into
+``u_core0/rst_n``, func, slow), hold +0.025 ns (``sym_data[2]`` into
+``u_loader/pin_data[2]``, capture, fast), bench 17 of 17, gatesim 24 of
+24, mutants, clocks, electrical, crossings, equiv. The sign-off's hold
+at ``pin_data[2]`` is under the trim's 0.03 ns margin, which the ECO's own
+timing did not read there. The late change's first run stopped the same
+way on the same five groups; its other 26 passed. Both were run again
+once the partition's had ended.
+
 Left
 ====
 
-- The partition's rebuild (run 34): ECO rounds 2 to 4 and its views, then
-  its release run. Its rounds were written against run 30's misses, and a
-  route that differs may leave others.
-- The top on run 34's views, with an ECO that closes the loader's
-  ``sym_ready`` (run 33c), then the late change, both release runs, and
-  the own checks: one clean checkout's ``make signoff``, whose stages keep
-  from one working session to the next by their content stamps.
+- The top's and the late change's record runs (full runs with
+  ``--record``, once the partition's report was back), which were running
+  when this was written; ``runs/signoff.csv`` then gets their figures.
+- Release 1.0 itself: one clean checkout's ``make signoff``, whose stages
+  keep from one working session to the next by their content stamps, with
+  ``signoff run --release`` on each level and every own check.
 - The verdict lines, this record's end, and the release's mark in the
   README and the run table.

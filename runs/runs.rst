@@ -54,6 +54,11 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 33c   aradec_top, 7cdfd2b        sign-off     \-               -0.086    -0.09      +0.015    0          0      4550.9 x 3133.6
 33d   aradec_top, 2d9d6c9        slack only   \-               +0.047    0.00       +0.003    0          \-     4550.9 x 3133.6
 34    aradec_core, a4364d6       ECO rnd 2    \-               -0.38     -2.85      +0.02     0          0 rte  2245.4 x 1496.9
+34    aradec_core, 6e78c04       ECO rnd 3    \-               +0.04     0.00       +0.04     0          0 rte  2245.4 x 1496.9
+34    aradec_core, 132686c       sign-off     36,865 synth     +0.054    0.00       +0.044    0          0      2245.4 x 1496.9
+35    aradec_top, 6e78c04        slack only   \-               -0.009    -0.01      -0.014    0          \-     4550.9 x 3133.6
+35t   aradec_top, 132686c        slack only   \-               +0.150    0.00       +0.024    0          \-     4550.9 x 3133.6
+36    aradec_top, 132686c        sign-off     \-               +0.123    0.00       +0.025    0          \-     4550.9 x 3133.6
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -202,8 +207,8 @@ f354120, 4 threads), its GDS with the Activ fill of commit 2666b7b; its full
 sign-off run says SIGNOFF PASS, DRC clean. Its hold figure is the capture
 mode's at the fast corner.
 
-Runs 33 and 34 belong to release 1.0 (record "Release 1.0: clean rebuild,
-runs 33 and 34"). Run 33 is the committed top flow from synthesis on
+Runs 33 to 36 belong to release 1.0 (record "Release 1.0: clean rebuild,
+runs 33 to 36"). Run 33 is the committed top flow from synthesis on
 partition run 30's views, in a clean clone (8 threads, ECO 4 threads), the
 first top built from synthesis since run 27; 33 is its ECO stage of commit
 0518e8c, judged with the release bars by every group but DRC, which was
@@ -212,7 +217,14 @@ a full release run; 33d (commit 2d9d6c9) is another, judged by the slack
 group alone. Run 33b (commit bd12c2e) was stopped in its route.
 Run 34 is the partition's clean rebuild for the release (commits 2785eee
 to a4364d6, which change no stage input), 8 threads: its detailed route
-differs from run 30's, and its figures here are the second ECO round's own
-extraction (the first: -0.27 ns, TNS -1.78 ns, hold -0.02 ns); its later
-rounds had not ended when this was written.
+differs from run 30's. Its first two rows are the second and third ECO
+rounds' own extraction (the first: -0.27 ns, TNS -1.78 ns, hold -0.02 ns;
+the fourth: +0.05 ns, 0.00, +0.04 ns), the third its full sign-off run
+(SIGNOFF PASS, written to the record without the release bars). Run 35 is
+a trial top on views of run 34's third round (commit 6e78c04, 6 threads,
+ECO 4), judged by the slack group alone; 35t is the same routed top after
+the trim stage of commit 132686c, run by hand. Run 36 is the top on run
+34's final views (commit 132686c, 8 threads, ECO 4); its first sign-off
+run passed every group but the five that read the partition's report,
+which the partition's concurrent run had emptied.
 

@@ -4,18 +4,18 @@ aradec_core,bench_iteration_cycles,398
 aradec_core,bench_mbist_cycles,10332
 aradec_core,bench_steady_from_ns,159517
 aradec_core,bench_steady_to_ns,204384
-aradec_core,cell_area_um2,1.34575e+06
+aradec_core,cell_area_um2,1.34582e+06
 aradec_core,core_area_um2,3.36115e+06
 aradec_core,die_area_um2,3.36115e+06
 aradec_core,excepted_endpoints,0
 aradec_core,exceptions,5
-aradec_core,hold_slack_ns,0.048834
+aradec_core,hold_slack_ns,0.044124
 aradec_core,period_ns,8.68
-aradec_core,power_mw,74.6182
-aradec_core,setup_slack_ns,0.04444
+aradec_core,power_mw,74.6528
+aradec_core,setup_slack_ns,0.054245
 aradec_core,synth_cells,36865
 aradec_core,timed_endpoints,110145
-aradec_core,wire_length_um,4.02544e+06
+aradec_core,wire_length_um,4.0218e+06
 aradec_top,bench_frame_cycles,1293
 aradec_top,bench_iteration_cycles,398
 aradec_top,bench_mbist_cycles,10332

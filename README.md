@@ -8,16 +8,19 @@ sixteen lanes of layered normalized min-sum over five two-port SRAMs. The top
 output merger, an AHB-Lite register slave, the memory BIST controller and a
 JTAG TAP.
 
-![Routed partition](runs/aradec_core_routed.png)
+![Routed partition, run 34 (`make images`)](runs/aradec_core_routed.png)
 
 Both levels are signed off: the partition by run 30 (SIGNOFF PASS, every
 group run) and the top by run 32 (SIGNOFF PASS, every group run, DRC
 included), and so is the late change (its own full run on run 32);
 release 1.0 has not been made: its clean rebuild is under way (record
-"Release 1.0: clean rebuild, runs 33 and 34"), and a clean build of the top
-on run 30's views does not yet pass (run 33c: setup -0.086 ns at the
-loader's `sym_ready`; run 33d passes the slack group alone, hold +0.003
-ns). Both levels were taken to a
+"Release 1.0: clean rebuild, runs 33 to 36"). The partition's rebuild, run
+34, passes its own full sign-off (SIGNOFF PASS, setup +0.054 ns, hold
++0.044 ns, DRC clean); the top built on its views, run 36, with the new
+trim stage of the top's ECO, passed 25 groups of its first sign-off run,
+slack included (setup +0.123 ns, hold +0.025 ns), and the five groups that
+read the partition's report, which that run could not find, are being run
+again with the late change's. Both levels were taken to a
 routed, filled GDS and judged by `signoff` in seven passes. The latest
 (record "Closure pass, top runs 31 and 32") gave the top a new ECO stage on
 run 30's views: a repeater halfway along the 3.7 mm reset wire into
@@ -123,29 +126,26 @@ Open: release 1.0 is not made. `make signoff` is now the release: it
 rebuilds every level from the committed files, runs `signoff run
 --release` on the partition, the top and the late change, and every own
 check (section "Use"). A clean build does not give runs 30 and 32 again.
-The partition's clean rebuild (run 34) repeats run 30 up to global
-routing, and its detailed routing differs from there, since run 30's early
-stages predate a change of how the flow reads the cell LEF (commit
-`65f3f97`); it runs the four committed ECO rounds, about 1.5 h each, of
-which two had ended when this was written: after the second, setup was
--0.38 ns on the round's own extraction, against run 30's -0.08 ns, so
-the release's partition may need more than the committed rounds. The top, built from
-synthesis by the committed flow on run 30's views (run 33, the first top
-from synthesis since run 27), does not pass yet: the loader's `sym_ready`
-register is bound by its inputs' setup at the slow corner and their hold
-at the fast corner at once, and the ECO's trials missed hold by 0.054 ns
-(run 33, from `sym_valid` in scan capture) or setup by 0.086 ns (run 33c,
-from `sym_valid` through the bypass cells, with 0.015 ns of hold left from
-`sym_sof`); run 33d, which asks less hold of a bypass where no hold cell
-follows its load, passed the slack group (setup +0.047 ns, hold +0.003 ns
-from `sym_sof`) and was not judged by the other groups. The top
-is to be built on the release partition's own views once its rounds end.
+In a clean clone (commit `132686c`) the partition's rebuild, run 34, took
+the four committed ECO rounds from a detailed route that differs from run
+30's and passes its full sign-off (`--record`, since a run cannot both
+write the record and apply the release bars). The top built on run 34's
+views, run 36, passed 25 groups of its first sign-off run; the five that
+read the partition's report (drc, lvs, power, ir, levels) stopped, since
+the partition's run had emptied its folder, and its full record run and
+the late change's were running when this was written. The top's ECO now
+ends with a trim stage that swaps delay cells on the last endpoints within
+0.03 ns of failing, and its sessions read the wires of two clock mux
+clones that they had timed without wire (record, section "Names the top's
+ECO sessions could not read"); on a trial top (run 35) the trim took the
+slack group from two misses at the loader to a pass. The release run
+itself and its record are left.
 `signoff/pending` is empty.
 
 Known weaknesses: the partition's longest path (a zero-flag copy through
 the variable unit's about 5 ns of logic and the crossbar into a lane)
 passes by the clock skew that the third ECO round gives the lane inputs'
-registers (one delay cell at each of 44 clock pins), not by a shorter
+registers (one delay cell at each of 44 clock pins in run 30, 60 in run 34), not by a shorter
 path. Each ECO round routes every net again along the kept global routes,
 and the route moved setup by 0.06 to 0.48 ns from the repair's figure in
 runs 26 to 30. The partition was built in four ECO rounds from run 23's
@@ -160,13 +160,15 @@ outlines, read from the partition's database; signal shapes past an outline
 would not be covered (run 30 has none). The Activ fill of the top's
 margins is a plain grid of 5 um squares, kept from every cell instance by
 its outline, so it is sparser than the kit's rules would allow. The top's bypass of a kept hold pad
-asks for 0.24 ns of hold at the moved load, a figure set from this top's
-trials on one path, which covers the setup repair's later sizing of the
-test-mode cell after the branch, and 0.10 ns where no hold cell follows
-the load; where one delay cell does not give it, two in a row are tried,
-and their placement, legalized after the choice, cost 0.13 ns of setup
-against the estimate in run 33c. The loader's `sym_ready` keeps a few ps
-of hold from `sym_sof` on run 33d. Each input budget counts from the
+asks a fixed hold at the moved load (0.24 ns where a hold cell follows it,
+0.10 ns where none does), figures set from this top's trials. The trim
+stage after the ECO's route mends what is left, one cell swap per
+endpoint, judged at the cell's output on the ECO's own extraction, which
+read setup up to 0.028 ns below sign-off's and scan-capture hold 0.017 ns
+above it on run 35; so an endpoint that the ECO reads above the trim's
+0.03 ns margin may pass sign-off by less (run 36: hold +0.025 ns at
+`u_loader/pin_data[2]` in scan capture), and the full route after each
+trim moves timing by about 0.01 ns (run 36). Each input budget counts from the
 reference register's late clock arrival against the capture's early one
 with no common-path credit, which costs about 0.75 ns at the slow corner
 on the loader's paths. The partition's timing views give each output one
@@ -191,8 +193,10 @@ outline; the own DRC stand-in of the top (which judged run 21) was not run
 on run 32. The top's gate-level runs simulate the partitions by their RTL; the
 partition's own gate-level runs cover its netlist. The netlist benches
 repeat declarations of the main bench, the proofs' harnesses repeat the
-port and register declarations of the units they copy, and the second and
-third ECO rounds' edits repeat the buffering of a register's clock pin.
+port and register declarations of the units they copy, the second and
+third ECO rounds' edits repeat the buffering of a register's clock pin,
+and the top's trim repeats the ECO repair's rerouting of changed cells'
+nets (about 15 lines in three scripts).
 The ECO's sign-off configuration copies the top's and must be kept with
 it.
 
