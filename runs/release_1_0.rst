@@ -337,7 +337,14 @@ passed: slack 78 of 78, setup +0.123 ns (``u_dec_rst_sync/stage2`` into
 at ``pin_data[2]`` is under the trim's 0.03 ns margin, which the ECO's own
 timing did not read there. The late change's first run stopped the same
 way on the same five groups; its other 26 passed. Both were run again
-once the partition's had ended.
+once the partition's had ended, four jobs each: when this was written
+every group of theirs that had ended passed (top: 26, among them power,
+ir, lvs and gatesim; the late change: 27, among them frozen, power, ir,
+lvs and gatesim), and their DRC and mutants were still running. Beside
+them, on run 36's late change: ``make check-eco-xor``, no difference on
+256 base layers (86 s); ``make bist-netlist``, the march test from the TAP
+passes on the final netlists in 10,332 cycles, and a stuck bit in
+``u_core2.u_l`` is reported alone.
 
 Left
 ====

@@ -132,8 +132,11 @@ the four committed ECO rounds from a detailed route that differs from run
 write the record and apply the release bars). The top built on run 34's
 views, run 36, passed 25 groups of its first sign-off run; the five that
 read the partition's report (drc, lvs, power, ir, levels) stopped, since
-the partition's run had emptied its folder, and its full record run and
-the late change's were running when this was written. The top's ECO now
+the partition's run had emptied its folder; its full record run and the
+late change's were in DRC when this was written, every group of theirs
+that had ended passing (26 and 27). On run 36 the late change keeps its
+256 base layers (`make check-eco-xor`) and the march test passes on the
+final netlists in 10,332 cycles (`make bist-netlist`). The top's ECO now
 ends with a trim stage that swaps delay cells on the last endpoints within
 0.03 ns of failing, and its sessions read the wires of two clock mux
 clones that they had timed without wire (record, section "Names the top's
@@ -231,11 +234,10 @@ the four-state reset simulation and its fault case, and the proofs
 (`make proofs`, `make proofs-fault`); the `mutants` group on both levels;
 and the partition placed, its floorplan and scan checks with their fault
 cases, the placed partition's chains simulated and `signoff run --early`
-on both levels. A clean checkout of commit `7cdfd2b` with an empty HOME
-passed 13 of 13 targets in 2,050 s, beside a partition ECO route of eight
-threads and two sign-off runs of five and two jobs; later commits change
-the top's ECO script, which CI does not run, and records (commit
-`2666b7b`: 1,685 s beside one sign-off run of three jobs; commit
+on both levels. A clean checkout of commit `132686c` with an empty HOME
+passed 13 of 13 targets in 2,014 s, beside two sign-off runs of four jobs
+each; later commits change records only (commit `7cdfd2b`: 2,050 s beside
+a partition ECO route of eight threads and two sign-off runs; commit
 `773e8d1`: 1,693 s with the machine otherwise idle).
 
     make signoff
