@@ -254,6 +254,7 @@ check-floorplan-fault: $(CORE_OUT)/3_place.odb
 
 -include checks.mk
 -include flow/check/checks_layout.mk
+-include flow/check/rdc.mk
 -include flow/check/drc_deep.mk
 -include formal/formal.mk
 -include flow/handoff/handoff.mk

@@ -77,7 +77,7 @@ RELEASE_BUILD  = eco-core views-core
 RELEASE_CORE   = signoff-core
 RELEASE_TOP    = eco-top eco-metal
 RELEASE_FLAT   = signoff-top check-flat-timing check-flat-timing-fault
-RELEASE_CHECKS = model-check proofs proofs-fault check-eco-xor check-eco-xor-fault \
+RELEASE_CHECKS = model-check proofs proofs-fault check-rdc check-rdc-fault check-eco-xor check-eco-xor-fault \
                  $(filter-out check-flat-timing%,$(LAYOUT_CHECKS) $(LAYOUT_FAULTS)) \
                  netlist-sims handoff handoff-fault
 RELEASE_ALL    = $(RELEASE_BUILD) $(RELEASE_CORE) $(RELEASE_TOP) $(RELEASE_FLAT) signoff-eco $(RELEASE_CHECKS)
@@ -132,7 +132,7 @@ images:
 # not stop the others. Each target runs without the lanes' job slots, since
 # the flow's stages are separate make goals that must run in order.
 CI_OUT    = $(ROOT)/build/checks/ci
-CI_SOURCE = model-check bench reset-sim reset-sim-fault proofs proofs-fault
+CI_SOURCE = model-check bench reset-sim reset-sim-fault proofs proofs-fault check-rdc check-rdc-fault
 CI_MUTANT = mutants
 CI_LAYOUT = ci-flow check-floorplan check-floorplan-fault scan-sim-placed early-core early-top
 

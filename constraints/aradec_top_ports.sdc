@@ -11,7 +11,7 @@ set symbol_inputs  [get_ports {sym_valid sym_sof sym_data[*]}]
 set symbol_outputs [get_ports sym_ready]
 set result_inputs  [get_ports out_ready]
 set result_outputs [get_ports {out_valid out_last out_fail out_data[*]}]
-set bus_inputs     [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set bus_inputs     [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}]
 set bus_outputs    [get_ports {hreadyout hresp hrdata[*]}]
 set jtag_inputs    [get_ports {tms tdi}]
 set jtag_outputs   [get_ports tdo]
@@ -86,14 +86,6 @@ if { $port_mode eq "func" } {
   set_input_delay  {*}$bus_outside -min 0.0 $bus_inputs
   set_output_delay {*}$bus_outside -max 9.4 $bus_outputs
   set_output_delay {*}$bus_outside -min 0.0 $bus_outputs
-
-  # hresetn is released on an hclk edge, as the bus delivers it, and its
-  # removal at the slave's registers is timed against hclk. It also reaches
-  # the decode-domain reset synchronizers within the crossing bound of
-  # 8.680 ns, which counts from the same edge, so it gets 6.0 ns in place
-  # of 9.4 and leaves 2.68 ns on chip for that path.
-  set_input_delay  {*}$bus_outside -max 6.0 [get_ports hresetn]
-  set_input_delay  {*}$bus_outside -min 0.0 [get_ports hresetn]
 
 } else {
 

@@ -131,7 +131,8 @@ and output interfaces are timed on it alone. ``hclk`` and ``tck`` are
 asynchronous to ``dec_clk`` and to each other, and the chip needs no relation
 between them. Every crossing inside the block goes through a synchronizer
 and is bounded to one decode period (aradec specification, section 7.2).
-Every clock must run while any reset is asserted. With ``test_mode`` at 1,
+The clocks' ranges, and which of them must run during a reset, are given in
+the aradec interface, section 7. With ``test_mode`` at 1,
 ``tck`` reaches every register through the multiplexers at the roots of the
 ``dec_clk`` and ``hclk`` trees, and those two clocks are not used.
 
@@ -146,17 +147,15 @@ Reset          Minimum   Release                                             Tim
 =============  ========  ==================================================  ===============================
 ``dec_rst_n``  200 ns    any time, through a two-flop synchronizer on        asynchronous, 8.680 ns bound
                          ``dec_clk``                                         inside, no hold check
-``hresetn``    200 ns    on a rising edge of ``hclk``, as the bus delivers   6.0 ns input delay on ``hclk``
-                         it                                                  (func, bist)
+``hresetn``    200 ns    on a rising edge of ``hclk``, as the bus delivers   9.4 ns input delay on ``hclk``
+                         it                                                  (func, bist), as the bus
 ``trst_n``     200 ns    with TMS high                                       asynchronous, 8.680 ns bound
                                                                              inside, no hold check
 =============  ========  ==================================================  ===============================
 
-``hresetn`` has 6.0 ns in place of the bus's 9.4 ns, because it also reaches
-the reset synchronizers of the decode domain within one decode period.
-``sym_ready`` and ``out_valid`` are low during ``dec_rst_n`` and for 4
-``dec_clk`` cycles after its release. With ``test_mode`` at 1,
-``dec_rst_n`` and ``hresetn`` have no effect.
+``hresetn`` ends at ``hclk`` registers alone, and the decode domain takes up
+its level from one of them. With ``test_mode`` at 1, ``dec_rst_n`` and
+``hresetn`` have no effect.
 
 6 Power
 =======
@@ -312,8 +311,9 @@ glitch power is left out.
 =============
 
 The late change makes the frame-error counter (``FRAME_ERRORS.COUNT``)
-saturate at 0xFFFF instead of wrapping: a failed frame at 0xFFFF leaves the
-count there, and a write in the same cycle as an increment still adds it.
+saturate at 0xFFFF instead of wrapping, in every case: a failed frame at
+0xFFFF leaves the count there, and a write in the same cycle as an increment
+still adds it, up to 0xFFFF.
 It is built as a metal-only ECO on the top's final routed database, so the
 frozen RTL and scripts still rebuild the top before the change.
 

@@ -97,8 +97,10 @@ Port                  Dir    Width  Function
 taken a beat with ``ld_sof``, the core takes one beat in every cycle in which
 ``ld_valid`` is high until it holds 1,024 beats, so the load bus needs no
 back-pressure within a frame. ``ld_sof`` is high on a frame's first beat alone.
-The top allows at most four frames in flight, counted from the first input
-beat to the last output beat.
+A core takes a new frame once the output merger, which holds up to four
+beats, has taken its last beat. So at most five frames are in flight,
+counted from the first input beat to the last output beat, and the oldest
+of five has at most four beats left to send.
 
 2 Frame formats
 ===============
@@ -146,16 +148,19 @@ section 5.4). The decided bits are output in either case.
 ==============
 
 A beat is accepted in a cycle in which ``sym_valid`` and ``sym_ready`` are both
-high. The first accepted beat of a frame must carry ``sym_sof``. A beat without
+high. A beat that has not been accepted may be withdrawn or changed. The first accepted beat of a frame must carry ``sym_sof``. A beat without
 ``sym_sof`` that arrives between frames is accepted and dropped. A beat with
 ``sym_sof`` inside a frame is taken as data and the frame goes on to its
 1,024th beat, so a frame always has 1,024 beats.
 
 ``sym_ready`` is low in the following cases, and high otherwise:
 
-- between frames, while no core is free;
+- between frames, while no core is free (section 1.2);
 - between frames, from a BIST request until the BIST has ended;
-- during ``dec_rst_n`` and for at least 4 ``dec_clk`` cycles after its release.
+- during and after ``dec_rst_n`` as section 7 gives.
+
+With fewer than four frames in flight and no BIST or reset, ``sym_ready`` is
+low between frames for at most 3 ``dec_clk`` cycles.
 
 ``sym_ready`` never falls inside a frame, so a BIST request that arrives while
 a frame is being loaded lets the frame finish loading first.
@@ -164,15 +169,15 @@ Frames are given to the cores in turn, each to the next free core in the
 order core 0, 1, 2, 3. The output merger sends the frames out in the order in
 which their first beats were accepted, whatever the order in which the cores
 finish. The latency from the last input beat to the first output beat is
-about 1,100 cycles at the 3 dB operating point with early stop, and at most
-6,100 cycles at 15 iterations.
+85 + 398 n cycles for n iterations (483 at one iteration, 6,055 at 15), about
+2,700 cycles at 3 dB Eb/N0 with early stop.
 
 4 Decoded output
 ================
 
 An output beat is taken in a cycle in which ``out_valid`` and ``out_ready`` are
-both high. ``out_data``, ``out_last`` and ``out_fail`` hold while ``out_valid``
-is high and ``out_ready`` is low. ``out_ready`` may stay low for any time. A
+both high. ``out_valid``, ``out_data``, ``out_last`` and ``out_fail`` hold
+while ``out_valid`` is high and ``out_ready`` is low. ``out_ready`` may stay low for any time. A
 core whose output cannot leave keeps its frame, and when all four cores hold
 frames ``sym_ready`` falls at the next frame boundary.
 
@@ -210,7 +215,7 @@ A write takes effect in the decode domain within 8 ``hclk`` and 9
 ``dec_clk`` cycles (about 250 ns). Each core latches both fields with the
 first beat of a frame, so a frame that has started keeps the values with which
 it started. A frame whose first beat is accepted 20 ``hclk`` cycles or more
-after the write uses the new values. For a frame that starts earlier, either
+after the end of the write's data phase uses the new values. For a frame that starts earlier, either
 the old or the new values are used.
 
 5.3 FRAME_ERRORS
@@ -223,10 +228,9 @@ software clears it by writing 0. When a write and an increment fall in the
 same ``hclk`` cycle, the write is done first and the increment then applies
 to the written value, so no error is lost.
 
-The late change, built as a metal-only ECO of the top, makes COUNT saturate:
-an increment at 0xFFFF without a write leaves it at 0xFFFF. Only the count
-enable sees the all-ones count, so a write of 0xFFFF in the same cycle as an
-increment still gives 0x0000.
+The late change, built as a metal-only ECO of the top, makes COUNT saturate
+at 0xFFFF in every case. An increment at 0xFFFF leaves it there, and so does
+an increment in the cycle of a write of 0xFFFF.
 
 6 Memory BIST
 =============
@@ -243,7 +247,7 @@ The instructions are listed in the following table.
 Code     Instruction      Length  Data register
 =======  ===============  ======  =================================================
 0b0001   ``IDCODE``       32      0x1A2DC001, captured in Capture-DR
-0b1000   ``BIST_CTRL``    1       bit 0 RUN: written in Update-DR, captured as written
+0b1000   ``BIST_CTRL``    1       bit 0 RUN: written in Update-DR, captured as held
 0b1001   ``BIST_STATUS``  22      captured in Capture-DR, see below
 0b1111   ``BYPASS``       1       captures 0
 other    ``BYPASS``       1       captures 0
@@ -260,11 +264,14 @@ value before it.
 
 A BIST run starts when RUN changes from 0 to 1 in Update-DR. To run again,
 write 0 and then 1. A change of RUN during a run is ignored, and
-Test-Logic-Reset, entered by ``trst_n`` or by TMS, clears RUN. DONE and FAIL
-clear when a run starts. The run goes through the following steps:
+Test-Logic-Reset, entered by ``trst_n`` or by TMS, clears RUN. While
+``dec_rst_n`` is asserted, and for up to 6 ``dec_clk`` and 3 ``tck`` cycles
+after its release, the TAP holds RUN at 0, so a write of 1 is refused and
+BIST_CTRL captures 0. DONE and FAIL clear when a run starts. The run goes
+through the following steps:
 
-1. ``sym_ready`` falls at the next frame boundary. A frame that is being
-   loaded is loaded to its end first.
+1. ``sym_ready`` falls within @N5@ ``dec_clk`` cycles of the Update-DR, or at
+   the end of the frame being loaded then.
 2. Every core decodes the frames that it holds, and the output merger sends
    them out. BUSY is 1 from here.
 3. Each SRAM port's BIST enable rises, with its functional enables held low
@@ -276,7 +283,8 @@ clear when a run starts. The run goes through the following steps:
    rules again.
 
 With no frames held, a run takes about 10,300 ``dec_clk`` cycles from
-Update-DR to DONE, and it must end within 50,000. DONE and FAIL hold until the next run
+Update-DR to DONE, and it must end within 50,000. Frames held at the request
+add the time they take to leave. DONE and FAIL hold until the next run
 starts or ``dec_rst_n`` is asserted. The memories' contents after BIST are
 of no concern to decoding (aradec specification, section 5.5).
 
@@ -319,31 +327,34 @@ Bits   Field    Meaning
 The three resets are independent. Each clears only its own domain, and a
 crossing between domains is built so that a reset of either side alone
 creates no event and leaves no stale value (aradec specification, section
-7). The following table gives what each reset does and its minimum length.
+7). The following table gives what each reset does.
 
-=============  =========  ============================================================
-Reset          Minimum    Effect
-=============  =========  ============================================================
-``dec_rst_n``  200 ns     clears the cores, loader, dispatch, merger and BIST
-                          controller. Frames in progress are lost, and no output
-                          beat is given for them. The configuration is reloaded
-                          from CTRL, and BIST status reads 0. ``sym_ready`` and
-                          ``out_valid`` are low during reset and for 4 cycles
-                          after release.
-``hresetn``    200 ns     clears the AHB registers (CTRL to 0x1A, COUNT to 0). The
-                          decode domain takes the reset values of CTRL within 2
-                          ``dec_clk`` cycles of the assertion. A transfer may start
-                          in the first ``hclk`` cycle after release.
-``trst_n``     200 ns     resets the TAP (IDCODE selected, RUN = 0). A running BIST
-                          goes on to its end. The TAP accepts TMS from the first
-                          ``tck`` edge after release, which must be with TMS high.
-=============  =========  ============================================================
+=============  ==================================================================
+Reset          Effect
+=============  ==================================================================
+``dec_rst_n``  clears the cores, loader, dispatch, merger and BIST controller.
+               Frames in progress are lost, and no output beat is given for
+               them. The configuration is reloaded from CTRL, BIST status
+               reads 0, and the TAP holds RUN at 0 (section 6.2).
+``hresetn``    clears the AHB registers (CTRL to 0x1A, COUNT to 0). The decode
+               domain takes the reset values of CTRL within one ``hclk`` and 3
+               ``dec_clk`` cycles of the assertion. A frame whose first beat is
+               accepted within @N6@ ``dec_clk`` cycles before the assertion uses
+               either the old or the reset values. A transfer may start in the
+               first ``hclk`` cycle after release.
+``trst_n``     resets the TAP (IDCODE selected, RUN = 0). A running BIST goes on
+               to its end. The TAP accepts TMS from the first ``tck`` edge after
+               release, which must be with TMS high.
+=============  ==================================================================
 
-``dec_rst_n`` is asserted asynchronously and released through a two-flop
-synchronizer on ``dec_clk``. ``hresetn`` must be released on a rising edge of
-``hclk``, as an AHB system delivers it. The minimum lengths cover 4 cycles of
-the slowest clock that observes each reset. Every clock must run during a
-reset.
+``sym_ready`` and ``out_valid`` are low during ``dec_rst_n`` and at the first
+four rising edges of ``dec_clk`` after its release. ``dec_rst_n`` is asserted
+asynchronously and released through a two-flop synchronizer on
+``dec_clk``. ``hresetn`` must be released on a rising edge of ``hclk``, as an
+AHB system delivers it. ``hclk`` runs at 12 to 48 MHz and ``tck`` at up to 20
+MHz, and each reset lasts at least 200 ns and 4 cycles of the slowest clock
+that observes it. ``dec_clk`` and ``hclk`` must run during every reset, and
+``tck`` may stop.
 
 8 Test modes
 ============

@@ -402,18 +402,31 @@ never shows as an event or leaves a stale value.
 Signal               Direction     Scheme
 ===================  ============  ===================================================
 CTRL to the cores    hclk to dec   four-phase handshake that runs continuously, so the
-                                   shadow follows CTRL; while hresetn is seen asserted
-                                   the shadow takes CTRL's reset values
-frame errors         dec to hclk   toggle per event; while dec_rst_n is seen asserted,
-                                   and for 3 cycles after hresetn, the reference
-                                   follows the toggle and nothing is counted
-BIST RUN             tck to dec    level, started on a rising edge; the edge detector
-                                   reloads the level for 3 cycles after dec_rst_n
+                                   shadow follows CTRL. The held fields have no reset
+                                   and do not load while hresetn is asserted.
+fabric reset         hclk to dec   hresetn's level, sampled by a plain hclk register,
+                                   through a two-flop synchronizer. While it is seen
+                                   low, the shadow loads CTRL's reset values on the
+                                   clock, so the cores, which sample the shadow on
+                                   every edge, never see it change asynchronously.
+frame errors         dec to hclk   toggle per event, cleared by hresetn alone (its
+                                   level, through a reset synchronizer on dec_clk), so
+                                   a decode reset neither makes nor loses an event. A
+                                   frame whose last beat meets the reset's assertion
+                                   is in progress and lost. The reference follows the
+                                   toggle for 3 hclk cycles after hresetn, and nothing
+                                   is counted then.
+BIST RUN             tck to dec    level, started on a rising edge. The edge detector
+                                   reloads the level for 3 cycles after dec_rst_n.
+RUN ready            dec to tck    level, high once the edge detector has settled,
+                                   through a two-flop synchronizer. While it is low
+                                   the TAP holds RUN at 0.
 BIST status          dec to tck    levels through two-flop synchronizers
 ===================  ============  ===================================================
 
-A reset seen in another domain goes through a reset synchronizer of that
-domain, which asserts at once and releases after two of its clocks.
+dec_rst_n reaches the decode domain through a reset synchronizer, which
+asserts at once and releases after two cycles. hresetn ends at hclk
+registers, and the decode domain sees only its sampled level.
 
 7.3 Modes
 ---------
@@ -438,8 +451,10 @@ otherwise capture a value launched by the same edge.
 8 Test
 ======
 
-Full scan covers every register but the TAP's, which holds its state while
-``scan_en`` is high. Each core has 4 chains and the top 4, on
+Full scan covers every register but the TAP's. The TAP's registers are scan
+cells whose scan input is their own output, so in the netlist they hold their
+state while ``scan_en`` is high. The RTL has no scan cells and lets the TAP
+follow TMS, so TMS is held high during scan. Each core has 4 chains and the top 4, on
 ``scan_in[19:0]`` and ``scan_out[19:0]``, of equal length to within one
 register and stitched by location. Every chain ends on a register with a
 live reset, so the scan outputs are known after a functional reset, and no

@@ -2,8 +2,9 @@
 # frame_errors.patch
 # Saturating frame-error counter, the late change
 # ----------------------------------------------------------------------------
-# Applied with patch -p1 to a copy of rtl/ and tb/. The count enable is
-# gated at the all-ones count, which the ECO builds from spare cells.
+# Applied with patch -p1 to a copy of rtl/ and tb/. The increment and the
+# count enable are gated at an all-ones count, which the ECO builds from
+# spare cells.
 
 --- a/rtl/top/ahb_regs.sv
 +++ b/rtl/top/ahb_regs.sv
@@ -15,19 +16,18 @@
    logic        count_enable;
    logic        count_clk;
  
-@@ -83,10 +84,14 @@
+@@ -83,10 +84,12 @@
  
    // FRAME_ERRORS
    // A write and an increment in the same cycle add the increment to the
 -  // written value, so no error is lost
-+  // written value, so no error is lost. The count saturates: an increment
-+  // at 0xFFFF without a write leaves the count where it is.
-+  // Only the enable sees the all-ones count, so a write of 0xFFFF in the
-+  // cycle of an increment still gives 0x0000.
++  // written value, so no error is lost. The count saturates at 0xFFFF,
++  // judged on the value that the increment is added to, written or held.
    assign error_base       = errors_write ? hwdata[15:0] : error_count;
-   assign error_count_next = error_base + 16'(error_increment);
+-  assign error_count_next = error_base + 16'(error_increment);
 -  assign count_enable     = errors_write | error_increment;
-+  assign count_full       = &error_count;
++  assign count_full       = &error_base;
++  assign error_count_next = error_base + 16'(error_increment & ~count_full);
 +  assign count_enable     = errors_write | (error_increment & ~count_full);
  
    clk_gate u_count_gate (

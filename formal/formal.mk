@@ -6,7 +6,7 @@
 # sby runs from the project root, and the .sby files name the mutated
 # copies under build/formal
 FORMAL_WORK = $(ROOT)/build/formal
-PROOFS      = cfg_sync_hold sched_write_group load_shift
+PROOFS      = sched_write_group load_shift
 
 .PHONY: proofs proofs-fault formal-mutants
 
@@ -17,7 +17,6 @@ PROOFS      = cfg_sync_hold sched_write_group load_shift
 # Each copy is the real unit with one change, renamed, made from a patch
 formal-mutants:
 	mkdir -p $(FORMAL_WORK)
-	patch -s -F 0 -o $(FORMAL_WORK)/cfg_sync_mutant.sv rtl/top/cfg_sync.sv formal/cfg_sync_hold.patch
 	patch -s -F 0 -o $(FORMAL_WORK)/layer_sched_mutant.sv rtl/core/layer_sched.sv formal/sched_write_group.patch
 	patch -s -F 0 -o $(FORMAL_WORK)/llr_load_mutant.sv rtl/core/llr_load.sv formal/load_shift.patch
 
@@ -40,7 +39,7 @@ proofs: formal-mutants
 
 # The fault task of each proof asks for more than the mutation allows, or
 # drops an interface rule, and must break the named assertion
-FAULTS = cfg_sync_hold:same_max_iter sched_write_group:group_always load_shift:previous_always
+FAULTS = sched_write_group:group_always load_shift:previous_always
 
 proofs-fault: formal-mutants
 	@for fault in $(FAULTS); do \

@@ -73,4 +73,20 @@ sym_loader.sv    The ready decision is formed from   Sign-off slack report of ru
                  select among them through two       through nine levels, which left no setup    in run 24. Run 22 had the
                  ``sg13g2_mux2_1`` cells. The        room for the input hold delay               outcomes as kept wires, which
                  function is unchanged                                                           synthesis merged again
+cfg_sync.sv,     The CTRL shadow is cleared by the   Listing of the reset-domain crossings: the  Top bench and coverage;
+aradec_top.sv    decode reset alone and loads the    shadow, cleared asynchronously by the       ``make check-rdc`` (its fault
+                 reset values synchronously while a  fabric reset, fed 20 core registers of the  case is the structure before);
+                 two-flop synchronizer of the        decode reset alone (``cfg_max_iter_pin``,   no layout yet
+                 fabric reset's level is low. That   ``cfg_early_stop_pin``) with no
+                 level is sampled by a plain         synchronizer. The hold registers, reset by
+                 ``hclk`` register, so ``hresetn``   ``hresetn``, could change while the decode
+                 ends at ``hclk`` registers and has  side loaded them. ``hresetn`` had 6.0 ns
+                 the bus's 9.4 ns. The hold          of input budget against the bus's 9.4 ns,
+                 registers have no reset and do not  since it reached the decode domain's
+                 load during the fabric reset        synchronizers within the crossing bound
+bist_run_sync    The decode side gives a ready       Bench case: RUN written 0 to 1 while        Top bench and coverage; no
+.sv, jtag_tap    level once its edge detector has    ``dec_rst_n`` was asserted was kept in the  layout yet
+.sv,             settled, and the TAP, behind a      TAP but never started a run, since the
+aradec_top.sv    two-flop synchronizer on ``tck``,   edge detector takes the level at its
+                 holds RUN at 0 while it is low      release as its reference
 ===============  ==================================  ==========================================  ===============================

@@ -14,6 +14,13 @@ synth = "$core/results/ihp-sg13g2/aradec_core/base/1_2_yosys.v"
 odb   = "$core/results/ihp-sg13g2/aradec_core/eco/6_final.odb"
 gds   = "$core/results/ihp-sg13g2/aradec_core/eco/6_final.gds"
 
+# Power, and the static drop at it, are judged over one turn of the four
+# cores in the workload's steady state at the iteration limit, the window
+# that the bench prints, not over the whole run with its lead-in and drain
+[power]
+from_ns = "steady_from_ns"
+to_ns   = "steady_to_ns"
+
 [[macro]]
 name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "tb/models/sram_fault_plan.v", "tb/models/edge_row_order.v"]

@@ -22,6 +22,13 @@ synth = "$top/results/ihp-sg13g2/aradec_top/base/1_2_yosys.v"
 odb   = "$top/results/ihp-sg13g2/aradec_top/eco/6_final.odb"
 gds   = "$top/results/ihp-sg13g2/aradec_top/eco/6_final.gds"
 
+# Power, and the static drop at it, are judged over one turn of the four
+# cores in the workload's steady state at the iteration limit, the window
+# that the bench prints, not over the whole run with its lead-in and drain
+[power]
+from_ns = "steady_from_ns"
+to_ns   = "steady_to_ns"
+
 [[macro]]
 name = "aradec_core"
 lef  = "$views/aradec_core.lef"
@@ -78,12 +85,12 @@ reason = "scan chains are stitched by the flow after placement"
 # Ports beyond the locked budgets
 # ============================================================================
 
-# hresetn is timed against hclk for its removal at the AHB registers, and
-# reaches the decode-domain reset synchronizers within the crossing bound
+# hresetn is the AHB-Lite bus's reset and has its budget. It ends at hclk
+# registers alone, whose removal and recovery it is timed for.
 [[timing.port]]
 name = ["hresetn"]
 modes = ["func", "bist"]
-input_ns = [0.0, 6.0]
+input_ns = [0.0, 9.4]
 driver = "sg13g2_buf_2"
 
 # Scan pins keep their test budget in every mode, and are cut in func and bist
@@ -107,7 +114,7 @@ load_ff = 20
 # Every data pin in the test modes, at half the test period
 [[timing.port]]
 name = ["sym_valid", "sym_sof", "sym_data*", "sym_ready", "out_ready", "out_valid", "out_last", "out_fail", "out_data*",
-        "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hreadyout", "hresp", "hrdata*"]
+        "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hreadyout", "hresp", "hrdata*", "hresetn"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 25.0]
 output_ns = [0.0, 25.0]
@@ -170,12 +177,18 @@ from   = ["dec_rst_n"]
 to     = ["u_dec_rst_sync.stage1", "u_dec_rst_sync.stage2"]
 reason = "the decode reset is asserted at once and released through the decode domain's two-flop reset synchronizer, the only registers that the pin reaches (aradec interface, section 7)"
 
+# Fabric reset level, hclk to dec_clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["fabric_rst_level_n"]
+to     = ["u_cfg_sync.u_fabric_reset_sync.stage1"]
+reason = "the AHB reset's level, sampled on hclk by a register that no reset clears, into a two-flop synchronizer whose output loads the CTRL reset values into the shadow synchronously (aradec interface, section 7)"
+
 [[crossing]]
 scheme = "reset"
-from   = ["hresetn"]
-to     = ["u_cfg_sync.u_hresetn_sync.stage1", "u_cfg_sync.u_hresetn_sync.stage2",
-          "u_event_sync.u_toggle_reset_sync.stage1", "u_event_sync.u_toggle_reset_sync.stage2"]
-reason = "the AHB reset is timed against hclk at the fabric-clock registers, and the decode domain takes it up through two two-flop reset synchronizers, one clearing the CTRL shadow and one the frame-error toggle (aradec interface, section 7)"
+from   = ["fabric_rst_level_n"]
+to     = ["u_event_sync.u_toggle_reset_sync.stage1", "u_event_sync.u_toggle_reset_sync.stage2"]
+reason = "the same level clears the frame-error toggle through a reset synchronizer of the decode clock. Only the hclk side reads the toggle, through its own synchronizer, and that side is in reset while the toggle is cleared (aradec interface, section 7)."
 
 [[crossing]]
 scheme = "other"
@@ -200,11 +213,17 @@ scheme = "synchroniser"
 from   = ["u_event_sync.toggle"]
 reason = "toggle synchronizer. The toggle flips once for each frame that leaves with out_fail high, so flips are at least 64 decode cycles (555 ns) apart, against about three hclk cycles (62.5 ns) that the receiver needs to see one."
 
-# BIST RUN, tck to dec_clk
+# BIST RUN, tck to dec_clk, and its ready level back
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_tap.run"]
-reason = "RUN is a register level that changes only in Update-DR and Test-Logic-Reset, and the decode domain finds its rising edge behind a two-flop synchronizer"
+reason = "RUN is a register level that changes only in Update-DR, Test-Logic-Reset and while the decode domain is not ready, and the decode domain finds its rising edge behind a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_run_sync.ready"]
+to     = ["u_run_ready_sync.stage1"]
+reason = "a register level of the decode domain, low from its reset until the RUN edge detector has settled, into a two-flop synchronizer on tck. The TAP holds RUN at 0 while it is low, so no RUN edge reaches the decode domain unseen (aradec interface, section 6.2)."
 
 # BIST status, dec_clk to tck
 [[crossing]]
@@ -224,6 +243,6 @@ reason = "the scan outputs carry the last register of each chain (which the stit
 # Functional data inputs in the shift mode
 [[crossing]]
 scheme = "other"
-from   = ["sym_data", "sym_valid", "sym_sof", "out_ready", "hsel", "haddr", "htrans[1]", "hwrite", "hwdata", "hready"]
+from   = ["sym_data", "sym_valid", "sym_sof", "out_ready", "hsel", "haddr", "htrans[1]", "hwrite", "hwdata", "hready", "hresetn"]
 modes  = ["shift"]
 reason = "the shift mode false-paths the functional data inputs, since every register then takes its scan data pin and none of their paths ends in a register that the chains load. The top's scan shift simulation drives these inputs with new values every cycle and reads every chain back unchanged."

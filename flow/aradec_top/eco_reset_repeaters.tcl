@@ -14,10 +14,11 @@
 # was one net of 3.7 mm of routed wire (net1137, 2.16 kOhm and 0.77 pF at
 # the slow corner), which runs from the south band round u_core0 through the
 # channel between the partitions, since the partitions block Metal1 to
-# Metal5. Each single-load net of the buffer chain that drives a partition's
-# reset pin gets a repeater at the halfway point of its routed wire when
-# that wire is longer than repeater_length, and each buffer of the chain
-# is made at least chain_cell.
+# Metal5. Where the routed wire from a driver of the buffer chain to the
+# partition's reset pin, or to the next buffer of the chain, is longer than
+# repeater_length, that load moves behind a repeater at the halfway point of
+# that route, whatever else the net drives. Each buffer of the chain is
+# made at least chain_cell.
 #
 # The functional repair sizes a failing path only up to its margin on the
 # top's own timing, which reads this path 0.245 ns better than flat timing
@@ -177,8 +178,7 @@ foreach inst [$block getInsts] {
     if { $driver_iterm eq "NULL" } {
       break
     }
-    set iterms [$net getITerms]
-    if { [llength $iterms] == 2 && [$net getWire] ne "NULL" } {
+    if { [$net getWire] ne "NULL" } {
       set halfway [wire_halfway [wire_edges $net] [iterm_xy $driver_iterm] [iterm_xy $load_iterm]]
       if { $halfway eq "" } {
         utl::error FLW 1019 "[$net getName]: no route between its pins in its wire"

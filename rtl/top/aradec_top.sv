@@ -44,6 +44,7 @@ module aradec_top (
   logic        fabric_clk;
   logic        dec_rst_sync_n;
   logic        hclk_rst_n;
+  logic        fabric_rst_level_n;
 
   logic        loader_open;
   logic        beat_valid;
@@ -78,6 +79,8 @@ module aradec_top (
   logic        error_increment;
 
   logic        bist_run;
+  logic        bist_run_ready;
+  logic        bist_run_ready_seen;
   logic        bist_start;
   logic        bist_en;
   logic [13:0] bist_cmd;
@@ -116,6 +119,12 @@ module aradec_top (
 
   // hresetn arrives released on an hclk edge and is used as delivered
   assign hclk_rst_n = hresetn | test_mode;
+
+  // The fabric reset as a level on hclk, which the decode domain takes up.
+  // The pin thus ends at hclk registers alone.
+  always_ff @(posedge fabric_clk) begin
+    fabric_rst_level_n <= hclk_rst_n;
+  end
 
   // ---------------------------------------------------------------------------
   // Symbol input and dispatch
@@ -210,9 +219,8 @@ module aradec_top (
     .max_iter       (max_iter),
     .early_stop     (early_stop),
     .dec_clk        (dclk),
-    .dec_rst_n      (dec_rst_sync_n),
-    .hresetn        (hresetn),
-    .test_mode      (test_mode),
+    .dec_rst_n          (dec_rst_sync_n),
+    .fabric_rst_level_n (fabric_rst_level_n),
     .cfg_max_iter   (cfg_max_iter),
     .cfg_early_stop (cfg_early_stop)
   );
@@ -222,7 +230,7 @@ module aradec_top (
     .event_pulse (frame_error),
     .hclk        (fabric_clk),
     .hclk_rst_n  (hclk_rst_n),
-    .hresetn_raw (hresetn),
+    .hresetn_raw (fabric_rst_level_n),
     .test_mode   (test_mode),
     .increment   (error_increment)
   );
@@ -235,7 +243,16 @@ module aradec_top (
     .clk   (dclk),
     .rst_n (dec_rst_sync_n),
     .run   (bist_run),
+    .ready (bist_run_ready),
     .start (bist_start)
+  );
+
+  // The TAP takes RUN = 1 only while the decode domain can see its edge
+  sync_2ff u_run_ready_sync (
+    .clk      (tck),
+    .rst_n    (trst_n),
+    .async_in (bist_run_ready),
+    .sync_out (bist_run_ready_seen)
   );
 
   mbist_ctrl u_mbist (
@@ -271,8 +288,9 @@ module aradec_top (
     .tms    (tms),
     .tdi    (tdi),
     .tdo    (tdo),
-    .status (bist_status_seen),
-    .run    (bist_run)
+    .status    (bist_status_seen),
+    .run_ready (bist_run_ready_seen),
+    .run       (bist_run)
   );
 
   // ---------------------------------------------------------------------------

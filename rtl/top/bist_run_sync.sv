@@ -6,6 +6,7 @@ module bist_run_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic run,
+  output logic ready,
   output logic start
 );
 
@@ -21,12 +22,17 @@ module bist_run_sync (
   );
 
   // The edge detector only reloads for three cycles after reset, so a RUN
-  // already at 1 in the TAP does not start a run
+  // already at 1 in the TAP does not start a run. Until then ready keeps
+  // the TAP from taking RUN = 1.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= '0;
-    end else if (settle != 2'd3) begin
-      settle <= settle + 2'd1;
+      ready  <= 1'b0;
+    end else begin
+      if (settle != 2'd3) begin
+        settle <= settle + 2'd1;
+      end
+      ready <= (settle == 2'd3);
     end
   end
 

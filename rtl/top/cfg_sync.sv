@@ -10,8 +10,7 @@ module cfg_sync (
 
   input  logic       dec_clk,
   input  logic       dec_rst_n,
-  input  logic       hresetn,
-  input  logic       test_mode,
+  input  logic       fabric_rst_level_n,
   output logic [3:0] cfg_max_iter,
   output logic       cfg_early_stop
 );
@@ -26,8 +25,7 @@ module cfg_sync (
 
   logic       request_seen;
   logic       request_last;
-  logic       hresetn_seen;
-  logic       shadow_rst_n;
+  logic       fabric_in_reset_n;
 
   // ---------------------------------------------------------------------------
   // Fabric clock side
@@ -43,15 +41,20 @@ module cfg_sync (
   // Free-running four-phase loop
   always_ff @(posedge hclk or negedge hclk_rst_n) begin
     if (!hclk_rst_n) begin
-      request         <= 1'b0;
-      hold_max_iter   <= MAX_ITER_INIT;
-      hold_early_stop <= 1'b1;
+      request <= 1'b0;
     end else if (!request && !ack_seen) begin
-      request         <= 1'b1;
-      hold_max_iter   <= max_iter;
-      hold_early_stop <= early_stop;
+      request <= 1'b1;
     end else if (request && ack_seen) begin
       request <= 1'b0;
+    end
+  end
+
+  // The held fields have no reset and do not load during the fabric reset,
+  // so that reset never changes them while the decode side may load them
+  always_ff @(posedge hclk) begin
+    if (hclk_rst_n && !request && !ack_seen) begin
+      hold_max_iter   <= max_iter;
+      hold_early_stop <= early_stop;
     end
   end
 
@@ -68,12 +71,12 @@ module cfg_sync (
 
   assign ack = request_seen;
 
-  // Fabric reset seen in this domain
-  rst_sync u_hresetn_sync (
-    .clk         (dec_clk),
-    .async_rst_n (hresetn),
-    .test_mode   (test_mode),
-    .sync_rst_n  (hresetn_seen)
+  // Fabric reset level, sampled on hclk, seen in this domain
+  sync_2ff u_fabric_reset_sync (
+    .clk      (dec_clk),
+    .rst_n    (dec_rst_n),
+    .async_in (fabric_rst_level_n),
+    .sync_out (fabric_in_reset_n)
   );
 
   always_ff @(posedge dec_clk or negedge dec_rst_n) begin
@@ -85,14 +88,14 @@ module cfg_sync (
   end
 
   // Shadow
-  // The fabric reset clears the shadow asynchronously, as the decode reset
-  // does, and is released on this clock. Used as a load select instead, its
-  // asynchronous assertion could catch the shadow mid-edge. The hold
-  // register is not sampled while the fabric domain is in reset.
-  assign shadow_rst_n = dec_rst_n & hresetn_seen;
-
-  always_ff @(posedge dec_clk or negedge shadow_rst_n) begin
-    if (!shadow_rst_n) begin
+  // The cores sample the shadow on every edge, so the fabric reset loads
+  // the reset values synchronously, from its synchronized level, and never
+  // clears the shadow asynchronously
+  always_ff @(posedge dec_clk or negedge dec_rst_n) begin
+    if (!dec_rst_n) begin
+      cfg_max_iter   <= MAX_ITER_INIT;
+      cfg_early_stop <= 1'b1;
+    end else if (!fabric_in_reset_n) begin
       cfg_max_iter   <= MAX_ITER_INIT;
       cfg_early_stop <= 1'b1;
     end else if (request_seen && !request_last) begin

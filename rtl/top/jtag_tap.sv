@@ -10,6 +10,7 @@ module jtag_tap (
   output logic        tdo,
 
   input  logic [21:0] status,
+  input  logic        run_ready,
   output logic        run
 );
 
@@ -118,10 +119,12 @@ module jtag_tap (
   end
 
   // RUN
+  // While the decode domain is in reset or settling, RUN is cleared and a
+  // write of 1 is refused, since the decode side could not see its edge
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       run <= 1'b0;
-    end else if (state == TEST_LOGIC_RESET) begin
+    end else if (state == TEST_LOGIC_RESET || !run_ready) begin
       run <= 1'b0;
     end else if (state == UPDATE_DR && instruction == IR_BIST_CTRL) begin
       run <= dr_shift[0];
