@@ -49,7 +49,7 @@
    endfunction
  
    function automatic bit count_fits(input logic [15:0] value, input int low, input int high);
-@@ -1683,8 +1691,11 @@
+@@ -1738,8 +1746,11 @@
      end
      note($sformatf("the increment shows on hclk edge %0d after the last beat", due));
  
@@ -58,10 +58,24 @@
      settled = 1'b0;
      for (int attempt = 0; attempt < 2 && !settled; attempt++) begin
 +      ahb_write(ADDR_FRAME_ERRORS, 32'hFFFF);
-       wait_holding(20000);
-       cycle_next = cycle_first + 12 * ((dec_cycle + 3 - cycle_first + 11) / 12);
-       if (quiet_cycle(cycle_next, 12) != cycle_next) begin
-@@ -1847,10 +1858,14 @@
+       written = 16'h0A00 + 16'(attempt);
+       reads_ahead = due - 2;
+       write_at_repeat(cycle_first, reads_ahead, written, placed);
+@@ -1764,10 +1775,11 @@
+     end
+ 
+     // 0xFFFF written in the cycle of an increment, then 0x0B00 to show
+-    // that the timing held
++    // that the timing held. The increment is added to the written 0xFFFF,
++    // where the count saturates.
+     for (int k = 0; k < 2; k++) begin
+       written = k == 0 ? 16'hFFFF : 16'h0B00;
+-      expected = written + 16'd1;
++      expected = k == 0 ? 16'hFFFF : written + 16'd1;
+       write_at_repeat(cycle_first, reads_ahead, written, placed);
+       if (!placed) begin
+         return;
+@@ -1899,10 +1911,14 @@
        fail($sformatf("CTRL is %h after the held write, expected 19", value));
      end
  
@@ -77,7 +91,7 @@
      sink_mode = SINK_HOLD_LAST;
      queue_frames(SYM_NOISE, 8);
      for (int k = 0; k < 3; k++) begin
-@@ -1858,11 +1873,13 @@
+@@ -1910,11 +1926,13 @@
        release_last(dec_cycle + 2);
        hclk_wait(10);
        ahb_read(ADDR_FRAME_ERRORS, value);

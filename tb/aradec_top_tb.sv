@@ -483,22 +483,17 @@ module aradec_top_tb;
   int      in_flight [$];
   int      most_in_flight = 0;
 
-  function automatic void frame_open(input int serial, input int symbol_frame, input int cycle, input realtime start_time);
+  // Decoded frames that the configurations possible at the frame's start allow
+  function automatic void frame_expect(input int serial);
     logic [4:0] values [$];
     int         found;
     bit         known;
     bit         repeated;
-    frame_symbol[serial] = symbol_frame;
-    frame_start_cycle[serial] = cycle;
-    frame_start_time[serial] = start_time;
-    frame_load_cycle[serial] = -1;
-    frame_out_cycle[serial] = -1;
-    frame_matched[serial] = -2;
     frame_candidates[serial] = 0;
-    config_possible(start_time, values);
+    config_possible(frame_start_time[serial], values);
     known = 1'b1;
     foreach (values[i]) begin
-      found = expected_frame(symbol_frame, values[i]);
+      found = expected_frame(frame_symbol[serial], values[i]);
       if (found < 0) begin
         known = 1'b0;
       end else begin
@@ -515,6 +510,16 @@ module aradec_top_tb;
     if (!known) begin
       frame_candidates[serial] = 0;
     end
+  endfunction
+
+  function automatic void frame_open(input int serial, input int symbol_frame, input int cycle, input realtime start_time);
+    frame_symbol[serial] = symbol_frame;
+    frame_start_cycle[serial] = cycle;
+    frame_start_time[serial] = start_time;
+    frame_load_cycle[serial] = -1;
+    frame_out_cycle[serial] = -1;
+    frame_matched[serial] = -2;
+    frame_expect(serial);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1067,6 +1072,13 @@ module aradec_top_tb;
   int          bist_cycles         = 0;
   logic [19:0] bist_expected_fail  = '0;
 
+  // dec_rst_n clears RUN, outside test mode
+  always @(negedge dec_rst_n) begin
+    if (test_mode !== 1'b1) begin
+      bist_run_written = 1'b0;
+    end
+  end
+
   always @(tdo) begin
     if (tap_checks_on && trst_n === 1'b1 && tck === 1'b1) begin
       fail("tdo changed while tck is high");
@@ -1350,6 +1362,13 @@ module aradec_top_tb;
     hresetn = 1'b0;
     ctrl_register = CTRL_RESET;
     config_push(start - 8.0 * dec_period, start + 6.0 * dec_period, CTRL_RESET);
+
+    // A frame that started just before may take the reset values too
+    foreach (in_flight[i]) begin
+      if (frame_start_time[in_flight[i]] >= start - 8.0 * dec_period) begin
+        frame_expect(in_flight[i]);
+      end
+    end
     @(posedge hclk);
     while ($realtime + DRIVE_SKEW < start + length - 0.001) begin
       @(posedge hclk);
@@ -1640,17 +1659,53 @@ module aradec_top_tb;
     #(DRIVE_SKEW);
   endtask
 
+  // Releases the next held last beat a whole number of 12-cycle steps after
+  // cycle_first, and writes FRAME_ERRORS after reads_ahead reads of it.
+  // Eight reads follow the write.
+  task automatic write_at_repeat(input int cycle_first, input int reads_ahead, input logic [15:0] written, output bit placed);
+    int cycle_next;
+    placed = 1'b0;
+    wait_holding(20000);
+    cycle_next = cycle_first + 12 * ((dec_cycle + 3 - cycle_first + 11) / 12);
+    if (quiet_cycle(cycle_next, 12) != cycle_next) begin
+      fail("the repeat edge is no longer quiet");
+      return;
+    end
+    fork
+      release_last(cycle_next);
+      begin
+        hclk_align_before(dec_edge_at(cycle_next));
+        ahb_plan.delete();
+        for (int i = 0; i < reads_ahead; i++) begin
+          ahb_plan.push_back(ahb_read_of(ADDR_FRAME_ERRORS));
+        end
+        ahb_plan.push_back(ahb_write_of(ADDR_FRAME_ERRORS, {16'hFFFF, written}));
+        for (int i = 0; i < 8; i++) begin
+          ahb_plan.push_back(ahb_read_of(ADDR_FRAME_ERRORS));
+        end
+        ahb_burst(1'b1);
+      end
+    join
+    for (int i = 1; i < reads_ahead; i++) begin
+      if (ahb_result[i][15:0] != ahb_result[0][15:0]) begin
+        fail("the count moved before the write, earlier than the first frame showed");
+      end
+    end
+    placed = 1'b1;
+  endtask
+
   // A failing frame whose last beat is accepted 12 cycles after another one
   // crosses to hclk in the same cycle, so the first shows when the second's
   // increment is due and a write is placed on that edge
   task automatic test_write_with_increment();
     int          cycle_first;
-    int          cycle_next;
     int          due;
     int          reads_ahead;
     logic [15:0] baseline;
     logic [15:0] observed;
     logic [15:0] written;
+    logic [15:0] expected;
+    bit          placed;
     bit          settled;
 
     wait_holding(20000);
@@ -1685,33 +1740,11 @@ module aradec_top_tb;
 
     settled = 1'b0;
     for (int attempt = 0; attempt < 2 && !settled; attempt++) begin
-      wait_holding(20000);
-      cycle_next = cycle_first + 12 * ((dec_cycle + 3 - cycle_first + 11) / 12);
-      if (quiet_cycle(cycle_next, 12) != cycle_next) begin
-        fail("the repeat edge is no longer quiet");
-        return;
-      end
       written = 16'h0A00 + 16'(attempt);
       reads_ahead = due - 2;
-      fork
-        release_last(cycle_next);
-        begin
-          hclk_align_before(dec_edge_at(cycle_next));
-          ahb_plan.delete();
-          for (int i = 0; i < reads_ahead; i++) begin
-            ahb_plan.push_back(ahb_read_of(ADDR_FRAME_ERRORS));
-          end
-          ahb_plan.push_back(ahb_write_of(ADDR_FRAME_ERRORS, {16'hFFFF, written}));
-          for (int i = 0; i < 8; i++) begin
-            ahb_plan.push_back(ahb_read_of(ADDR_FRAME_ERRORS));
-          end
-          ahb_burst(1'b1);
-        end
-      join
-      for (int i = 1; i < reads_ahead; i++) begin
-        if (ahb_result[i][15:0] != ahb_result[0][15:0]) begin
-          fail("the count moved before the write, earlier than the first frame showed");
-        end
+      write_at_repeat(cycle_first, reads_ahead, written, placed);
+      if (!placed) begin
+        return;
       end
       observed = ahb_result[reads_ahead + 1][15:0];
       if (observed == written + 16'd1) begin
@@ -1727,6 +1760,25 @@ module aradec_top_tb;
     end
     if (!settled) begin
       fail("the increment could not be placed in the cycle of a write");
+      return;
+    end
+
+    // 0xFFFF written in the cycle of an increment, then 0x0B00 to show
+    // that the timing held
+    for (int k = 0; k < 2; k++) begin
+      written = k == 0 ? 16'hFFFF : 16'h0B00;
+      expected = written + 16'd1;
+      write_at_repeat(cycle_first, reads_ahead, written, placed);
+      if (!placed) begin
+        return;
+      end
+      for (int i = reads_ahead + 1; i <= reads_ahead + 8; i++) begin
+        if (ahb_result[i][15:0] != expected) begin
+          fail($sformatf("write %h in the hclk cycle of an increment gave %h on read %0d after it, expected %h",
+                         written, ahb_result[i][15:0], i - reads_ahead, expected));
+          break;
+        end
+      end
     end
   endtask
 
@@ -1983,6 +2035,90 @@ module aradec_top_tb;
     bist_last_busy = tap_capture_time;
   endtask
 
+  // Update-DR of a write of 1 placed from 3 tck periods before the release
+  // of dec_rst_n to 10 after it. RUN either reads 0 and no run starts, or
+  // reads 1 and a run starts. The first run after a refused write goes on
+  // to DONE, and the later ones are cut by the next reset.
+  task automatic bist_release_sweep();
+    logic [31:0] value;
+    logic        run;
+    realtime     update_edge;
+    realtime     release_time;
+    real         lead;
+    bit          refused_before;
+    int          refused;
+    int          started;
+    refused_before = 1'b0;
+    refused = 0;
+    started = 0;
+    for (int step = 0; step <= 32; step++) begin
+      lead = (-3.0 + 0.4 * real'(step)) * TCK_PERIOD;
+
+      // Reset from a tck edge, Update-DR left 18 edges later
+      tck_wait(1);
+      update_edge = $realtime - DRIVE_SKEW + 18.0 * TCK_PERIOD;
+      release_time = update_edge - lead;
+      fork
+        dec_reset_now(release_time - $realtime);
+        begin
+          tap_select(IR_BIST_CTRL);
+          while ($realtime < update_edge - 7.0 * TCK_PERIOD) begin
+            tck_wait(1);
+          end
+          tap_dr(1, 32'd1, value);
+          if (value[0] !== 1'b0) begin
+            fail("RUN reads 1 during dec_rst_n, before the write of 1");
+          end
+          bist_pending = 1'b1;
+          bist_request_time = tap_update_time;
+          bist_ready_seen = 1'b0;
+          bist_busy_seen = 1'b0;
+        end
+      join
+      lead = tap_update_time + TCK_PERIOD / 2.0 - release_time;
+
+      // RUN as captured, then the status
+      tap_dr(1, 32'd0, value);
+      run = value[0];
+      tap_select(IR_BIST_STATUS);
+      tap_dr(2, 32'd0, value);
+      if (run !== 1'b1) begin
+        if (run !== 1'b0 || value[1:0] !== 2'b00) begin
+          fail($sformatf("Update-DR %0.1f ns after the release of dec_rst_n: RUN reads %b and BIST_STATUS %b", lead, run, value[1:0]));
+        end
+        refused = refused + 1;
+        refused_before = 1'b1;
+        bist_pending = 1'b0;
+        continue;
+      end
+      for (int poll = 0; poll < 3 && value[1] !== 1'b1; poll++) begin
+        tap_dr(2, 32'd0, value);
+      end
+      if (value[1:0] !== 2'b10) begin
+        fail($sformatf("Update-DR %0.1f ns after the release of dec_rst_n: RUN reads 1 but no run started (BIST_STATUS %b)", lead, value[1:0]));
+        bist_pending = 1'b0;
+        continue;
+      end
+      started = started + 1;
+      bist_busy_seen = 1'b1;
+      bist_last_busy = tap_capture_time;
+      if (bist_ready_seen) begin
+        fail($sformatf("sym_ready was high between frames at %0.3f ns, after a run had started", bist_ready_high));
+      end
+      if (refused_before) begin
+        note($sformatf("a run started with Update-DR %0.1f ns after the release of dec_rst_n goes on to DONE", lead));
+        bist_wait_done(BIST_LIMIT);
+        refused_before = 1'b0;
+      end
+    end
+    note($sformatf("writes of 1 across the release of dec_rst_n: %0d refused, %0d started a run", refused, started));
+
+    // The last run is cut short
+    dec_wait(1);
+    dec_reset_in_cycle();
+    dec_wait(8);
+  endtask
+
   task automatic test_reset_dec();
     logic [21:0] status;
     logic [31:0] value;
@@ -1990,7 +2126,7 @@ module aradec_top_tb;
     int          latency;
     int          latency_early;
     int          offsets [10] = '{0, 1, 2, 3, 4, 6, 8, 11, 15, 20};
-    watchdog = 80000;
+    watchdog = 100000;
     reset_start();
 
     // A reset during a BIST run clears the status and starts no second run
@@ -2012,6 +2148,7 @@ module aradec_top_tb;
       fail($sformatf("BIST_STATUS is %h after decoding resumed, so a BIST ran again", status));
     end
     bist_write_run(1'b0);
+    bist_release_sweep();
 
     // Each round resets 0 to 20 cycles after a failing frame leaves
     ahb_write(ADDR_CTRL, 32'h15);
@@ -2324,7 +2461,7 @@ module aradec_top_tb;
     logic [7:0]  pattern;
     int          serial;
     realtime     done_time;
-    watchdog = 45000;
+    watchdog = 50000;
     reset_start();
 
     // IDCODE straight from Test-Logic-Reset, then each instruction
@@ -2375,6 +2512,27 @@ module aradec_top_tb;
     bist_read_status(status);
     if (status !== 22'd0) begin
       fail($sformatf("BIST_STATUS is %h before any run", status));
+    end
+
+    // A write of 1 during dec_rst_n is refused, so the next write of 1 must
+    // capture RUN = 0 and start a run
+    tap_select(IR_BIST_CTRL);
+    queue_frames(SYM_CLEAN, 1);
+    wait_idle(6000);
+    fork
+      dec_reset_now(3000.0);
+      begin
+        tck_wait(20);
+        tap_dr(1, 32'd1, value);
+      end
+    join
+    dec_wait(300);
+    if (sym_ready !== 1'b1) begin
+      fail($sformatf("sym_ready is %b 300 cycles after dec_rst_n, with a write of 1 to BIST_CTRL during the reset", sym_ready));
+    end
+    bist_read_status(status);
+    if (status !== 22'd0) begin
+      fail($sformatf("BIST_STATUS is %h after a write of 1 to BIST_CTRL during dec_rst_n, expected 0", status));
     end
 
     // From idle, with a frame offered once the request has crossed
