@@ -340,13 +340,11 @@ The hand-off's top is the changed one (section 8).
 10 Open items
 =============
 
-No sign-off item is open: ``signoff/pending`` is empty, the partition's
-run 30 and the top's run 32 say SIGNOFF PASS from full runs of every group,
-DRC included, and so does the late change's own run on run 32. Every own check passes on the same
-databases, flat timing of the whole block included (run 32: recovery at the
-partitions' reset +0.361 ns, worst setup +0.040 ns, worst hold +0.045 ns).
-
-Release 1.0 is not made: it asks for a clean-checkout ``make signoff``,
-which rebuilds both levels, the partition's four ECO rounds included, and
-then runs the sign-offs one after another, longer than one working
-session.
+The block is not signed off at its present RTL. The top's reset crossings,
+``hresetn``'s budget, the TAP's handling of BIST RUN during the decode reset
+and the late change's saturation on a write changed after the last layouts
+(partition run 34, top run 36, both signed off from full runs of every
+group), and the new top has not been laid out. The figures of sections 3,
+4, 6 and 9 are those of the earlier layouts (runs 30 and 32). Power and the
+static drop are now judged over the workload's steady window, and the top's
+share of the drop must be judged again there.

@@ -264,14 +264,16 @@ value before it.
 
 A BIST run starts when RUN changes from 0 to 1 in Update-DR. To run again,
 write 0 and then 1. A change of RUN during a run is ignored, and
-Test-Logic-Reset, entered by ``trst_n`` or by TMS, clears RUN. While
-``dec_rst_n`` is asserted, and for up to 6 ``dec_clk`` and 3 ``tck`` cycles
-after its release, the TAP holds RUN at 0, so a write of 1 is refused and
-BIST_CTRL captures 0. DONE and FAIL clear when a run starts. The run goes
+Test-Logic-Reset, entered by ``trst_n`` or by TMS, clears RUN. Within 3
+``tck`` cycles of the assertion of ``dec_rst_n`` the TAP clears RUN, and it
+holds RUN at 0 until up to 6 ``dec_clk`` and 3 ``tck`` cycles after the
+release, so a write of 1 in that time is refused and BIST_CTRL then captures
+0. With ``tck`` stopped during ``dec_rst_n``, RUN keeps its value, and a RUN
+of 1 then starts no run. DONE and FAIL clear when a run starts. The run goes
 through the following steps:
 
-1. ``sym_ready`` falls within @N5@ ``dec_clk`` cycles of the Update-DR, or at
-   the end of the frame being loaded then.
+1. ``sym_ready`` falls within 7 ``dec_clk`` cycles of the rising ``tck`` edge
+   that leaves Update-DR, or at the end of the frame being loaded then.
 2. Every core decodes the frames that it holds, and the output merger sends
    them out. BUSY is 1 from here.
 3. Each SRAM port's BIST enable rises, with its functional enables held low
@@ -339,9 +341,9 @@ Reset          Effect
 ``hresetn``    clears the AHB registers (CTRL to 0x1A, COUNT to 0). The decode
                domain takes the reset values of CTRL within one ``hclk`` and 3
                ``dec_clk`` cycles of the assertion. A frame whose first beat is
-               accepted within @N6@ ``dec_clk`` cycles before the assertion uses
-               either the old or the reset values. A transfer may start in the
-               first ``hclk`` cycle after release.
+               accepted from one ``dec_clk`` cycle before the assertion to one
+               ``hclk`` cycle after it uses either the old or the reset values.
+               A transfer may start in the first ``hclk`` cycle after release.
 ``trst_n``     resets the TAP (IDCODE selected, RUN = 0). A running BIST goes on
                to its end. The TAP accepts TMS from the first ``tck`` edge after
                release, which must be with TMS high.

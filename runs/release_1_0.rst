@@ -346,14 +346,36 @@ them, on run 36's late change: ``make check-eco-xor``, no difference on
 passes on the final netlists in 10,332 cycles, and a stuck bit in
 ``u_core2.u_l`` is reported alone.
 
+Record runs and flat timing of run 36
+======================================
+
+Both record runs ended SIGNOFF PASS from full runs of every group: the top
+(30 groups; setup +0.123 ns, hold +0.025 ns in capture at
+``u_loader/pin_data[2]``, 310.26 mW over the whole workload, static drop
+0.9375% against 0.96%, DRC clean in 5,514 s, levels and LVS with run 34's
+PASS) and the late change on run 36 (31 groups; the same slack, frozen
+database and equivalence pass, DRC clean in 5,515 s). Their figures were
+written to ``runs/signoff.csv`` in the build's clone and were lost with the
+build folder before they were committed, so the record holds run 34's rows
+alone for this release.
+
+The own checks ran on runs 34 and 36 beside them: decap share (4.48% and
+4.39%), spare groups, the clock tree figures, TopMetal2 spacing, the
+hand-off views, and the netlist simulations passed. ``make
+check-flat-timing`` failed 2 of its 8 sessions (func and bist, slow):
+recovery -0.117 ns at ``u_core0/u_sched/rows[117]``'s ``RESET_B``. In run
+36 ``u_core0/rst_n`` hung on a net of 10 pins driven by a ``sg13g2_buf_8``
+about 2.2 mm away, and the top's reset repeater stage put a repeater only on
+a net of two pins (run 32 had one, on 3,729 um of routed wire), so it
+reported "0 repeaters and 5 resized buffers". The top's own sign-off reads
+the partition through its timing view and does not see this path. The
+stage now moves one load of any net behind a repeater at the halfway point
+of a route from the driver longer than 2,000 um (commit ``67151fc``).
+
 Left
 ====
 
-- The top's and the late change's record runs (full runs with
-  ``--record``, once the partition's report was back), which were running
-  when this was written; ``runs/signoff.csv`` then gets their figures.
-- Release 1.0 itself: one clean checkout's ``make signoff``, whose stages
-  keep from one working session to the next by their content stamps, with
-  ``signoff run --release`` on each level and every own check.
-- The verdict lines, this record's end, and the release's mark in the
-  README and the run table.
+The release was overtaken by the repairs of record "Design repairs, run
+37", which change the top's RTL after runs 34 and 36, so the release needs
+the new top, its late change, their sign-offs and every own check, with the
+partition's run 37 (its rebuild) signed off again.

@@ -58,7 +58,7 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 34    aradec_core, 132686c       sign-off     36,865 synth     +0.054    0.00       +0.044    0          0      2245.4 x 1496.9
 35    aradec_top, 6e78c04        slack only   \-               -0.009    -0.01      -0.014    0          \-     4550.9 x 3133.6
 35t   aradec_top, 132686c        slack only   \-               +0.150    0.00       +0.024    0          \-     4550.9 x 3133.6
-36    aradec_top, 132686c        sign-off     \-               +0.123    0.00       +0.025    0          \-     4550.9 x 3133.6
+36    aradec_top, 132686c        sign-off     \-               +0.123    0.00       +0.025    0          0      4550.9 x 3133.6
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -226,5 +226,8 @@ ECO 4), judged by the slack group alone; 35t is the same routed top after
 the trim stage of commit 132686c, run by hand. Run 36 is the top on run
 34's final views (commit 132686c, 8 threads, ECO 4); its first sign-off
 run passed every group but the five that read the partition's report,
-which the partition's concurrent run had emptied.
+which the partition's concurrent run had emptied, and its full record run
+after the partition's passed every group (SIGNOFF PASS, DRC clean); flat
+timing of run 36 failed (record "Release 1.0: clean rebuild, runs 33 to
+36", section "Record runs and flat timing of run 36").
 

@@ -10,36 +10,37 @@ JTAG TAP.
 
 ![Routed partition, run 34 (`make images`)](runs/aradec_core_routed.png)
 
-Both levels are signed off: the partition by run 30 (SIGNOFF PASS, every
-group run) and the top by run 32 (SIGNOFF PASS, every group run, DRC
-included), and so is the late change (its own full run on run 32);
-release 1.0 has not been made: its clean rebuild is under way (record
-"Release 1.0: clean rebuild, runs 33 to 36"). The partition's rebuild, run
-34, passes its own full sign-off (SIGNOFF PASS, setup +0.054 ns, hold
-+0.044 ns, DRC clean); the top built on its views, run 36, with the new
-trim stage of the top's ECO, passed 25 groups of its first sign-off run,
-slack included (setup +0.123 ns, hold +0.025 ns), and the five groups that
-read the partition's report, which that run could not find, are being run
-again with the late change's. Both levels were taken to a
-routed, filled GDS and judged by `signoff` in seven passes. The latest
-(record "Closure pass, top runs 31 and 32") gave the top a new ECO stage on
-run 30's views: a repeater halfway along the 3.7 mm reset wire into
-`u_core0` and larger buffers on that reset chain, which flat timing had
-found 0.065 ns short of recovery at the partitions' registers (now +0.361
-ns, all eight flat sessions pass); routing obstructions from the
-partitions' supply shapes that reach past their outlines, which a top wire
-had come within 0.175 um of (M4.b); and Activ fill in the top's margins,
-whose global Activ density was 34.926% against 35% (AFil.g). The command's
-DRC now runs at the top, since its configuration names the partition's own
-sign-off, and judges the top around the signed-off partitions (run 32: 862
-rules and density, no marker). The late change (a saturating frame-error
-counter) is built as a metal-only ECO on spare cells of run 32, its base
-layers, Activ fill included, are unchanged, and the hand-off views of both
-levels read back. `signoff/pending` is empty. The RTL is frozen (section below).
+The present RTL is not signed off at any level. Commit `67151fc` changed
+the top after its last layouts (section "RTL freeze"): the CTRL shadow takes
+the fabric reset on `dec_clk` from a synchronized level instead of being
+cleared asynchronously while every core samples it, `hresetn` ends at `hclk`
+registers and has the bus's 9.4 ns budget in place of 6.0 ns, the TAP
+refuses BIST RUN while the decode domain is in reset or settling (a RUN
+written then had started no run), and the late change's counter also
+saturates when 0xFFFF is written in an increment's cycle. Power and the
+static drop are now judged over the workload's steady window, one turn of
+the four cores, at every level. The new top has not been laid out yet
+(record "Design repairs, run 37"): a clean rebuild of the partition, run
+37, is under way, and the top, the late change and every sign-off follow it.
+
+The last layouts, of the RTL before these changes, passed full sign-off
+runs at every level (record "Release 1.0: clean rebuild, runs 33 to 36"):
+the partition's run 34 (setup +0.054 ns, hold +0.044 ns, DRC clean), the
+top's run 36 on its views (setup +0.123 ns, hold +0.025 ns, static drop
+0.9375% on the whole workload, DRC clean) and the late change on run 36. Flat
+timing of run 36 missed recovery at `u_core0`'s reset by 0.117 ns, since
+that pin hung on a 10-pin net 2.2 mm from its driver and the top's reset
+repeater served 2-pin nets only; the repeater now serves a long route to
+one load of any net. Runs 30 and 32 were signed off before them in the same
+way, flat timing included. `signoff/pending` is empty. Release 1.0 is not
+made.
 
 ## Targets and results
 
-Partition figures are from the full sign-off run of run 30 (every group,
+The layout figures below are of the RTL before commit `67151fc` and come
+from runs 30 and 32; runs 34 and 36 (same RTL) are in their record. The
+bench, coverage and mutant rows are of the present commit where they say
+so. Partition figures are from the full sign-off run of run 30 (every group,
 DRC with the kit's extra rules included; ECO rounds 3 and 4 of commits
 `fa66c53` and `710cc96` on run 28); top figures are from the full sign-off
 run of run 32 (run 27's base database, ECO stage of commit `f354120` on run
@@ -93,7 +94,10 @@ lists every run.
 
 The RTL is frozen at commit `47a4180`. Later RTL changes need a reason from a
 report, a review or a failing test; the freeze record in `runs/` lists them
-(one so far: the CTRL shadow is cleared by the fabric reset asynchronously).
+(the CTRL shadow's fabric reset, first cleared asynchronously and since
+commit `67151fc` loaded on `dec_clk`, with `hresetn`'s level taken up from an
+`hclk` register; the scheduler's row flags; the loader's ready decision; the
+TAP's refusal of BIST RUN while the decode domain settles).
 The outlines below are derived in the same record from run 11, whose
 partition filled 58.9% of its placement rows; the frozen ones give 50% and
 are the flow's from run 17 on.
@@ -113,37 +117,24 @@ both levels, the ECO stages of both levels, the partition's density fill
 with TopMetal2 under the top's lines, a partition abstract that does not
 change with the partition's routing, the top's [[allow]] and [[crossing]]
 lists, the metal-only ECO of the late change with its XOR of the base
-layers, the hand-off views of both levels with their read-back (runs 30
-and 32), the integration notes (`doc/integration.rst`), proofs for the
-three mutants that change no port, and the project's own checks (below),
-each with a target that must fail on a damaged input. Both levels are
-signed off from full runs of every group: the partition by run 30 and the
-top by run 32, DRC clean at both levels with the kit's main, density and
-extra rules. The late change is signed off too (its own full run on run
-32). Every own check passes on runs 30 and 32, flat timing included.
+layers, the hand-off views of both levels with their read-back, the
+integration notes (`doc/integration.rst`), proofs for the two mutants that
+change no port, a listing of the reset-domain crossings (`make check-rdc`),
+and the project's own checks (below), each with a target that must fail on
+a damaged input. On the RTL before commit `67151fc` both levels and the
+late change were signed off from full runs of every group, twice (runs 30
+and 32, then the clean rebuild's runs 34 and 36), DRC clean at both levels.
 
-Open: release 1.0 is not made. `make signoff` is now the release: it
+Open: the layout of the repaired top. The partition's run 37 rebuilds run
+34 and must pass its sign-off again, now with power over the steady window.
+The top, the late change on it (with the new patch), their sign-offs and
+every own check follow, flat timing with the new reset repeater rule among
+them. The top's static drop, which passed by 0.022 points over the whole
+workload, must be judged again over the steady window, where the cores
+decode for a larger share of the time. Then release 1.0: `make signoff`
 rebuilds every level from the committed files, runs `signoff run
 --release` on the partition, the top and the late change, and every own
-check (section "Use"). A clean build does not give runs 30 and 32 again.
-In a clean clone (commit `132686c`) the partition's rebuild, run 34, took
-the four committed ECO rounds from a detailed route that differs from run
-30's and passes its full sign-off (`--record`, since a run cannot both
-write the record and apply the release bars). The top built on run 34's
-views, run 36, passed 25 groups of its first sign-off run; the five that
-read the partition's report (drc, lvs, power, ir, levels) stopped, since
-the partition's run had emptied its folder; its full record run and the
-late change's were in DRC when this was written, every group of theirs
-that had ended passing (26 and 27). On run 36 the late change keeps its
-256 base layers (`make check-eco-xor`) and the march test passes on the
-final netlists in 10,332 cycles (`make bist-netlist`). The top's ECO now
-ends with a trim stage that swaps delay cells on the last endpoints within
-0.03 ns of failing, and its sessions read the wires of two clock mux
-clones that they had timed without wire (record, section "Names the top's
-ECO sessions could not read"); on a trial top (run 35) the trim took the
-slack group from two misses at the loader to a pass. The release run
-itself and its record are left.
-`signoff/pending` is empty.
+check (section "Use"). `signoff/pending` is empty.
 
 Known weaknesses: the partition's longest path (a zero-flag copy through
 the variable unit's about 5 ns of logic and the crossbar into a lane)
@@ -181,11 +172,13 @@ reads the views alone, does not judge hold on the partitions' outputs, and
 flat timing does; the partitions' reset, too, is read whole by flat
 timing alone, whose derates on the partition's own clock latency the views
 leave out (0.245 ns on that path in run 29). The top's
-static drop passes by a small margin (section "Targets and results"). The
+static drop passed by a small margin over the whole workload (section
+"Targets and results") and has not been judged over the steady window. The
 partition's TopMetal2 fill lies under the top's supply lines, which the
-kit's deck accepts and a stricter deck may not. The late change still
-wraps when a write of 0xFFFF meets an increment in the same cycle. The
-partition BIST bench that catches the collar's range flip is an extra
+kit's deck accepts and a stricter deck may not. A frame-error event is
+lost when the decode reset asserts at the edge that takes the failed frame's
+last beat (the own crossing listing, `make check-rdc`), as the frame itself
+is. The partition BIST bench that catches the collar's range flip is an extra
 bench, which a release run of the sign-off does not count: there mutant 10
 (`g_collar[4].u_collar.in_range` inverted) survives, the bars still hold
 (probe without that bench, record "Release 1.0: clean rebuild, runs 33 and
@@ -208,13 +201,15 @@ it.
 Two mutants that survived the top-level bench are now caught: a row-map slot
 bit by a check of the repetition rows' read order in the SRAM model, and the
 BIST collar's range flip by a partition bench that drives `bist_cmd`
-directly. Three change no port, which SymbiYosys proofs on the real and the
-patched unit show (`make proofs`; details in `formal/proofs.rst`). The
-following table gives what each proves and under which assumptions.
+directly. Two change no port, which SymbiYosys proofs on the real and the
+patched unit show (`make proofs`; details in `formal/proofs.rst`). A third,
+the CTRL hold register without its reset, is now the design, since the
+fabric reset must not change the hold registers while the decode domain may
+load them. The following table gives what each proof shows and under which
+assumptions.
 
 | Proof | Change | Proved equal | Assumptions |
 |---|---|---|---|
-| `cfg_sync_hold` | CTRL hold register of MAX_ITER without reset | `cfg_max_iter`, `cfg_early_stop` | `test_mode` static |
 | `sched_write_group` | APP write group of the scheduler without reset | every output; `app_write_group` wherever `app_write` is high | none |
 | `load_shift` | loader's shift register loaded on every read-clock edge | every output; `llr_q_prev` wherever a lane takes it | `dec_rst_n` at power-up, `scan_en` low |
 
@@ -230,8 +225,9 @@ The one test command, which CI runs, is
 It runs three lanes side by side at pinned thread counts, each target
 logged apart: the model's files regenerated and compared, the sign-off
 command's `lock`, `design`, `bench` and `coverage` groups on both levels,
-the four-state reset simulation and its fault case, and the proofs
-(`make proofs`, `make proofs-fault`); the `mutants` group on both levels;
+the four-state reset simulation and its fault case, the proofs
+(`make proofs`, `make proofs-fault`) and the reset-domain crossing listing
+(`make check-rdc`, `make check-rdc-fault`); the `mutants` group on both levels;
 and the partition placed, its floorplan and scan checks with their fault
 cases, the placed partition's chains simulated and `signoff run --early`
 on both levels. A clean checkout of commit `132686c` with an empty HOME
@@ -245,7 +241,8 @@ a partition ECO route of eight threads and two sign-off runs; commit
 is the release: it rebuilds both levels to GDS with their ECO stages and
 the late change (hours), runs `signoff run --release` on each of the three
 configurations (every check, with the release bars, and no open item), and
-the project's own checks: the base-layer XOR with its fault case, decap
+the project's own checks: the reset-domain crossing listing, the base-layer
+XOR with its fault case, decap
 share, spare groups, outline and clock figures, TopMetal2 spacing, flat
 timing across the hierarchy, scan shift through every chain, the
 four-state reset simulation on the netlists, BIST from the TAP on the
