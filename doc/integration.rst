@@ -12,7 +12,7 @@ channels between them, the soft-symbol loader, frame dispatch, the output
 merger, the AHB-Lite slave, the memory BIST controller and the TAP. Soft
 symbols enter on the west edge and decided bits leave on the east edge. The
 fabric bus, the test pins, the clocks and the resets enter on the south edge,
-and the supply comes in through ten TopMetal2 taps on the north and south
+and the supply comes in through 50 TopMetal2 taps on the north and south
 edges. What the ports and registers do is given in the aradec interface
 document, and the design in the aradec specification.
 
@@ -163,45 +163,50 @@ its level from one of them. With ``test_mode`` at 1, ``dec_rst_n`` and
 6.1 Taps
 --------
 
-Each supply net has five taps, three on one edge and two on the other, with
-VDD and VSS alternating along each edge. Each edge carries five bar segments,
-each 910.18 um of the edge less a 5 um gap, and every tap is a 30 x 30 um
-TopMetal2 pin in the middle of one. Each TopMetal2 line over the partitions
-meets a bar of its own net at one end. The tap centres are given in the
-following table.
+Each edge carries five bar segments of TopMetal2, 30 um deep, with VDD and
+VSS alternating along it. Each segment is 910.18 um of the edge less a 5 um
+gap and carries five taps, each a 30 x 30 um pin centred at 0.1, 0.3, 0.5,
+0.7 and 0.9 of the segment's length. Each TopMetal2 line over the
+partitions meets a bar of its own net at one end. The segments are given in
+the following table.
 
-=====  ==================================  ==================================
-Net    North edge, x (um)                  South edge, x (um)
-=====  ==================================  ==================================
-VDD    455.09, 2275.44, 4095.79            1365.26, 3185.62
-VSS    1365.26, 3185.62                    455.09, 2275.44, 4095.79
-=====  ==================================  ==================================
+=====  ==========================================  ==========================================
+Net    North edge, segments (x in um)              South edge, segments (x in um)
+=====  ==========================================  ==========================================
+VDD    2.5-907.7, 1822.9-2728.0, 3643.2-4548.4     912.7-1817.9, 2733.0-3638.2
+VSS    912.7-1817.9, 2733.0-3638.2                 2.5-907.7, 1822.9-2728.0, 3643.2-4548.4
+=====  ==========================================  ==========================================
 
-The chip must feed all ten taps, since every drop figure below assumes them
-fed.
+The chip must feed all 50 taps, since every drop figure below assumes them
+fed. With one tap in the middle of each segment, a trial top (run 37t)
+dropped 1.108% on VSS over the workload's steady window, against 0.819%
+with five, because most of the drop then lay along the bars.
 
 6.2 Power and static drop
 -------------------------
 
-The power on the workload (four partitions decoding noise frames at the
-iteration limit) at the typical corner is given in the following table.
+The power over the workload's steady window (one turn of the four
+partitions decoding noise frames at the iteration limit) at the typical
+corner is given in the following table. The figures are of trial top 37t,
+the repaired top on the partition's base database of run 37 with the five
+taps per segment applied to its database, and are estimates until the
+final layout's sign-off.
 
-==========================  ==========  ======
+==========================  ==========  =========
 Part                        Power       Run
-==========================  ==========  ======
-one partition               74.6 mW     30
-four partitions             298.5 mW    30
-top's own logic             11.6 mW     32
-block                       310.1 mW    32
-==========================  ==========  ======
+==========================  ==========  =========
+one partition               97.7 mW     37 (base)
+four partitions             390.8 mW    37 (base)
+top's own logic             12.2 mW     37t
+block                       402.9 mW    37t
+==========================  ==========  =========
 
 The static drop limit of 2% per rail at 1.25 times this power is shared
 between the two levels as 0.64% in the partition (from its TopMetal1 pins)
-and 0.96% at the top (from the taps to the partition pins), both at the
-workload's power. The partition drops 0.022% on VSS and 0.020% on VDD (run
-30). The top drops 0.938% on VSS (11.3 mV) and 0.821% on VDD (9.85 mV) with
-the partitions' power drawn through the TopMetal2 lines (run 32, sign-off's
-``power`` and ``ir`` groups with the partition's own run).
+and 0.96% at the top (from the taps to the partition pins). The partition
+drops 0.025% on VSS and 0.021% on VDD, and the top 0.819% on VSS (9.82 mV)
+and 0.758% on VDD (9.09 mV), worst at clock delay buffers in the centre
+channel.
 
 The whole 2% is shared between the block's two levels, from the taps to the
 cells, and none of it is left for the chip. The chip's own drop ahead of the

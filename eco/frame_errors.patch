@@ -2,9 +2,9 @@
 # frame_errors.patch
 # Saturating frame-error counter, the late change
 # ----------------------------------------------------------------------------
-# Applied with patch -p1 to a copy of rtl/ and tb/. The increment and the
-# count enable are gated at an all-ones count, which the ECO builds from
-# spare cells.
+# Applied with patch -p1 to a copy of rtl/ and tb/. The next count is
+# forced to all ones behind the adder, which the ECO builds from spare
+# cells, so the adder and the count enable stay as they are.
 
 --- a/rtl/top/ahb_regs.sv
 +++ b/rtl/top/ahb_regs.sv
@@ -16,22 +16,21 @@
    logic        count_enable;
    logic        count_clk;
  
-@@ -83,10 +84,12 @@
+@@ -83,9 +84,12 @@
  
    // FRAME_ERRORS
    // A write and an increment in the same cycle add the increment to the
 -  // written value, so no error is lost
-+  // written value, so no error is lost. The count saturates at 0xFFFF,
-+  // judged on the value that the increment is added to, written or held.
++  // written value, so no error is lost. The count saturates: every bit of
++  // the next value is forced high when the value that the increment is
++  // added to, written or held, is all ones.
    assign error_base       = errors_write ? hwdata[15:0] : error_count;
 -  assign error_count_next = error_base + 16'(error_increment);
--  assign count_enable     = errors_write | error_increment;
 +  assign count_full       = &error_base;
-+  assign error_count_next = error_base + 16'(error_increment & ~count_full);
-+  assign count_enable     = errors_write | (error_increment & ~count_full);
++  assign error_count_next = (error_base + 16'(error_increment)) | {16{count_full}};
+   assign count_enable     = errors_write | error_increment;
  
    clk_gate u_count_gate (
-     .clk         (hclk),
 --- a/tb/aradec_top_tb.sv
 +++ b/tb/aradec_top_tb.sv
 @@ -456,6 +456,14 @@

@@ -27,9 +27,10 @@ set die_y     [expr {[$die yMax] / double($dbu)}]
 # Each die edge carries five bar segments, VDD and VSS alternating, and the
 # north edge starts with VDD where the south edge starts with VSS. Every
 # vertical line thus meets a bar of its own net at exactly one end, and
-# each net has three taps on one edge and two on the other.
+# each net has three segments on one edge and two on the other.
 set bar            $::env(TOP_BAR)
 set bar_gap        $::env(TOP_BAR_GAP)
+set taps           $::env(TOP_BAR_TAPS)
 set segments       5
 set segment_length [expr {$die_x / $segments}]
 set bar_nets       [dict create north {VDD VSS VDD VSS VDD} south {VSS VDD VSS VDD VSS}]
@@ -71,18 +72,22 @@ dict for {edge nets} $bar_nets {
     odb::dbSBox_create [dict get $wires $net] $top_metal [micron $west] [micron $south] \
       [micron $east] [micron $north] STRIPE
 
-    # One tap, the width of the bar, in the middle of the segment
-    set middle [expr {($west + $east) / 2.0}]
-    set bterm  [$block findBTerm $net]
+    # Taps the width of the bar, evenly along the segment. With one tap in
+    # the middle of each segment the top dropped 1.108% over the steady
+    # workload (trial top 37t), mostly along the bars; five give 0.819%.
+    set bterm [$block findBTerm $net]
     if { $bterm eq "NULL" } {
       set bterm [odb::dbBTerm_create [$block findNet $net] $net]
       $bterm setIoType INOUT
       $bterm setSigType [[$block findNet $net] getSigType]
     }
-    set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $top_metal [micron [expr {$middle - $bar / 2.0}]] [micron $south] \
-      [micron [expr {$middle + $bar / 2.0}]] [micron $north]
-    $pin setPlacementStatus FIRM
+    for {set tap 0} {$tap < $taps} {incr tap} {
+      set middle [expr {$west + ($tap + 0.5) * ($east - $west) / $taps}]
+      set pin    [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $top_metal [micron [expr {$middle - $bar / 2.0}]] [micron $south] \
+        [micron [expr {$middle + $bar / 2.0}]] [micron $north]
+      $pin setPlacementStatus FIRM
+    }
   }
 }
 

@@ -67,6 +67,7 @@ lists every run.
 | Partition slew / capacitance | within limits | pass; worst capacitance 53.1 fF of 64 fF at an SRAM data pin (slow corner) (run 28: 305.9 fF at `u_app/_182_/Y`, now behind a buffer) | sign-off `electrical`, run 30 |
 | Partition clocks | pass | pass (clock-pin slew, port skew) | sign-off `clocks`, run 30 |
 | Partition power, static drop | reported; drop within limit | 74.6 mW on the workload; static drop 0.022% (VSS) and 0.020% (VDD) against 0.64% | sign-off `power`, `ir`, run 30 |
+| Partition power, static drop, steady window | reported; drop within limit | 97.7 mW; static drop 0.025% (VSS) and 0.021% (VDD) against 0.64% | sign-off `power`, `ir` on run 37's base database (the ECO rounds still to come) |
 | Partition outline and utilization | 1.5:1 at 50% | 1.500:1, limits met at slow and fast | `make check-clock-tree-core`, run 30 |
 | Partition routing and antennas | clean | clean | sign-off `routing`, `antenna`, run 30 |
 | Partition parasitics | every loaded net | every loaded net annotated at every corner (runs 23 to 28: `spare_98_low` partial; the spare flop of group 98 has a tie of its own since run 29) | sign-off `parasitics`, run 30 |
@@ -75,6 +76,7 @@ lists every run.
 | Top setup / hold WNS | >= 0 | setup +0.105 ns (slow, `sym_data[2]` into the loader), hold +0.088 ns (capture, fast); every mode and corner passes | sign-off `slack`, run 32 |
 | Top clocks | pass | pass: port skew 0.249 ns (decode clock, limit 0.5), clock-pin slew 66 ps | sign-off `clocks`, run 32 |
 | Top slew, capacitance, static drop | within limits | pass; static drop VSS 0.938% and VDD 0.821% against 0.96%, with the partitions' power from run 30 (310.1 mW on the workload) | sign-off `electrical`, `power`, `ir`, run 32 |
+| Top static drop, steady window | <= 0.96% | estimate 0.819% (VSS) and 0.758% (VDD) with five taps per bar segment; 1.108% and 0.988% with one, a miss (402.9 mW) | sign-off `power`, `ir` on trial top 37t, with the partitions' power of run 37's base |
 | Top structure, crossings, macros, routing, antennas | pass | pass | sign-off, run 32 |
 | Top DRC / LVS | clean | DRC clean: the kit's main, extra and density rules (862 rules and density, no marker, 4,984 s), with each partition judged by its own run 30 (run 31: Activ 34.926% against 35%, AFil.g; run 29: AFil.g and one Metal4 space of 0.175 um, M4.b). LVS: clean at the top, and the merged partition by its own run's PASS (10 of 10 items) | sign-off `drc`, `lvs`, run 32 |
 | Top levels | the partition's own PASS | pass: the partition's run 30 says PASS on the GDS that the top merges | sign-off `levels`, run 32 |
@@ -88,7 +90,8 @@ lists every run.
 | Scan shift through every chain | all chains | 20 chains, 46,785 flops, pass; 4 chains, 11,596 flops in the partition alone; a cut chain in each partition fails | `make scan-sim-core`, `scan-sim-top`, runs 30 and 32 (before and after the late change) |
 | Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 30 and 32 (after the late change) |
 | BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles; a stuck bit in one memory reported alone, and memories that never write fail | `make bist-netlist`, runs 30 and 32 (after the late change) |
-| Sign-off, every level | SIGNOFF PASS | partition: SIGNOFF PASS (run 30); top: SIGNOFF PASS (run 32); late change: SIGNOFF PASS (run 32); every own check passes | `make signoff` |
+| Port budgets, top | the locked budgets; `hresetn` as the AHB-Lite pins, 9.4 ns | `hresetn` at 9.4 ns since commit `67151fc` (6.0 ns in runs 30 to 36); not yet judged on a layout | sign-off `slack` |
+| Sign-off, every level | SIGNOFF PASS | not at the present RTL. Before commit `67151fc`: partition SIGNOFF PASS (runs 30 and 34), top SIGNOFF PASS (runs 32 and 36), late change SIGNOFF PASS (runs 32 and 36); every own check passed on runs 30 and 32, flat timing failed on run 36 | `make signoff` |
 
 ## RTL freeze
 
