@@ -14,32 +14,31 @@ Faults and mends
 
 The faults and their mends are listed in the following table.
 
-=========================  ==========================================  ==========================================
-Fault                      Cause                                       Mend
-=========================  ==========================================  ==========================================
-CTRL shadow cleared        ``shadow_rst_n = dec_rst_n & hresetn_seen``  The shadow is reset by the decode reset
-asynchronously by the      with ``hresetn_seen`` from a reset          alone and loads the reset values on
-fabric reset while every   synchronizer, which asserts at once. The    ``dec_clk`` while a two-flop synchronizer
-core samples it            cores' ``cfg_max_iter_pin`` and             of the fabric reset's level is low. The
-                           ``cfg_early_stop_pin`` (20 bits, decode     hold registers have no reset and do not
-                           reset only) take it on every edge, so a     load during the fabric reset.
-                           frame could start with a mix of bits
-``hresetn`` had 6.0 ns     the pin reached the decode domain's         ``hresetn`` is sampled by a plain
-of input budget, not the   reset synchronizers within the 8.68 ns      ``hclk`` register (``fabric_rst_level_n``)
-bus's 9.4 ns               crossing bound                              whose output the decode domain takes up;
-                                                                       the pin ends at ``hclk`` registers
-BIST RUN written during    the edge detector's synchronizer is reset   The decode side gives a ready level
-``dec_rst_n`` kept, and    with the decode domain and takes the level  after its settling count, and the TAP,
-no run started             at the release as its reference             behind a two-flop synchronizer on
-                                                                       ``tck``, holds RUN at 0 while it is low
-Late change: a write of    ``count_full = &error_count`` gated only    ``count_full = &error_base``, and the
-0xFFFF in an increment's   the enable, and the adder still added 1     increment is gated by it too
-cycle gave 0x0000          to the written 0xFFFF
-Power judged over the      no ``[power]`` table, so the whole          ``from_ns``/``to_ns`` on the bench's
-whole workload             workload with its lead-in and drain gave    ``FIGURE steady_from_ns`` and
-                           the activity                                ``steady_to_ns`` at all three
-                                                                       configurations
-=========================  ==========================================  ==========================================
+==========================  ============================================  ============================================
+Fault                       Cause                                         Mend
+==========================  ============================================  ============================================
+CTRL shadow cleared         shadow_rst_n = dec_rst_n & hresetn_seen,      The shadow is reset by the decode reset
+asynchronously by the       with hresetn_seen from a reset synchronizer,  alone and loads the reset values on dec_clk
+fabric reset while every    which asserts at once. The cores'             while a two-flop synchronizer of the fabric
+core samples it             cfg_max_iter_pin and cfg_early_stop_pin (20   reset's level is low. The hold registers
+                            bits, decode reset only) take the shadow on   have no reset and do not load during the
+                            every edge, so a frame could start with a     fabric reset
+                            mix of bits
+hresetn had 6.0 ns of       the pin reached the decode domain's reset     hresetn is sampled by a plain hclk register
+input budget, not the       synchronizers within the 8.68 ns crossing     (fabric_rst_level_n), whose output the
+bus's 9.4 ns                bound                                         decode domain takes up. The pin ends at hclk
+                                                                          registers
+BIST RUN written during     the edge detector's synchronizer is reset     The decode side gives a ready level after
+dec_rst_n kept, and no run  with the decode domain and takes the level    its settling count, and the TAP, behind a
+started                     at the release as its reference               two-flop synchronizer on tck, holds RUN at 0
+                                                                          while it is low
+Late change: a write of     count_full = &error_count gated only the      The next count is forced to all ones behind
+0xFFFF in an increment's    enable, and the adder still added 1 to the    the adder when the value that the increment
+cycle gave 0x0000           written 0xFFFF                                is added to is all ones
+Power judged over the       no [power] table, so the whole workload with  from_ns and to_ns on the bench's FIGURE
+whole workload              its lead-in and drain gave the activity       steady_from_ns and steady_to_ns in all three
+                                                                          configurations
+==========================  ============================================  ============================================
 
 The reset-domain crossings are not judged by the sign-off command, so
 ``make check-rdc`` lists them: the top's and the partition's RTL, flattened
@@ -120,3 +119,59 @@ so run 37 is the partition's clean rebuild at eight threads from commit
 ready after 1 h 51 min, with 4,002,751 um of routed wire and 436,926 vias,
 the figures of run 34's base route, so the rebuild repeats run 34 at the
 pinned thread count. Its four ECO rounds follow.
+
+Trial top 37t
+=============
+
+Trial top 37t is the repaired top (commit ``daef58c``) built by the
+committed top flow on views of run 37's base database, in a build folder of
+its own (six threads, ECO four), to see the repairs in a layout before the
+partition's rounds end. The partition's base is 0.5 ns short of setup, so
+the trial's slack says nothing of the release.
+
+Power and drop were judged over the steady window with the partition's
+power of its own run on that base (97.7 mW, static drop 0.025%): the top
+took 402.9 mW against 310.3 mW over the whole workload in run 36, and its
+static drop missed (``signoff run --only power,ir``)::
+
+    fail drop/VSS: 1.1083 % (at most 0.96), 13.3 mV at delaybuf_198_dec_clk (481.2, 1580.43)
+    fail drop/VDD: 0.98783 % (at most 0.96), 11.9 mV at delaybuf_102_dec_clk (3825.36, 1575.75)
+
+Top cells right beside a tap of the south band still sat at 7 to 8.5 mV,
+so most of the drop lay along the 30 um bars, each fed by one 30 x 30 um tap
+in the middle of its 905 um. The supply pins alone were then changed on
+the same database and the drop judged again:
+
+==========================  ===========  ===========
+Supply pins                 VSS          VDD
+==========================  ===========  ===========
+one tap per segment         1.108%       0.988%
+three taps per segment      0.885%       0.771%
+five taps per segment       0.819%       0.758%
+the whole segment           0.648%       0.677%
+==========================  ===========  ===========
+
+The flow now draws five taps per segment (commit ``54e875f``), which keeps
+point feeds for the chip and 0.14 points of margin. The whole segment as
+one pin would leave the bars' drop to the chip.
+
+The late change on 37t
+----------------------
+
+The first patch of the repair gated the adder's increment at an all-ones
+value, so every bit of the adder changed and the patched cone took 98
+gates, 53 of them ``sg13g2_nor2_1`` against 48 free spares (FLW-0974). The
+patch now forces the next count high behind the adder, which leaves the
+adder and the count enable as they are: 53 gates (21 ``inv_1``, 25
+``nand2_1``, 6 ``nor2_1``, 1 ``mux2_1``), 149 nets routed again to no
+router violation. That routing broke the antenna rule on 14 nets (0
+before), with wires from the south band to spares as far as the centre
+channel (y = 1,580 um) and the vertical channel, since 25 NAND gates need 13
+of the top's 24 spare groups. The
+ECO stops on a new antenna violation, because diodes would change the base
+layers. Jumpers from the global router's antenna repair
+(``repair_antennas -jumper_only``) were tried and stopped, since the
+detailed route then held about 3,000 violations after five iterations.
+The mapping is left for the final top: one way is to rewire the adder's
+increment input to a gated net, which needs an AND and the all-ones
+detector alone.

@@ -254,7 +254,7 @@ reason = "each status bit is a register level with its own two-flop synchronizer
 # Scan outputs in the functional and BIST modes
 [[crossing]]
 scheme = "other"
-from   = ["u_core*.scan_out", "u_mbist.wait_count[1]", "u_merger.out_beat[0]", "u_event_sync.toggle_last"]
+from   = ["u_core*.scan_out", "u_mbist.wait_count[1]", "u_merger.out_beat[1]", "u_event_sync.settle[1]"]
 to     = ["scan_out"]
 modes  = ["func", "bist"]
 reason = "the scan outputs carry the last register of each chain (which the stitching by location chooses anew in each layout) and are read by the tester only in the shift mode, where the test clock runs every register. With test_mode at 0 nothing reads them, and their budget on tck is false-pathed."
@@ -262,6 +262,6 @@ reason = "the scan outputs carry the last register of each chain (which the stit
 # Functional data inputs in the shift mode
 [[crossing]]
 scheme = "other"
-from   = ["sym_data", "sym_valid", "sym_sof", "out_ready", "hsel", "haddr", "htrans[1]", "hwrite", "hwdata", "hready", "hresetn"]
+from   = ["sym_data", "sym_valid", "sym_sof", "out_ready", "hsel", "haddr", "htrans[1]", "hwrite", "hwdata", "hready"]
 modes  = ["shift"]
 reason = "the shift mode false-paths the functional data inputs, since every register then takes its scan data pin and none of their paths ends in a register that the chains load. The top's scan shift simulation drives these inputs with new values every cycle and reads every chain back unchanged."
