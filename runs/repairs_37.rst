@@ -129,6 +129,18 @@ its own (six threads, ECO four), to see the repairs in a layout before the
 partition's rounds end. The partition's base is 0.5 ns short of setup, so
 the trial's slack says nothing of the release.
 
+On its ECO's final database the slack group passed 84 of 84 items (setup
++0.166 ns, hold +0.095 ns, the partition timed by its base views), and
+``sdc``, ``constrained``, ``exceptions`` and ``structure`` passed. The
+crossings group passed the new entries (the fabric reset's level into its
+synchronizer and into the toggle's reset synchronizer, RUN ready into its
+``tck`` synchronizer) and failed 4 of 20 items on two others: the scan
+chains now end on ``u_merger.out_beat[1]`` and ``u_event_sync.settle[1]``,
+which the scan-output entry did not name, and ``hresetn`` in the shift-mode
+entry of functional inputs matched no crossing, since the pin now reaches
+only the level register, whose data pin the shift mode does not load. With
+both entries mended the group passed 20 of 20.
+
 Power and drop were judged over the steady window with the partition's
 power of its own run on that base (97.7 mW, static drop 0.025%): the top
 took 402.9 mW against 310.3 mW over the whole workload in run 36, and its

@@ -59,6 +59,8 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 35    aradec_top, 6e78c04        slack only   \-               -0.009    -0.01      -0.014    0          \-     4550.9 x 3133.6
 35t   aradec_top, 132686c        slack only   \-               +0.150    0.00       +0.024    0          \-     4550.9 x 3133.6
 36    aradec_top, 132686c        sign-off     \-               +0.123    0.00       +0.025    0          0      4550.9 x 3133.6
+37    aradec_core, d874056       global rte   \-               -0.54     \-         -0.03     0          \-     2245.4 x 1496.9
+37t   aradec_top, daef58c        trial        \-               +0.166    \-         +0.095    0          \-     4550.9 x 3133.6
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -230,4 +232,12 @@ which the partition's concurrent run had emptied, and its full record run
 after the partition's passed every group (SIGNOFF PASS, DRC clean); flat
 timing of run 36 failed (record "Release 1.0: clean rebuild, runs 33 to
 36", section "Record runs and flat timing of run 36").
+
+Run 37 is the partition's clean rebuild after the repairs of record "Design
+repairs, run 37" (stage inputs of run 34, 8 threads): its row is the flow's
+estimate after global-route repair, and its detailed route gave run 34's
+wire length and via count. Run 37t is a trial top of commit daef58c on
+views of run 37's base database (6 threads, ECO 4), judged by the slack,
+crossings, constraint and structure groups and by power and drop over the
+steady window; its slack rests on the partition's base views.
 

@@ -132,9 +132,12 @@ Open: the layout of the repaired top. The partition's run 37 rebuilds run
 34 and must pass its sign-off again, now with power over the steady window.
 The top, the late change on it (with the new patch), their sign-offs and
 every own check follow, flat timing with the new reset repeater rule among
-them. The top's static drop, which passed by 0.022 points over the whole
-workload, must be judged again over the steady window, where the cores
-decode for a larger share of the time. Then release 1.0: `make signoff`
+them. Over the steady window the top's static drop missed on trial top
+37t (1.108% against 0.96%) and passes there with five taps per bar segment
+(0.819%), which the flow now draws. The late change's new cone (53 spare
+gates) routed clean on 37t but broke the antenna rule on 14 long nets to
+distant spare groups, which the metal-only ECO cannot mend with diodes, so
+its mapping is open (record "Design repairs, run 37"). Then release 1.0: `make signoff`
 rebuilds every level from the committed files, runs `signoff run
 --release` on the partition, the top and the late change, and every own
 check (section "Use"). `signoff/pending` is empty.
