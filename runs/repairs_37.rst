@@ -106,6 +106,10 @@ accepted from one ``dec_clk`` cycle before it to about 1.4 cycles after it
 the reset values. On the old RTL every frame accepted up to 3.95 cycles
 before the assertion took the reset values.
 
+A copy of the bench whose check of ``sym_ready`` between frames (fewer than
+four frames in flight, no BIST) fails after 4 low cycles in place of 16
+passed all 17 runs, which bears out the interface's bound of 3 cycles.
+
 A probe with ``tck`` stopped during ``dec_rst_n`` left a RUN of 1 from an
 earlier run in the TAP, which starts no run after the release. The
 interface states this case.
@@ -164,7 +168,9 @@ the whole segment           0.648%       0.677%
 ==========================  ===========  ===========
 
 The flow now draws five taps per segment (commit ``54e875f``), which keeps
-point feeds for the chip and 0.14 points of margin. The whole segment as
+point feeds for the chip and 0.14 points of margin. The trial top built
+again from synthesis with that flow (commit ``eae94d8``, its final stage
+before the ECO) dropped the same 0.819% on VSS and 0.758% on VDD. The whole segment as
 one pin would leave the bars' drop to the chip.
 
 The late change on 37t

@@ -197,8 +197,10 @@ partition's own gate-level runs cover its netlist. The netlist benches
 repeat declarations of the main bench, the proofs' harnesses repeat the
 port and register declarations of the units they copy, the second and
 third ECO rounds' edits repeat the buffering of a register's clock pin,
-and the top's trim repeats the ECO repair's rerouting of changed cells'
-nets (about 15 lines in three scripts).
+the top's trim repeats the ECO repair's rerouting of changed cells'
+nets (about 15 lines in three scripts), and the bench's placement of a
+write against an increment repeats the fork of a frame release and a read
+burst that finds the increment's cycle (6 lines).
 The ECO's sign-off configuration copies the top's and must be kept with
 it.
 
@@ -236,11 +238,10 @@ the four-state reset simulation and its fault case, the proofs
 (`make check-rdc`, `make check-rdc-fault`); the `mutants` group on both levels;
 and the partition placed, its floorplan and scan checks with their fault
 cases, the placed partition's chains simulated and `signoff run --early`
-on both levels. A clean checkout of commit `132686c` with an empty HOME
-passed 13 of 13 targets in 2,014 s, beside two sign-off runs of four jobs
-each; later commits change records only (commit `7cdfd2b`: 2,050 s beside
-a partition ECO route of eight threads and two sign-off runs; commit
-`773e8d1`: 1,693 s with the machine otherwise idle).
+on both levels. A clean checkout of commit `54e875f` with an empty HOME
+passed 15 of 15 targets in 1,691 s, beside a partition ECO round of eight
+threads and a trial top of four to six; later commits change sign-off
+configurations and records only.
 
     make signoff
 
