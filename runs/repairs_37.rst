@@ -122,7 +122,12 @@ so run 37 is the partition's clean rebuild at eight threads from commit
 ``d874056`` (its stage inputs are those of run 34). Its base database was
 ready after 1 h 51 min, with 4,002,751 um of routed wire and 436,926 vias,
 the figures of run 34's base route, so the rebuild repeats run 34 at the
-pinned thread count. Its four ECO rounds follow.
+pinned thread count. Its first ECO round ended as run 34's did on its own
+extraction (setup -0.27 ns, TNS -1.78 ns, hold -0.02 ns), and the second
+was routing when this was written. Rounds 3 and 4, the partition's views,
+its sign-off (now with power over the steady window), the top on those
+views with the five taps, the late change and every sign-off and own check
+are left.
 
 Trial top 37t
 =============
