@@ -57,9 +57,9 @@ lists every run.
 | Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, sign-offs of runs 30 and 32 and CI at `2666b7b` |
 | Decoded throughput | >= 73.7 Mb/s | 91.2 Mb/s | 1,024 bits / 1,293 cycles at 115.2 MHz |
 | Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, sign-offs of runs 30 and 32 and CI at `2666b7b` |
-| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition) | sign-off `bench`, runs 32 and 30; `make ci` at `2666b7b` |
-| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench) | sign-off `coverage`, run 32; `make ci` at `2666b7b` |
-| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 29, 20 / 29, 19; the three survivors are proved to change no port | sign-off `mutants`, runs 32 and 30; `make proofs` at `2666b7b` |
+| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition); the top's runs take about 44 s together | sign-off `bench`, present commit (`make ci` at `54e875f`) |
+| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench: 1,258 lines, 746 branches) | sign-off `coverage`, present commit (`make ci` at `54e875f`) |
+| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 30, 20 / 29, 19; the two survivors (partition) are proved to change no port | sign-off `mutants`, present commit; `make proofs` (`make ci` at `54e875f`) |
 | Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 32 and 30 |
 | Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,865 (run 17b: 36,853) | sign-off `size`, run 30 |
 | Partition setup WNS, slow corner | >= 0 | +0.044 ns (`g_slot[7].u_var/zero_stored` into `g_lane[0].u_lane/lane_input[2]`) (run 28: -0.076 ns at 6 endpoints) | sign-off `slack`, run 30 |
