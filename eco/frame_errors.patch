@@ -3,8 +3,12 @@
 # Saturating frame-error counter, the late change
 # ----------------------------------------------------------------------------
 # Applied with patch -p1 to a copy of rtl/ and tb/. The next count is
-# forced to all ones behind the adder, which the ECO builds from spare
-# cells, so the adder and the count enable stay as they are.
+# forced to all ones when the value that the increment is added to is all
+# ones. The layout need not copy this form: the ECO holds the frozen
+# adder's increment input low at that value, which gives the same count,
+# and builds only the all-ones detector and that gate from spare cells
+# (flow/eco_metal/patch_cone.py). Sign-off proves the changed netlist
+# equal to the patched RTL.
 
 --- a/rtl/top/ahb_regs.sv
 +++ b/rtl/top/ahb_regs.sv

@@ -486,6 +486,12 @@ for name, bit in frozen.names.items():
     rank = 0 if name.startswith(PREFIX) and source[0] == "cell" and "$_" in source[1] else 1
     if frozen_cells.get(source[1], {}).get("type", "").startswith(("sg13g2_buf", "sg13g2_dlygate")):
         rank = 2
+    # A port's net runs to the block's edge with no driver in the block to
+    # drain its charge, so a load added there, which routes the whole net
+    # again, can break the antenna rule (hwdata[0] on trial top 37t); a
+    # buffered copy is taken where there is one
+    if source[0] == "port":
+        rank = 3
     best = candidates.get(value)
     if best is None or (rank, len(name), name) < best[0]:
         candidates[value] = ((rank, len(name), name), name, bit)
@@ -529,12 +535,186 @@ def build(bit):
     return result
 
 
+# ============================================================================
+# Gated net
+# ============================================================================
+
+# A change is often a condition on one signal of the frozen logic, such as
+# an increment that a full count holds back. Where one frozen net, gated
+# with one net of the patched module (n AND s, n AND NOT s, n OR s, n OR
+# NOT s) at its loads inside the changed points' fan-in, gives every point
+# its patched function, the patch is that net's cone and the gating gates,
+# and the frozen logic stays as it is. Copying the changed points' whole
+# cone is the fallback. Of the gatings that hold, the one with the fewest
+# new gates is taken.
+def cell_outputs(cell_name):
+    cell = frozen_cells[cell_name]
+    return [pin for pin in cell["connections"] if (cell["type"], pin) in functions]
+
+
+def fan_in_cells(bits):
+    cells = set()
+    stack = list(bits)
+    seen = set()
+    while stack:
+        bit = stack.pop()
+        if bit in seen or bit in ("0", "1", "x", "z"):
+            continue
+        seen.add(bit)
+        source = frozen.driver.get(bit)
+        if source is None or source[0] != "cell":
+            continue
+        cell = frozen_cells[source[1]]
+        expression = functions.get((cell["type"], source[2]))
+        if expression is None:
+            continue
+        cells.add(source[1])
+        stack.extend(cell["connections"][name][0] for name in expression.pins())
+    return cells
+
+
+def affected_bits(load_cells):
+    bits = set()
+    stack = list(load_cells)
+    seen = set()
+    while stack:
+        cell_name = stack.pop()
+        if cell_name in seen or cell_name not in frozen_cells:
+            continue
+        seen.add(cell_name)
+        for pin in cell_outputs(cell_name):
+            bit = frozen_cells[cell_name]["connections"][pin][0]
+            if bit in bits:
+                continue
+            bits.add(bit)
+            stack.extend(load for load, _ in frozen.loads.get(bit, []))
+    return bits
+
+
+def signature_override(bit, overrides, affected, memo):
+    if bit not in affected:
+        return signature_frozen(bit)
+    if bit in memo:
+        return memo[bit]
+    _, cell_name, pin = frozen.driver[bit]
+    cell = frozen_cells[cell_name]
+    expression = functions[(cell["type"], pin)]
+    values = {}
+    for name in expression.pins():
+        if (cell_name, name) in overrides:
+            values[name] = overrides[(cell_name, name)]
+        else:
+            values[name] = signature_override(cell["connections"][name][0], overrides, affected, memo)
+    memo[bit] = expression.evaluate(values)
+    return memo[bit]
+
+
+def points_hold(overrides):
+    """Every compared point has its patched function with these pin values."""
+    affected = affected_bits({cell_name for cell_name, _ in overrides})
+    memo = {}
+    ordered = sorted(points, key=lambda point: (point[0], point[1]) not in changed_pins)
+    for frozen_name, pin, patched_bit, frozen_pin_bit, inverted in ordered:
+        wanted = signature_patched(patched_bit)
+        if inverted:
+            wanted = ~wanted & MASK
+        if (frozen_name, pin) in overrides:
+            value = overrides[(frozen_name, pin)]
+        else:
+            value = signature_override(frozen_pin_bit, overrides, affected, memo)
+        if value != wanted:
+            return False
+    return True
+
+
+GATINGS = {
+    "and_not": lambda net, gate: net & ~gate & MASK,
+    "and": lambda net, gate: net & gate,
+    "or": lambda net, gate: net | gate,
+    "or_not": lambda net, gate: (net | ~gate) & MASK,
+}
+
+changed_pins = {(frozen_name, pin) for frozen_name, pin, _, _ in changed}
+cone = fan_in_cells({frozen.module["cells"][frozen_name]["connections"][pin][0]
+                     for frozen_name, pin, _, _ in changed})
+frozen_bit_names = {}
+for name, bit in frozen.names.items():
+    frozen_bit_names.setdefault(bit, []).append(name)
+# Nets of the patched module in the changed points' fan-in
+new_signals = []
+stack = [patched_bit for _, _, patched_bit, _ in changed]
+seen = set()
+while stack:
+    bit = stack.pop()
+    if bit in seen or bit in ("0", "1", "x", "z"):
+        continue
+    seen.add(bit)
+    if signature_patched(bit) not in (0, MASK):
+        new_signals.append(bit)
+    source = patched.driver.get(bit)
+    if source is not None and source[0] == "cell" and patched_cells[source[1]]["type"] in GENERIC:
+        stack.extend(bits[0] for name, bits in patched_cells[source[1]]["connections"].items() if name != "Y")
+
+gated = None
+if not any(inverted for _, _, _, inverted in changed):
+    inputs = set()
+    for cell_name in cone:
+        cell = frozen_cells[cell_name]
+        for pin in cell["connections"]:
+            if (cell["type"], pin) not in functions:
+                inputs.add(cell["connections"][pin][0])
+    trials = []
+    for net_bit in sorted(inputs - {"0", "1", "x", "z"}, key=str):
+        if net_bit not in frozen_bit_names:
+            continue
+        loads = [(cell_name, pin) for cell_name, pin in frozen.loads.get(net_bit, [])
+                 if cell_name in cone or (cell_name, pin) in changed_pins]
+        net_value = signature_frozen(net_bit)
+        for signal in new_signals:
+            signal_value = signature_patched(signal)
+            for kind, gating in GATINGS.items():
+                value = gating(net_value, signal_value)
+                if value == net_value:
+                    continue
+                if points_hold({load: value for load in loads}):
+                    trials.append((net_bit, signal, kind, loads))
+    for net_bit, signal, kind, loads in trials:
+        saved_gates, saved_built = len(gates), dict(built)
+        source = build(signal)
+        cost = len(gates) - saved_gates + (1 if kind.startswith("and") else 3 if kind == "or" else 2)
+        del gates[saved_gates:]
+        built.clear()
+        built.update(saved_built)
+        if gated is None or cost < gated[0]:
+            gated = (cost, net_bit, signal, kind, loads)
+
 reconnections = []
-for frozen_name, pin, patched_bit, inverted in changed:
-    source = build(patched_bit)
-    if inverted:
-        fail(f"{frozen_name}/{pin} is stored inverted; the patch does not invert register data")
-    reconnections.append((frozen_name, pin, source))
+if gated is not None:
+    _, net_bit, signal, kind, loads = gated
+    net_name = min(frozen_bit_names[net_bit], key=lambda name: (name.count("$"), len(name), name))
+    net_source = ("net", net_name)
+    signal_source = build(signal)
+    if kind == "and_not":
+        gates.append(("sg13g2_mux2_1", {"A0": net_source, "A1": ("low", None), "S": signal_source}, "X", None))
+    elif kind == "and":
+        gates.append(("sg13g2_mux2_1", {"A0": ("low", None), "A1": net_source, "S": signal_source}, "X", None))
+    else:
+        gates.append(("sg13g2_inv_1", {"A": net_source}, "Y", None))
+        inverted_net = ("gate", len(gates) - 1)
+        if kind == "or":
+            gates.append(("sg13g2_inv_1", {"A": signal_source}, "Y", None))
+            signal_source = ("gate", len(gates) - 1)
+        gates.append(("sg13g2_nand2_1", {"A": inverted_net, "B": signal_source}, "Y", None))
+    for cell_name, pin in loads:
+        reconnections.append((cell_name, pin, ("gate", len(gates) - 1)))
+    print(f"patch_cone.py: {net_name} gated ({kind}) with {public_name(signal) or 'an unnamed patched net'} "
+          f"at {len(loads)} loads: " + ", ".join(f"{cell_name}/{pin}" for cell_name, pin in loads))
+else:
+    for frozen_name, pin, patched_bit, inverted in changed:
+        source = build(patched_bit)
+        if inverted:
+            fail(f"{frozen_name}/{pin} is stored inverted; the patch does not invert register data")
+        reconnections.append((frozen_name, pin, source))
 
 # ============================================================================
 # Check of the patch
@@ -559,9 +739,8 @@ def patch_signature(source):
     return (values["A0"] & ~values["S"] | values["A1"] & values["S"]) & MASK
 
 
-for (frozen_name, pin, patched_bit, _), (_, _, source) in zip(changed, reconnections):
-    if patch_signature(source) != signature_patched(patched_bit):
-        fail(f"the patch at {frozen_name}/{pin} does not give the patched function")
+if not points_hold({(frozen_name, pin): patch_signature(source) for frozen_name, pin, source in reconnections}):
+    fail("the patch does not give every compared point its patched function")
 
 # ============================================================================
 # Patch for the ECO stage

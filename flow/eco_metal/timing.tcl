@@ -61,8 +61,10 @@ foreach net [lsort -unique $nets] {
 }
 utl::info FLW 980 "touched paths: worst setup $worst_setup ns (slow), worst hold $worst_hold ns (fast)"
 
+# The worst paths through each reconnected pin, which is a register's data
+# pin or a gate input inside the frozen logic
 foreach point $::eco_points {
   lassign $point inst pin
-  report_checks -to [get_pins $inst/$pin] -path_delay max -corner slow -fields {slew cap fanout}
-  report_checks -to [get_pins $inst/$pin] -path_delay min -corner fast -fields {slew cap fanout}
+  report_checks -through [get_pins $inst/$pin] -path_delay max -corner slow -fields {slew cap fanout}
+  report_checks -through [get_pins $inst/$pin] -path_delay min -corner fast -fields {slew cap fanout}
 }
