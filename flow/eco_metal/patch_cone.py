@@ -552,43 +552,46 @@ def cell_outputs(cell_name):
     return [pin for pin in cell["connections"] if (cell["type"], pin) in functions]
 
 
-def fan_in_cells(bits):
-    cells = set()
-    stack = list(bits)
+def closure(start, step):
+    """Everything reached from start, step giving each item's next ones."""
     seen = set()
+    stack = list(start)
     while stack:
-        bit = stack.pop()
-        if bit in seen or bit in ("0", "1", "x", "z"):
-            continue
-        seen.add(bit)
-        source = frozen.driver.get(bit)
-        if source is None or source[0] != "cell":
-            continue
-        cell = frozen_cells[source[1]]
-        expression = functions.get((cell["type"], source[2]))
-        if expression is None:
-            continue
-        cells.add(source[1])
-        stack.extend(cell["connections"][name][0] for name in expression.pins())
-    return cells
+        item = stack.pop()
+        if item not in seen:
+            seen.add(item)
+            stack.extend(step(item))
+    return seen
+
+
+def combinational_driver(bit):
+    source = frozen.driver.get(bit)
+    if source is None or source[0] != "cell":
+        return None
+    expression = functions.get((frozen_cells[source[1]]["type"], source[2]))
+    return None if expression is None else (source[1], expression)
+
+
+def fan_in_cells(bits):
+    def inputs(bit):
+        driver = combinational_driver(bit)
+        if driver is None:
+            return []
+        cell_name, expression = driver
+        return [frozen_cells[cell_name]["connections"][name][0] for name in expression.pins()]
+    reached = closure([bit for bit in bits if bit not in ("0", "1", "x", "z")], inputs)
+    return {combinational_driver(bit)[0] for bit in reached if combinational_driver(bit) is not None}
+
+
+def output_bits(cell_name):
+    return [frozen_cells[cell_name]["connections"][pin][0] for pin in cell_outputs(cell_name)]
 
 
 def affected_bits(load_cells):
-    bits = set()
-    stack = list(load_cells)
-    seen = set()
-    while stack:
-        cell_name = stack.pop()
-        if cell_name in seen or cell_name not in frozen_cells:
-            continue
-        seen.add(cell_name)
-        for pin in cell_outputs(cell_name):
-            bit = frozen_cells[cell_name]["connections"][pin][0]
-            if bit in bits:
-                continue
-            bits.add(bit)
-            stack.extend(load for load, _ in frozen.loads.get(bit, []))
-    return bits
+    def next_cells(cell_name):
+        return [load for bit in output_bits(cell_name) for load, _ in frozen.loads.get(bit, [])]
+    reached = closure([cell_name for cell_name in load_cells if cell_name in frozen_cells], next_cells)
+    return {bit for cell_name in reached if cell_name in frozen_cells for bit in output_bits(cell_name)}
 
 
 def signature_override(bit, overrides, affected, memo):
@@ -641,19 +644,15 @@ frozen_bit_names = {}
 for name, bit in frozen.names.items():
     frozen_bit_names.setdefault(bit, []).append(name)
 # Nets of the patched module in the changed points' fan-in
-new_signals = []
-stack = [patched_bit for _, _, patched_bit, _ in changed]
-seen = set()
-while stack:
-    bit = stack.pop()
-    if bit in seen or bit in ("0", "1", "x", "z"):
-        continue
-    seen.add(bit)
-    if signature_patched(bit) not in (0, MASK):
-        new_signals.append(bit)
+def patched_inputs(bit):
     source = patched.driver.get(bit)
-    if source is not None and source[0] == "cell" and patched_cells[source[1]]["type"] in GENERIC:
-        stack.extend(bits[0] for name, bits in patched_cells[source[1]]["connections"].items() if name != "Y")
+    if source is None or source[0] != "cell" or patched_cells[source[1]]["type"] not in GENERIC:
+        return []
+    return [bits[0] for name, bits in patched_cells[source[1]]["connections"].items() if name != "Y"]
+
+
+new_signals = sorted((bit for bit in closure([patched_bit for _, _, patched_bit, _ in changed], patched_inputs)
+                      if bit not in ("0", "1", "x", "z") and signature_patched(bit) not in (0, MASK)), key=str)
 
 gated = None
 if not any(inverted for _, _, _, inverted in changed):
