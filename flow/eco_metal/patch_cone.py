@@ -680,7 +680,7 @@ if not any(inverted for _, _, _, inverted in changed):
     for net_bit, signal, kind, loads in trials:
         saved_gates, saved_built = len(gates), dict(built)
         source = build(signal)
-        cost = len(gates) - saved_gates + (1 if kind.startswith("and") else 3 if kind == "or" else 2)
+        cost = len(gates) - saved_gates + (2 if kind == "or_not" else 1)
         del gates[saved_gates:]
         built.clear()
         built.update(saved_built)
@@ -693,17 +693,22 @@ if gated is not None:
     net_name = min(frozen_bit_names[net_bit], key=lambda name: (name.count("$"), len(name), name))
     net_source = ("net", net_name)
     signal_source = build(signal)
-    if kind == "and_not":
-        gates.append(("sg13g2_mux2_1", {"A0": net_source, "A1": ("low", None), "S": signal_source}, "X", None))
-    elif kind == "and":
-        gates.append(("sg13g2_mux2_1", {"A0": ("low", None), "A1": net_source, "S": signal_source}, "X", None))
+    # The patched net is new logic, most often later than the frozen one,
+    # so it passes one gate: the select of a mux whose other input is held
+    # low or is the patched net itself, or a NAND whose other input is the
+    # frozen net's inverse. On trial top 37t the mux's select took 0.23 ns
+    # where a NAND and an inverter took 0.34 ns.
+    def gate(master, inputs):
+        gates.append((master, inputs, "X" if master == "sg13g2_mux2_1" else "Y", None))
+        return ("gate", len(gates) - 1)
+    if kind == "and":
+        gate("sg13g2_mux2_1", {"A0": ("low", None), "A1": net_source, "S": signal_source})
+    elif kind == "and_not":
+        gate("sg13g2_mux2_1", {"A0": net_source, "A1": ("low", None), "S": signal_source})
+    elif kind == "or":
+        gate("sg13g2_mux2_1", {"A0": net_source, "A1": signal_source, "S": signal_source})
     else:
-        gates.append(("sg13g2_inv_1", {"A": net_source}, "Y", None))
-        inverted_net = ("gate", len(gates) - 1)
-        if kind == "or":
-            gates.append(("sg13g2_inv_1", {"A": signal_source}, "Y", None))
-            signal_source = ("gate", len(gates) - 1)
-        gates.append(("sg13g2_nand2_1", {"A": inverted_net, "B": signal_source}, "Y", None))
+        gate("sg13g2_nand2_1", {"A": gate("sg13g2_inv_1", {"A": net_source}), "B": signal_source})
     for cell_name, pin in loads:
         reconnections.append((cell_name, pin, ("gate", len(gates) - 1)))
     print(f"patch_cone.py: {net_name} gated ({kind}) with {public_name(signal) or 'an unnamed patched net'} "
