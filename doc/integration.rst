@@ -326,9 +326,11 @@ frozen RTL and scripts still rebuild the top before the change.
   expectation in a copy of the RTL; the patched bench reads 0xFFFE, 0xFFFF
   and 0xFFFF again after two more failed frames, and the base bench keeps
   its wrap test.
-* ``make eco-metal`` synthesizes the patched RTL, maps the changed cone onto
-  free spare cells beside the counter (``u_ahb/error_count``), routes the
-  55 touched nets and streams the GDS. Only metal and via layers change,
+* ``make eco-metal`` synthesizes the patched RTL, finds the change as a
+  gate on one frozen net (here the adder's increment, held low by a mux
+  behind an all-ones detector: 23 spare gates and two reconnected adder
+  pins), maps it onto free spare cells beside the counter
+  (``u_ahb/error_count``), routes the 65 touched nets and streams the GDS. Only metal and via layers change,
   and the metal fill is cleared and laid again around the new wires alone;
   the Activ fill of the margins is copied from the GDS before the change.
 * ``make check-eco-xor`` compares every front-end layer of the kit's layer

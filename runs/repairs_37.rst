@@ -122,12 +122,23 @@ so run 37 is the partition's clean rebuild at eight threads from commit
 ``d874056`` (its stage inputs are those of run 34). Its base database was
 ready after 1 h 51 min, with 4,002,751 um of routed wire and 436,926 vias,
 the figures of run 34's base route, so the rebuild repeats run 34 at the
-pinned thread count. Its first ECO round ended as run 34's did on its own
-extraction (setup -0.27 ns, TNS -1.78 ns, hold -0.02 ns), and the second
-was routing when this was written. Rounds 3 and 4, the partition's views,
-its sign-off (now with power over the steady window), the top on those
-views with the five taps, the late change and every sign-off and own check
-are left.
+pinned thread count. Its ECO rounds read the following after their
+routes (the flow's own extraction), the figures of run 34's rounds:
+
+==============  ==========  ==========  ==========
+Database        Setup       TNS         Hold
+==============  ==========  ==========  ==========
+base, routed    -0.86 ns    -20.85 ns   -0.06 ns
+round 1         -0.27 ns    -1.78 ns    -0.02 ns
+round 2         -0.38 ns    -2.85 ns    +0.02 ns
+round 3         +0.04 ns    0.00 ns     +0.04 ns
+round 4         +0.05 ns    0.00 ns     +0.04 ns
+==============  ==========  ==========  ==========
+
+Rounds 3 and 4 ran in this build folder after a stop, from the stages
+that were left (``make eco-core``, 2 h 20 min). The partition's sign-off
+and the top on its views follow in section "Run 37 signed off, top run 38
+and the late change".
 
 Trial top 37t
 =============
@@ -195,6 +206,102 @@ ECO stops on a new antenna violation, because diodes would change the base
 layers. Jumpers from the global router's antenna repair
 (``repair_antennas -jumper_only``) were tried and stopped, since the
 detailed route then held about 3,000 violations after five iterations.
-The mapping is left for the final top: one way is to rewire the adder's
-increment input to a gated net, which needs an AND and the all-ones
-detector alone.
+The mapping was then changed (commits ``6af9c0f`` to ``5384a1b``).
+``patch_cone.py`` now first tries to gate one frozen net at its loads
+inside the changed points' fan-in with one net of the patched module (AND,
+AND NOT, OR, OR NOT), and keeps the gating that gives all 66 compared
+points their patched function with the fewest new gates; copying the cone
+is the fallback. For the counter it holds the frozen adder's increment
+(``u_ahb/net1306``, at ``u_ahb/_142_/C`` and ``u_ahb/_234_/B1``) low while
+the value that it is added to is all ones, which equals the patched RTL's
+forced ones: 23 gates (the all-ones detector and one mux), 9 ``nand2_1``,
+6 ``nor2_1``, 6 ``inv_1`` and 2 ``mux2_1``, all in the five spare groups
+nearest the counter (x from 1,140 to 1,387 um, y from 41 to 57 um). The
+search also prefers a buffered copy of an input to the port's own net:
+the first try read ``hwdata[0]`` directly, and routing that port's net
+again broke the antenna rule at ``hold1614/A`` (ratio 342.8 on Metal5
+against 200). With the buffered copy the change routed on 37t with no
+router violation and no antenna violation (0 before, 0 after). A copy of
+the script whose OR gating takes the frozen net where the patched one
+belongs fails its own check ("the patch does not give every compared point
+its patched function").
+
+The gating puts the detector in front of the adder's carry chain, so the
+path from ``hwdata`` through the detector to ``error_count[15]`` is the
+change's longest (slow corner, ``make eco-metal``'s touched-path report,
+``flow/eco_metal/timing.tcl``): the input arrives at 11.3 ns, passes 1.6
+to 1.9 ns of the top's hold cells, and the chain behind ``_142_`` holds
+another 3 ns of them. The outcome on 37t varied with the spares' choice
+alone:
+
+==============================================  ================
+Mapping on 37t                                  Worst setup
+==============================================  ================
+gating by a mux, wire sum                       -0.036 ns
+gating by a NAND and an inverter, wire sum      -0.640 ns
+the same, longest wire path shortened           -0.466 ns
+gating by a mux, longest wire path shortened    -0.287 ns
+gating by a mux, squared wire paths shortened   -0.171 ns
+==============================================  ================
+
+The first is kept. Hold on the touched paths was +0.30 ns in every try.
+The change's setup on the final top is judged by its sign-off.
+
+Run 37 signed off, top run 38 and the late change
+=================================================
+
+All in the clean clone at commit ``5384a1b`` (partition inputs those of
+``d874056``), build folder of its own.
+
+Partition run 37. ``signoff run signoff/aradec_core.toml --record`` (7
+jobs): SIGNOFF PASS, 29 groups passed; frozen, rebuilt, levels, faults and
+record not applicable. The figures are run 34's but for power, now over
+the steady window: setup +0.054 ns (``g_slot[7].u_var/zero_stored`` into
+``g_lane[0].u_lane/lane_input[3]``), hold +0.044 ns, 84 of 84 slack items;
+power 98.06 mW (74.65 mW over the whole workload in run 34), static drop
+0.0244% (VSS) and 0.0212% (VDD) against 0.64%; DRC clean (862 rules and
+density, 5,609 s); LVS 11 of 11; bench 15 of 15; coverage 100% (835 lines,
+521 branches); mutants 29 of 30 and 19 of 20; gatesim 24 of 24. The run
+wrote the partition's figures to ``runs/signoff.csv`` (only power changed).
+
+Top run 38. ``make views-core eco-top eco-metal`` on run 37's final
+database: the views one corner a session (``views_fast``, ``views_typ``,
+``views_slow``), the top from synthesis at eight threads with five taps per
+bar segment, its ECO at four. The reset repeater stage put one repeater
+halfway along the 3,027 um route to ``u_core1/rst_n`` and resized six
+buffers. The ECO's route read -0.17 ns of setup, the trim swapped 2 cells
+and left no endpoint short of its margin, and the last route read -0.02 ns
+(setup) and +0.09 ns (hold) on the flow's extraction. Build time from the
+views to the top's GDS: about 1 h 30 min.
+
+Sign-off of run 38: ``signoff run signoff/aradec_top.toml --record`` (4
+jobs): SIGNOFF PASS, 30 groups passed; setup +0.068 ns (bist, slow, from
+``out_ready`` into a merger entry's clock gate), hold +0.058 ns (bist,
+fast, ``sym_data[0]`` into ``u_loader/pin_data[0]``), slack 84 of 84,
+crossings 20 of 20 with the scan-chain ends of the scan-output entry,
+404.5 mW over the steady window, static drop 0.805% (VSS) and 0.792% (VDD)
+against 0.96% with five taps per bar segment, DRC clean (862 rules and
+density, 5,848 s), LVS 10 of 10, levels with run 37's PASS. It wrote the
+top's figures to ``runs/signoff.csv``.
+
+The late change on run 38: the same gating as on 37t (``u_ahb/net1308``
+at ``_142_/C`` and ``_234_/B1``, 23 gates, 65 nets routed again), no
+router or antenna violation, touched paths -0.225 ns setup and +0.318 ns
+hold by ``flow/eco_metal/timing.tcl``. ``signoff run
+signoff/aradec_top_eco.toml`` (4 jobs): SIGNOFF FAIL, 30 groups passed
+(frozen 11 of 11, equivalence 6 of 6, patched bench 17 of 17, DRC clean);
+slack failed 82 of 84 items (setup -0.222 ns, ``hwdata[10]`` into
+``u_ahb/error_count[15]``, func and bist, slow, 1 of 1,058 endpoints) and
+record 15 of 20 (the recorded late change is run 32's). On the frozen top
+that endpoint had +1.349 ns; the change adds the detector (0.81 ns of
+spares) in front of the adder's whole carry chain, and its leaf net
+``u_ahb/_163_`` sits behind the top's hold cell ``hold1581`` (0.68 ns).
+Reading the leaf before that cell, or a top flow that keeps the counter's
+paths free of hold cells, are the next steps; neither was tried.
+
+Own checks on runs 37 and 38: decap 4.48% and 4.38%, spare groups 131 and
+24, clock tree and outline, TopMetal2 spacing, flat timing 8 of 8 (worst
+setup +0.048 ns, hold +0.042 ns), each with its fault case (10 of 10);
+``make check-eco-xor``: no difference on the base layers, and a moved cell
+fails. Not run on these layouts: the hand-off views, the netlist
+simulations (scan, reset, BIST) and ``make signoff``.

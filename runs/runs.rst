@@ -61,6 +61,9 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 36    aradec_top, 132686c        sign-off     \-               +0.123    0.00       +0.025    0          0      4550.9 x 3133.6
 37    aradec_core, d874056       global rte   \-               -0.54     \-         -0.03     0          \-     2245.4 x 1496.9
 37t   aradec_top, daef58c        trial        \-               +0.166    \-         +0.095    0          \-     4550.9 x 3133.6
+37    aradec_core, 5384a1b       sign-off     36,865 synth     +0.054    0.00       +0.044    0          0      2245.4 x 1496.9
+38    aradec_top, 5384a1b        sign-off     \-               +0.068    0.00       +0.058    0          0      4550.9 x 3133.6
+38L   aradec_top, 5384a1b        late change  \-               -0.222    -0.22      +0.058    0          0      4550.9 x 3133.6
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -240,4 +243,9 @@ wire length and via count. Run 37t is a trial top of commit daef58c on
 views of run 37's base database (6 threads, ECO 4), judged by the slack,
 crossings, constraint and structure groups and by power and drop over the
 steady window; its slack rests on the partition's base views.
+Run 37's sign-off row is the full sign-off run of its fourth ECO round in
+the clean clone at commit 5384a1b, whose partition inputs are those of
+d874056 (record "Design repairs, run 37"). Run 38 is the top from
+synthesis on run 37's views in the same clone, with its ECO; 38L is the
+late change on run 38, whose sign-off fails setup at one endpoint.
 

@@ -11,7 +11,7 @@ aradec_core,excepted_endpoints,0
 aradec_core,exceptions,5
 aradec_core,hold_slack_ns,0.044124
 aradec_core,period_ns,8.68
-aradec_core,power_mw,74.6528
+aradec_core,power_mw,98.0596
 aradec_core,setup_slack_ns,0.054245
 aradec_core,synth_cells,36865
 aradec_core,timed_endpoints,110145
@@ -21,19 +21,19 @@ aradec_top,bench_iteration_cycles,398
 aradec_top,bench_mbist_cycles,10332
 aradec_top,bench_steady_from_ns,159517
 aradec_top,bench_steady_to_ns,204384
-aradec_top,cell_area_um2,105291
+aradec_top,cell_area_um2,106445
 aradec_top,core_area_um2,1.3855e+07
 aradec_top,die_area_um2,1.42607e+07
-aradec_top,excepted_endpoints,1105
-aradec_top,exceptions,24
-aradec_top,hold_slack_ns,0.088467
+aradec_top,excepted_endpoints,1077
+aradec_top,exceptions,22
+aradec_top,hold_slack_ns,0.057657
 aradec_top,max_delays_ns,8.68
 aradec_top,period_ns,8.68
-aradec_top,power_mw,310.11
-aradec_top,setup_slack_ns,0.104997
-aradec_top,synth_cells,1611
-aradec_top,timed_endpoints,5818
-aradec_top,wire_length_um,779846
+aradec_top,power_mw,404.49
+aradec_top,setup_slack_ns,0.067754
+aradec_top,synth_cells,1616
+aradec_top,timed_endpoints,5838
+aradec_top,wire_length_um,777706
 aradec_top_eco,bench_frame_cycles,1293
 aradec_top_eco,bench_iteration_cycles,398
 aradec_top_eco,bench_mbist_cycles,10332

@@ -10,30 +10,39 @@ JTAG TAP.
 
 ![Routed partition, run 34 (`make images`)](runs/aradec_core_routed.png)
 
-The present RTL is not signed off at any level. Commit `67151fc` changed
-the top after its last layouts (section "RTL freeze"): the CTRL shadow takes
-the fabric reset on `dec_clk` from a synchronized level instead of being
-cleared asynchronously while every core samples it, `hresetn` ends at `hclk`
-registers and has the bus's 9.4 ns budget in place of 6.0 ns, the TAP
-refuses BIST RUN while the decode domain is in reset or settling (a RUN
-written then had started no run), and the late change's counter also
-saturates when 0xFFFF is written in an increment's cycle. Power and the
-static drop are now judged over the workload's steady window, one turn of
-the four cores, at every level. The new top has not been laid out yet
-(record "Design repairs, run 37"): a clean rebuild of the partition, run
-37, is under way, and the top, the late change and every sign-off follow it.
+Commit `67151fc` changed the top after its earlier layouts (section "RTL
+freeze"): the CTRL shadow takes the fabric reset on `dec_clk` from a
+synchronized level instead of being cleared asynchronously while every core
+samples it, `hresetn` ends at `hclk` registers and has the bus's 9.4 ns
+budget in place of 6.0 ns, the TAP refuses BIST RUN while the decode domain
+is in reset or settling (a RUN written then had started no run), and the
+late change's counter also saturates when 0xFFFF is written in an
+increment's cycle. Power and the static drop are judged over the
+workload's steady window, one turn of the four cores, at every level.
 
-The last layouts, of the RTL before these changes, passed full sign-off
-runs at every level (record "Release 1.0: clean rebuild, runs 33 to 36"):
-the partition's run 34 (setup +0.054 ns, hold +0.044 ns, DRC clean), the
-top's run 36 on its views (setup +0.123 ns, hold +0.025 ns, static drop
-0.9375% on the whole workload, DRC clean) and the late change on run 36. Flat
-timing of run 36 missed recovery at `u_core0`'s reset by 0.117 ns, since
-that pin hung on a 10-pin net 2.2 mm from its driver and the top's reset
-repeater served 2-pin nets only; the repeater now serves a long route to
-one load of any net. Runs 30 and 32 were signed off before them in the same
-way, flat timing included. `signoff/pending` is empty. Release 1.0 is not
-made.
+These are now laid out (record "Design repairs, run 37", section "Run 37
+signed off, top run 38 and the late change"). The partition's clean
+rebuild, run 37, repeats run 34 and passed its full sign-off run (SIGNOFF
+PASS: setup +0.054 ns, hold +0.044 ns, 98.06 mW over the steady window,
+static drop 0.024%, DRC clean). The top, run 38, on run 37's views, passed
+its full sign-off run (SIGNOFF PASS, 30 groups: setup +0.068 ns, hold
++0.058 ns, 404.5 mW over the steady window, static drop 0.805% (VSS) and
+0.792% (VDD) against 0.96%, DRC clean in 5,848 s, levels with run 37's
+PASS). The late change on run 38 routes with no new antenna violation and keeps its base
+layers, but its sign-off fails slack: setup -0.222 ns at
+`u_ahb/error_count[15]` from `hwdata[10]` (func and bist, slow), 1 of
+1,058 endpoints; its record group also differs from the older record, and
+its other 30 groups pass (DRC clean, frozen 11 of 11, equivalence 6 of 6).
+`make check-eco-xor` finds no difference on the base layers, and its fault
+case fails as it must. The change's gating sits in front of the counter's
+adder, behind 1.6 ns of the top's hold cells on `hwdata` and 0.68 ns more
+on the detector's leaf net; this is open. Flat timing
+across the hierarchy passes on runs 37 and 38 (the reset repeater now
+serves the long route to `u_core1/rst_n`): 8 of 8 sessions, worst setup
++0.048 ns, hold +0.042 ns; every own layout check and its fault case pass
+(10 of 10). CI of commit `5384a1b` in a clean clone with an empty HOME: 15
+of 15. `signoff/pending` is empty.
+Release 1.0 is not made.
 
 ## Targets and results
 
@@ -128,19 +137,12 @@ a damaged input. On the RTL before commit `67151fc` both levels and the
 late change were signed off from full runs of every group, twice (runs 30
 and 32, then the clean rebuild's runs 34 and 36), DRC clean at both levels.
 
-Open: the layout of the repaired top. The partition's run 37 rebuilds run
-34 and must pass its sign-off again, now with power over the steady window.
-The top, the late change on it (with the new patch), their sign-offs and
-every own check follow, flat timing with the new reset repeater rule among
-them. Over the steady window the top's static drop missed on trial top
-37t (1.108% against 0.96%) and passes there with five taps per bar segment
-(0.819%), which the flow now draws. The late change's new cone (53 spare
-gates) routed clean on 37t but broke the antenna rule on 14 long nets to
-distant spare groups, which the metal-only ECO cannot mend with diodes, so
-its mapping is open (record "Design repairs, run 37"). Then release 1.0: `make signoff`
-rebuilds every level from the committed files, runs `signoff run
---release` on the partition, the top and the late change, and every own
-check (section "Use"). `signoff/pending` is empty.
+Open: the late change's setup (-0.222 ns, above), so its sign-off fails
+and issue items on it stay open; the README's targets table below still
+gives the earlier runs' figures for rows that the new runs do not name.
+Then release 1.0: `make signoff` rebuilds every level from the committed
+files, runs `signoff run --release` on the partition, the top and the late
+change, and every own check (section "Use"). `signoff/pending` is empty.
 
 Known weaknesses: the partition's longest path (a zero-flag copy through
 the variable unit's about 5 ns of logic and the crossbar into a lane)
