@@ -140,18 +140,19 @@ the aradec interface, section 7. With ``test_mode`` at 1,
 ========
 
 The resets are listed in the following table. Each clears its own domain
-only, and what it does is given in the aradec interface, section 7.
+only; what it does, the clocks that observe it and its minimum length are
+given in the aradec interface, section 7.
 
-=============  ========  ==================================================  ===============================
-Reset          Minimum   Release                                             Timing at the pin
-=============  ========  ==================================================  ===============================
-``dec_rst_n``  200 ns    any time, through a two-flop synchronizer on        asynchronous, 8.680 ns bound
-                         ``dec_clk``                                         inside, no hold check
-``hresetn``    200 ns    on a rising edge of ``hclk``, as the bus delivers   9.4 ns input delay on ``hclk``
-                         it                                                  (func, bist), as the bus
-``trst_n``     200 ns    with TMS high                                       asynchronous, 8.680 ns bound
-                                                                             inside, no hold check
-=============  ========  ==================================================  ===============================
+=============  ==================================================  ===============================
+Reset          Release                                             Timing at the pin
+=============  ==================================================  ===============================
+``dec_rst_n``  any time, through a two-flop synchronizer on        asynchronous, 8.680 ns bound
+               ``dec_clk``                                         inside, no hold check
+``hresetn``    on a rising edge of ``hclk``, as the bus delivers   9.4 ns input delay on ``hclk``
+               it                                                  (func, bist), as the bus
+``trst_n``     with TMS high                                       asynchronous, 8.680 ns bound
+                                                                   inside, no hold check
+=============  ==================================================  ===============================
 
 ``hresetn`` ends at ``hclk`` registers alone, and the decode domain takes up
 its level from one of them. With ``test_mode`` at 1, ``dec_rst_n`` and

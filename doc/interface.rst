@@ -355,8 +355,9 @@ asynchronously and released through a two-flop synchronizer on
 ``dec_clk``. ``hresetn`` must be released on a rising edge of ``hclk``, as an
 AHB system delivers it. ``hclk`` runs at 12 to 48 MHz and ``tck`` at up to 20
 MHz, and each reset lasts at least 200 ns and 4 cycles of the slowest clock
-that observes it. ``dec_clk`` and ``hclk`` must run during every reset, and
-``tck`` may stop.
+that observes it: ``dec_clk`` and ``tck`` observe ``dec_rst_n``, ``hclk`` and
+``dec_clk`` observe ``hresetn``, and ``tck`` observes ``trst_n``. ``dec_clk``
+and ``hclk`` must run during every reset, and ``tck`` may stop.
 
 8 Test modes
 ============
