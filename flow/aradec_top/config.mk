@@ -60,7 +60,6 @@ export TOP_CHANNEL     = 40.0
 export TOP_SOUTH_BAND  = 30.0
 export TOP_BAR         = 30.0
 export TOP_BAR_GAP     = 5.0
-export TOP_BAR_TAPS    = 5
 export TOP_SIDE_MARGIN = 10.0
 export TOP_CORE_HALO   = 2.0
 

@@ -30,7 +30,6 @@ set die_y     [expr {[$die yMax] / double($dbu)}]
 # each net has three segments on one edge and two on the other.
 set bar            $::env(TOP_BAR)
 set bar_gap        $::env(TOP_BAR_GAP)
-set taps           $::env(TOP_BAR_TAPS)
 set segments       5
 set segment_length [expr {$die_x / $segments}]
 set bar_nets       [dict create north {VDD VSS VDD VSS VDD} south {VSS VDD VSS VDD VSS}]
@@ -72,22 +71,20 @@ dict for {edge nets} $bar_nets {
     odb::dbSBox_create [dict get $wires $net] $top_metal [micron $west] [micron $south] \
       [micron $east] [micron $north] STRIPE
 
-    # Taps the width of the bar, evenly along the segment. With one tap in
-    # the middle of each segment the top dropped 1.108% over the steady
-    # workload (trial top 37t), mostly along the bars; five give 0.819%.
+    # One tap the width of the bar in the middle of the segment, so that
+    # each supply net has five taps, three on one edge and two on the
+    # other (aradec specification, section 9)
     set bterm [$block findBTerm $net]
     if { $bterm eq "NULL" } {
       set bterm [odb::dbBTerm_create [$block findNet $net] $net]
       $bterm setIoType INOUT
       $bterm setSigType [[$block findNet $net] getSigType]
     }
-    for {set tap 0} {$tap < $taps} {incr tap} {
-      set middle [expr {$west + ($tap + 0.5) * ($east - $west) / $taps}]
-      set pin    [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $top_metal [micron [expr {$middle - $bar / 2.0}]] [micron $south] \
-        [micron [expr {$middle + $bar / 2.0}]] [micron $north]
-      $pin setPlacementStatus FIRM
-    }
+    set middle [expr {($west + $east) / 2.0}]
+    set pin    [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $top_metal [micron [expr {$middle - $bar / 2.0}]] [micron $south] \
+      [micron [expr {$middle + $bar / 2.0}]] [micron $north]
+    $pin setPlacementStatus FIRM
   }
 }
 

@@ -38,8 +38,8 @@ layout-checks:
 	test $$failed -eq 0
 
 # Copies of both final databases with decaps removed, one spare group
-# short of its mux and another with an open input, and the outline or the
-# partition channel widened
+# short of its mux and another with an open input, the outline or the
+# partition channel widened, and at the top a sixth VDD tap
 damage-layout:
 	$(CORE_FINAL_RUN)=$(ROOT)/flow/check/damage_layout.tcl RUN_LOG_NAME_STEM=damage_layout CHECK_DB=$(CORE_LAYOUT_DB)
 	$(TOP_RUN)=$(ROOT)/flow/check/damage_layout.tcl RUN_LOG_NAME_STEM=damage_layout CHECK_DB=$(TOP_LAYOUT_DB)
@@ -105,6 +105,7 @@ check-clock-tree-fault: damage-layout
 	! $(TOP_RUN)=$(ROOT)/flow/check/clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_fault \
 	  CHECK_DB=$(TOP_DAMAGED) CHECK_SDC=$(TOP_LAYOUT_SDC) CHECK_CORNER=slow
 	grep -q "^FAIL  vertical partition channel" $(TOP_LOGS)/check_clock_tree_fault.log
+	grep -q "^FAIL  VDD has 6 TopMetal2 taps in 5 bar segments" $(TOP_LOGS)/check_clock_tree_fault.log
 
 # ============================================================================
 # TopMetal2 spacing

@@ -148,6 +148,56 @@ if { $::env(DESIGN_NAME) eq "aradec_core" } {
       }
     }
   }
+
+  # Supply taps: five on TopMetal2 for each supply net, one in each of its
+  # bar segments along the north and south edges (aradec specification,
+  # section 9). A segment is a TopMetal2 stripe of the net that is wider
+  # than tall and lies on the north or south edge of the die.
+  foreach name {VDD VSS} {
+    set net      [$block findNet $name]
+    set bterm    [$block findBTerm $name]
+    set taps     {}
+    set segments {}
+    if { $bterm ne "NULL" } {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if { [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal2" } {
+            lappend taps $box
+          }
+        }
+      }
+    }
+    if { $net ne "NULL" } {
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if { [$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal2" || [$sbox dx] <= [$sbox dy] } {
+            continue
+          }
+          if { [$sbox yMin] == [$die yMin] || [$sbox yMax] == [$die yMax] } {
+            lappend segments $sbox
+          }
+        }
+      }
+    }
+    set per_segment {}
+    foreach segment $segments {
+      set count 0
+      foreach tap $taps {
+        set x [expr {([$tap xMin] + [$tap xMax]) / 2}]
+        set y [expr {([$tap yMin] + [$tap yMax]) / 2}]
+        if { $x >= [$segment xMin] && $x <= [$segment xMax] && $y >= [$segment yMin] && $y <= [$segment yMax] } {
+          incr count
+        }
+      }
+      lappend per_segment $count
+    }
+    puts [format "  %-28s %10d in %d bar segments (%s)" "$name taps" [llength $taps] [llength $segments] \
+            [join $per_segment ", "]]
+    if { [llength $taps] != 5 || [llength $segments] != 5 || [lsort -unique $per_segment] ne "1" } {
+      fail "$name has [llength $taps] TopMetal2 taps in [llength $segments] bar segments ([join $per_segment ", "]),\
+            not 5, one in each of 5"
+    }
+  }
 }
 
 # ============================================================================

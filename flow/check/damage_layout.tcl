@@ -71,6 +71,16 @@ if { [llength $partitions] } {
       utl::info FLW 963 "Moved [$inst getName] 20 um east"
     }
   }
+
+  # Taps
+  # VDD gets a sixth TopMetal2 tap, beside its first
+  set bterm [$block findBTerm VDD]
+  set first [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set pin   [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [$first getTechLayer] [expr {[$first xMax] + round(5.0 * $dbu)}] [$first yMin] \
+    [expr {[$first xMax] + round(5.0 * $dbu) + [$first dx]}] [$first yMax]
+  $pin setPlacementStatus FIRM
+  utl::info FLW 965 "Added a VDD tap"
 } else {
   foreach box [list [$block getDieArea] [$block getCoreArea]] setter {setDieArea setCoreArea} {
     set wider [odb::Rect]
