@@ -4,11 +4,10 @@
 # ----------------------------------------------------------------------------
 # Applied with patch -p1 to a copy of rtl/ and tb/. The next count is
 # forced to all ones when the value that the increment is added to is all
-# ones. The layout need not copy this form: the ECO holds the frozen
-# adder's increment input low at that value, which gives the same count,
-# and builds only the all-ones detector and that gate from spare cells
-# (flow/eco_metal/patch_cone.py). Sign-off proves the changed netlist
-# equal to the patched RTL.
+# ones. The ECO builds the all-ones detector and one OR of it with each bit
+# of the frozen adder's result from spare cells, ahead of the count's
+# registers (flow/eco_metal/patch_cone.py). Sign-off proves the changed
+# netlist equal to the patched RTL.
 
 --- a/rtl/top/ahb_regs.sv
 +++ b/rtl/top/ahb_regs.sv

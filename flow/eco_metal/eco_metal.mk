@@ -69,9 +69,10 @@ $(METAL_OUT)/1_2_yosys.v: $(METAL_STAMP)/synth | $(METAL_RTL)/top/ahb_regs.sv
 	$(METAL_ORFS) VERILOG_FILES="$(METAL_VERILOG)" do-yosys-canonicalize do-yosys
 
 # The patched module on the spare gates' functions, compared with the
-# frozen layout's netlist. The patch is one frozen net gated at its loads
-# where that gives every compared point its patched function, else a copy
-# of the changed cone.
+# frozen layout's netlist. The patch is one patched net gating either one
+# frozen net at its loads or each changed point's own net, where that gives
+# every compared point its patched function, else a copy of the changed
+# cone.
 $(METAL_OUT)/6_0_patch.tcl: $(METAL_STAMP)/cone | $(METAL_OUT)/1_2_yosys.v
 	mkdir -p $(METAL_OUT)
 	ECO_RTL=$(METAL_RTL) ECO_MODULE=ahb_regs ECO_CELL_LIB=$(METAL_CELL_LIB) ECO_LIBS="$(METAL_LIBS)" \

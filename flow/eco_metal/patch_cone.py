@@ -540,13 +540,12 @@ def build(bit):
 # ============================================================================
 
 # A change is often a condition on one signal of the frozen logic, such as
-# an increment that a full count holds back. Where one frozen net, gated
-# with one net of the patched module (n AND s, n AND NOT s, n OR s, n OR
-# NOT s) at its loads inside the changed points' fan-in, gives every point
-# its patched function, the patch is that net's cone and the gating gates,
-# and the frozen logic stays as it is. Copying the changed points' whole
-# cone is the fallback. Of the gatings that hold, the one with the fewest
-# new gates is taken.
+# a count that a full value holds. Where one net of the patched module, s,
+# gates one frozen net at its loads inside the changed points' fan-in, or
+# gates each changed point's own net at the point (n AND s, n AND NOT s,
+# n OR s, n OR NOT s), and that gives every point its patched function, the
+# patch is s's cone and the gating gates, and the frozen logic stays as it
+# is. Copying the changed points' whole cone is the fallback.
 def cell_outputs(cell_name):
     cell = frozen_cells[cell_name]
     return [pin for pin in cell["connections"] if (cell["type"], pin) in functions]
@@ -654,21 +653,54 @@ def patched_inputs(bit):
 new_signals = sorted((bit for bit in closure([patched_bit for _, _, patched_bit, _ in changed], patched_inputs)
                       if bit not in ("0", "1", "x", "z") and signature_patched(bit) not in (0, MASK)), key=str)
 
-gated = None
+# Frozen cells in series after each cell of the cone, up to a changed
+# point: the most on any path
+def cells_after(cell_name, memo={}):
+    if cell_name not in memo:
+        memo[cell_name] = 0
+        deepest = 0
+        for bit in output_bits(cell_name):
+            for load, pin in frozen.loads.get(bit, []):
+                if (load, pin) in changed_pins:
+                    deepest = max(deepest, 1)
+                elif load in cone:
+                    deepest = max(deepest, 1 + cells_after(load))
+        memo[cell_name] = deepest
+    return memo[cell_name]
+
+
+def signal_cost(signal):
+    saved_gates, saved_built = len(gates), dict(built)
+    build(signal)
+    cost = len(gates) - saved_gates
+    del gates[saved_gates:]
+    built.clear()
+    built.update(saved_built)
+    return cost
+
+
+# A trial is (frozen cells after the gating, new gates, form, its data).
+# The patched net is new logic with new wires, so the trial that leaves the
+# fewest frozen cells after it is taken, and of those the one with the
+# fewest gates: a gate at the adder's increment put the all-ones detector in
+# front of the whole carry chain, and run 38's late change missed setup by
+# 0.222 ns at the counter's top bit, which had 1.349 ns to spare without it.
+choices = []
 if not any(inverted for _, _, _, inverted in changed):
+    # One frozen net gated at its loads in the changed points' fan-in
     inputs = set()
     for cell_name in cone:
         cell = frozen_cells[cell_name]
         for pin in cell["connections"]:
             if (cell["type"], pin) not in functions:
                 inputs.add(cell["connections"][pin][0])
-    trials = []
     for net_bit in sorted(inputs - {"0", "1", "x", "z"}, key=str):
         if net_bit not in frozen_bit_names:
             continue
         loads = [(cell_name, pin) for cell_name, pin in frozen.loads.get(net_bit, [])
                  if cell_name in cone or (cell_name, pin) in changed_pins]
         net_value = signature_frozen(net_bit)
+        depth = max(0 if load in changed_pins else cells_after(load[0]) for load in loads)
         for signal in new_signals:
             signal_value = signature_patched(signal)
             for kind, gating in GATINGS.items():
@@ -676,31 +708,41 @@ if not any(inverted for _, _, _, inverted in changed):
                 if value == net_value:
                     continue
                 if points_hold({load: value for load in loads}):
-                    trials.append((net_bit, signal, kind, loads))
-    for net_bit, signal, kind, loads in trials:
-        saved_gates, saved_built = len(gates), dict(built)
-        source = build(signal)
-        cost = len(gates) - saved_gates + (2 if kind == "or_not" else 1)
-        del gates[saved_gates:]
-        built.clear()
-        built.update(saved_built)
-        if gated is None or cost < gated[0]:
-            gated = (cost, net_bit, signal, kind, loads)
+                    cost = signal_cost(signal) + (2 if kind == "or_not" else 1)
+                    choices.append((depth, cost, "net", (net_bit, signal, kind, loads)))
+
+    # Every changed point's own net gated at the point, with one patched net
+    for signal in new_signals:
+        signal_value = signature_patched(signal)
+        for kind, gating in GATINGS.items():
+            overrides = {(frozen_name, pin): gating(signature_frozen(frozen_cells[frozen_name]["connections"][pin][0]),
+                                                    signal_value)
+                         for frozen_name, pin, _, _ in changed}
+            if points_hold(overrides):
+                choices.append((0, signal_cost(signal) + 2 * len(changed), "points", (signal, kind)))
 
 reconnections = []
-if gated is not None:
-    _, net_bit, signal, kind, loads = gated
+
+
+def gate(master, inputs):
+    gates.append((master, inputs, "X" if master == "sg13g2_mux2_1" else "Y", None))
+    return ("gate", len(gates) - 1)
+
+
+if choices:
+    depth, _, form, data = min(choices, key=lambda choice: choice[:2])
+else:
+    form = None
+
+if form == "net":
+    net_bit, signal, kind, loads = data
     net_name = min(frozen_bit_names[net_bit], key=lambda name: (name.count("$"), len(name), name))
     net_source = ("net", net_name)
     signal_source = build(signal)
-    # The patched net is new logic, most often later than the frozen one,
-    # so it passes one gate: the select of a mux whose other input is held
-    # low or is the patched net itself, or a NAND whose other input is the
-    # frozen net's inverse. On trial top 37t the mux's select took 0.23 ns
-    # where a NAND and an inverter took 0.34 ns.
-    def gate(master, inputs):
-        gates.append((master, inputs, "X" if master == "sg13g2_mux2_1" else "Y", None))
-        return ("gate", len(gates) - 1)
+    # The patched net passes one gate: the select of a mux whose other
+    # input is held low or is the patched net itself, or a NAND whose other
+    # input is the frozen net's inverse. On trial top 37t the mux's select
+    # took 0.23 ns where a NAND and an inverter took 0.34 ns.
     if kind == "and":
         gate("sg13g2_mux2_1", {"A0": ("low", None), "A1": net_source, "S": signal_source})
     elif kind == "and_not":
@@ -712,7 +754,60 @@ if gated is not None:
     for cell_name, pin in loads:
         reconnections.append((cell_name, pin, ("gate", len(gates) - 1)))
     print(f"patch_cone.py: {net_name} gated ({kind}) with {public_name(signal) or 'an unnamed patched net'} "
-          f"at {len(loads)} loads: " + ", ".join(f"{cell_name}/{pin}" for cell_name, pin in loads))
+          f"at {len(loads)} loads, {depth} frozen cells after it: "
+          + ", ".join(f"{cell_name}/{pin}" for cell_name, pin in loads))
+elif form == "points":
+    signal, kind = data
+    signal_source = build(signal)
+    # Each point takes its frozen net D joined with p, the patched net or
+    # its inverse: D OR p as NOT(NOR(D, p)), NAND(NOT D, NOT p) or a mux
+    # selecting p on p; D AND p as NOT(NAND(D, p)), NOR(NOT D, NOT p) or a
+    # mux selecting D on p. Each point takes the form that keeps the use of
+    # every spare master lowest against a group's make-up (two NAND2, two
+    # NOR2, two inverters, one mux), so that the patch spans the fewest
+    # groups.
+    join = "or" if kind in ("or", "or_not") else "and"
+    polarity = {kind in ("or", "and"): signal_source}
+    group = {"sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2_inv_1": 2, "sg13g2_mux2_1": 1}
+
+    def usage(extra):
+        counts = {master: 0 for master in group}
+        for master, *_ in gates:
+            counts[master] = counts.get(master, 0) + 1
+        for master in extra:
+            counts[master] += 1
+        return max(counts[master] / group[master] for master in group)
+
+    def sign(positive):
+        if positive not in polarity:
+            polarity[positive] = gate("sg13g2_inv_1", {"A": polarity[not positive]})
+        return polarity[positive]
+
+    first, second = ("sg13g2_nor2_1", "sg13g2_nand2_1") if join == "or" else ("sg13g2_nand2_1", "sg13g2_nor2_1")
+    forms = {
+        "direct": ([first, "sg13g2_inv_1"], True),
+        "inverted": (["sg13g2_inv_1", second], False),
+        "mux": (["sg13g2_mux2_1"], True),
+    }
+    for frozen_name, pin, _, _ in changed:
+        net_name = min(frozen_bit_names[frozen_cells[frozen_name]["connections"][pin][0]],
+                       key=lambda name: (name.count("$"), len(name), name))
+        net_source = ("net", net_name)
+        options = []
+        for name, (masters, positive) in forms.items():
+            extra = masters + ([] if positive in polarity else ["sg13g2_inv_1"])
+            options.append((usage(extra), len(extra), name))
+        _, _, name = min(options)
+        if name == "direct":
+            source = gate("sg13g2_inv_1", {"A": gate(first, {"A": net_source, "B": sign(True)})})
+        elif name == "inverted":
+            source = gate(second, {"A": gate("sg13g2_inv_1", {"A": net_source}), "B": sign(False)})
+        elif join == "or":
+            source = gate("sg13g2_mux2_1", {"A0": net_source, "A1": sign(True), "S": sign(True)})
+        else:
+            source = gate("sg13g2_mux2_1", {"A0": ("low", None), "A1": net_source, "S": sign(True)})
+        reconnections.append((frozen_name, pin, source))
+    print(f"patch_cone.py: {len(changed)} points gated ({kind}) with {public_name(signal) or 'an unnamed patched net'}")
 else:
     for frozen_name, pin, patched_bit, inverted in changed:
         source = build(patched_bit)
