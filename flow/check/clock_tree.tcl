@@ -170,7 +170,7 @@ if { $::env(DESIGN_NAME) eq "aradec_core" } {
     if { $net ne "NULL" } {
       foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
-          if { [$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal2" || [$sbox dx] <= [$sbox dy] } {
+          if { [$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal2" || [$sbox getDX] <= [$sbox getDY] } {
             continue
           }
           if { [$sbox yMin] == [$die yMin] || [$sbox yMax] == [$die yMax] } {

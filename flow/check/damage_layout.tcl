@@ -78,7 +78,7 @@ if { [llength $partitions] } {
   set first [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set pin   [odb::dbBPin_create $bterm]
   odb::dbBox_create $pin [$first getTechLayer] [expr {[$first xMax] + round(5.0 * $dbu)}] [$first yMin] \
-    [expr {[$first xMax] + round(5.0 * $dbu) + [$first dx]}] [$first yMax]
+    [expr {[$first xMax] + round(5.0 * $dbu) + [$first getDX]}] [$first yMax]
   $pin setPlacementStatus FIRM
   utl::info FLW 965 "Added a VDD tap"
 } else {
