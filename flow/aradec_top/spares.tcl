@@ -100,7 +100,10 @@ foreach strip $strips {
 set regular $index
 
 # Groups at the frame-error counter
-# Five more groups line the band either side of the counter's registers.
+# Ten more groups line the band either side of the counter's registers,
+# 50 um apart. The late change joins an all-ones detector to each of the
+# counter's 16 bits at its register, about 50 gates, which these groups
+# hold within 250 um of the registers.
 set sum_x 0.0
 set found 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -114,7 +117,7 @@ if { !$found } {
   utl::error FLW 930 "No frame-error counter registers found under u_ahb"
 }
 set counter_x [expr {$sum_x / $found}]
-foreach offset {-120.0 -60.0 0.0 60.0 120.0} {
+foreach offset {-225.0 -175.0 -125.0 -75.0 -25.0 25.0 75.0 125.0 175.0 225.0} {
   spare_group $index [expr {$counter_x + $offset}] [expr {($band_south + $band_north) / 2.0}]
   incr index
 }
