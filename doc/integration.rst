@@ -12,8 +12,8 @@ channels between them, the soft-symbol loader, frame dispatch, the output
 merger, the AHB-Lite slave, the memory BIST controller and the TAP. Soft
 symbols enter on the west edge and decided bits leave on the east edge. The
 fabric bus, the test pins, the clocks and the resets enter on the south edge,
-and the supply comes in through 50 TopMetal2 taps on the north and south
-edges. What the ports and registers do is given in the aradec interface
+and the supply comes in through ten TopMetal2 taps, five for each supply
+net, on the north and south edges. What the ports and registers do is given in the aradec interface
 document, and the design in the aradec specification.
 
 Both levels are signed off: the partition by run 30 and the top by run 32
@@ -166,10 +166,10 @@ its level from one of them. With ``test_mode`` at 1, ``dec_rst_n`` and
 
 Each edge carries five bar segments of TopMetal2, 30 um deep, with VDD and
 VSS alternating along it. Each segment is 910.18 um of the edge less a 5 um
-gap and carries five taps, each a 30 x 30 um pin centred at 0.1, 0.3, 0.5,
-0.7 and 0.9 of the segment's length. Each TopMetal2 line over the
-partitions meets a bar of its own net at one end. The segments are given in
-the following table.
+gap and carries one tap, a 30 x 30 um pin centred on the segment, so each
+supply net has five taps, three on one edge and two on the other. Each
+TopMetal2 line over the partitions meets a bar of its own net at one end.
+The segments are given in the following table.
 
 =====  ==========================================  ==========================================
 Net    North edge, segments (x in um)              South edge, segments (x in um)
@@ -178,35 +178,32 @@ VDD    2.5-907.7, 1822.9-2728.0, 3643.2-4548.4     912.7-1817.9, 2733.0-3638.2
 VSS    912.7-1817.9, 2733.0-3638.2                 2.5-907.7, 1822.9-2728.0, 3643.2-4548.4
 =====  ==========================================  ==========================================
 
-The chip must feed all 50 taps, since every drop figure below assumes them
-fed. With one tap in the middle of each segment, a trial top (run 37t)
-dropped 1.108% on VSS over the workload's steady window, against 0.819%
-with five, because most of the drop then lay along the bars.
+The chip must feed all ten taps, since every drop figure below assumes them
+fed.
 
 6.2 Power and static drop
 -------------------------
 
 The power over the workload's steady window (one turn of the four
 partitions decoding noise frames at the iteration limit) at the typical
-corner is given in the following table. The figures are of trial top 37t,
-the repaired top on the partition's base database of run 37 with the five
-taps per segment applied to its database, and are estimates until the
-final layout's sign-off.
+corner is given in the following table. The figures are of trial top 39t,
+the top with five taps per supply net on the partition's base database of
+run 39, and are estimates until the final layout's sign-off.
 
 ==========================  ==========  =========
 Part                        Power       Run
 ==========================  ==========  =========
-one partition               97.7 mW     37 (base)
-four partitions             390.8 mW    37 (base)
-top's own logic             12.2 mW     37t
-block                       402.9 mW    37t
+one partition               97.7 mW     39 (base)
+four partitions             390.8 mW    39 (base)
+top's own logic             12.2 mW     39t
+block                       402.9 mW    39t
 ==========================  ==========  =========
 
 The static drop limit of 2% per rail at 1.25 times this power is shared
-between the two levels as 0.64% in the partition (from its TopMetal1 pins)
-and 0.96% at the top (from the taps to the partition pins). The partition
-drops 0.025% on VSS and 0.021% on VDD, and the top 0.819% on VSS (9.82 mV)
-and 0.758% on VDD (9.09 mV), worst at clock delay buffers in the centre
+between the two levels as 0.32% in the partition (from its TopMetal1 pins)
+and 1.28% at the top (from the taps to the partition pins). The partition
+drops 0.025% on VSS and 0.021% on VDD, and the top 1.108% on VSS (13.3 mV)
+and 0.999% on VDD (12.0 mV), worst at clock delay buffers in the centre
 channel.
 
 The whole 2% is shared between the block's two levels, from the taps to the
@@ -327,11 +324,11 @@ frozen RTL and scripts still rebuild the top before the change.
   expectation in a copy of the RTL; the patched bench reads 0xFFFE, 0xFFFF
   and 0xFFFF again after two more failed frames, and the base bench keeps
   its wrap test.
-* ``make eco-metal`` synthesizes the patched RTL, finds the change as a
-  gate on one frozen net (here the adder's increment, held low by a mux
-  behind an all-ones detector: 23 spare gates and two reconnected adder
-  pins), maps it onto free spare cells beside the counter
-  (``u_ahb/error_count``), routes the 65 touched nets and streams the GDS. Only metal and via layers change,
+* ``make eco-metal`` synthesizes the patched RTL, finds the change as an
+  all-ones detector ORed into each of the 16 count bits at its register
+  (48 spare gates on trial top 39t), maps it onto free spare cells beside
+  the counter (``u_ahb/error_count``), routes the touched nets (130 on
+  39t) and streams the GDS. Only metal and via layers change,
   and the metal fill is cleared and laid again around the new wires alone;
   the Activ fill of the margins is copied from the GDS before the change.
 * ``make check-eco-xor`` compares every front-end layer of the kit's layer

@@ -489,9 +489,10 @@ The core's grid is Metal1 rails, horizontal Metal5 straps and vertical
 TopMetal1 straps, which are the core's supply pins. The top places the four
 cores 2 x 2 with channels of at most 40 um, the south row in N and the north
 row in FS, so every core's port edge faces the centre channel. TopMetal2
-carries power at the top, fed by 25 taps per supply net along the north and
-south edges. The static drop limit of 2% at 1.25 times the workload's power is
-shared as 0.64% in the core and 0.96% at the top. The outline follows from the
+carries power at the top, fed by five taps per supply net along the north and
+south edges, one in the middle of each bar segment. The static drop limit of
+2% at 1.25 times the workload's power is shared as 0.32% in the core and
+1.28% at the top. The outline follows from the
 first synthesis and is recorded in the run records.
 
 10 Budgets
