@@ -186,24 +186,24 @@ fed.
 
 The power over the workload's steady window (one turn of the four
 partitions decoding noise frames at the iteration limit) at the typical
-corner is given in the following table. The figures are of trial top 39t,
-the top with five taps per supply net on the partition's base database of
-run 39, and are estimates until the final layout's sign-off.
+corner is given in the following table. The figures are of top run 40,
+with five taps per supply net, on partition run 39, from their sign-off
+runs' power and drop groups; the top's full sign-off run is still to come.
 
 ==========================  ==========  =========
 Part                        Power       Run
 ==========================  ==========  =========
-one partition               97.7 mW     39 (base)
-four partitions             390.8 mW    39 (base)
-top's own logic             12.2 mW     39t
-block                       402.9 mW    39t
+one partition               98.06 mW    39
+four partitions             392.2 mW    40
+top's own logic             12.1 mW     40
+block                       404.4 mW    40
 ==========================  ==========  =========
 
 The static drop limit of 2% per rail at 1.25 times this power is shared
 between the two levels as 0.32% in the partition (from its TopMetal1 pins)
 and 1.28% at the top (from the taps to the partition pins). The partition
-drops 0.025% on VSS and 0.021% on VDD, and the top 1.108% on VSS (13.3 mV)
-and 0.999% on VDD (12.0 mV), worst at clock delay buffers in the centre
+drops 0.024% on VSS and 0.021% on VDD, and the top 1.080% on VSS (13.0 mV)
+and 0.990% on VDD (11.9 mV), worst at clock delay buffers in the centre
 channel.
 
 The whole 2% is shared between the block's two levels, from the taps to the
@@ -326,9 +326,9 @@ frozen RTL and scripts still rebuild the top before the change.
   its wrap test.
 * ``make eco-metal`` synthesizes the patched RTL, finds the change as an
   all-ones detector ORed into each of the 16 count bits at its register
-  (48 spare gates on trial top 39t), maps it onto free spare cells beside
+  (48 spare gates on run 40), maps it onto free spare cells beside
   the counter (``u_ahb/error_count``), routes the touched nets (130 on
-  39t) and streams the GDS. Only metal and via layers change,
+  run 40) and streams the GDS. Only metal and via layers change,
   and the metal fill is cleared and laid again around the new wires alone;
   the Activ fill of the margins is copied from the GDS before the change.
 * ``make check-eco-xor`` compares every front-end layer of the kit's layer
@@ -345,11 +345,9 @@ The hand-off's top is the changed one (section 8).
 10 Open items
 =============
 
-The block is not signed off at its present RTL. The top's reset crossings,
-``hresetn``'s budget, the TAP's handling of BIST RUN during the decode reset
-and the late change's saturation on a write changed after the last layouts
-(partition run 34, top run 36, both signed off from full runs of every
-group), and the new top has not been laid out. The figures of sections 3,
-4, 6 and 9 are those of the earlier layouts (runs 30 and 32). Power and the
-static drop are now judged over the workload's steady window, and the top's
-share of the drop must be judged again there.
+The block is not signed off at its present RTL. Partition run 39 is signed
+off from a full run of every group. Top run 40 and its late change have
+passed the timing, crossing, power, drop, equivalence and frozen groups,
+but their full sign-off runs, with DRC and LVS, are still to come. The
+figures of sections 3, 4 and 8 are those of the earlier layouts (runs 30
+and 32).

@@ -64,6 +64,11 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 37    aradec_core, 5384a1b       sign-off     36,865 synth     +0.054    0.00       +0.044    0          0      2245.4 x 1496.9
 38    aradec_top, 5384a1b        sign-off     \-               +0.068    0.00       +0.058    0          0      4550.9 x 3133.6
 38L   aradec_top, 5384a1b        late change  \-               -0.222    -0.22      +0.058    0          0      4550.9 x 3133.6
+39    aradec_core, 8172ff8       sign-off     36,865 synth     +0.054    0.00       +0.044    0          0      2245.4 x 1496.9
+39t   aradec_top, 4a8af07        power, IR    \-               \-        \-         \-        0          \-     4550.9 x 3133.6
+39u   aradec_top, 7a266ef        late change  \-               +0.150    0.00       +0.056    0          \-     4550.9 x 3133.6
+40    aradec_top, 7a266ef        slack only   \-               +0.189    0.00       +0.070    0          \-     4550.9 x 3133.6
+40L   aradec_top, 7a266ef        late change  \-               +0.189    0.00       +0.070    0          \-     4550.9 x 3133.6
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -249,3 +254,13 @@ d874056 (record "Design repairs, run 37"). Run 38 is the top from
 synthesis on run 37's views in the same clone, with its ECO; 38L is the
 late change on run 38, whose sign-off fails setup at one endpoint.
 
+Runs 39 and 40 belong to record "Five taps per net and the late change,
+runs 39". Run 39 is the partition's clean rebuild in a clean clone (stage
+inputs of run 37, 8 threads), judged by a full sign-off run (SIGNOFF PASS).
+Run 39t is a trial top on views of run 39's base database (6 threads, ECO
+4), judged by the power and drop groups; 39u is the same trial after the
+spare change, with its late change judged by the slack, equivalence and
+frozen groups. Run 40 is the top on run 39's final views (8 threads, ECO
+4) and 40L its late change, each judged by some sign-off groups only
+(slack, crossings, clocks, power and drop; slack, equivalence, frozen,
+routing and antenna).

@@ -8,7 +8,7 @@ sixteen lanes of layered normalized min-sum over five two-port SRAMs. The top
 output merger, an AHB-Lite register slave, the memory BIST controller and a
 JTAG TAP.
 
-![Routed partition, run 34 (`make images`)](runs/aradec_core_routed.png)
+![Routed partition, run 39 (`make images`)](runs/aradec_core_routed.png)
 
 Commit `67151fc` changed the top after its earlier layouts (section "RTL
 freeze"): the CTRL shadow takes the fabric reset on `dec_clk` from a
@@ -20,29 +20,47 @@ late change's counter also saturates when 0xFFFF is written in an
 increment's cycle. Power and the static drop are judged over the
 workload's steady window, one turn of the four cores, at every level.
 
-These are now laid out (record "Design repairs, run 37", section "Run 37
-signed off, top run 38 and the late change"). The partition's clean
-rebuild, run 37, repeats run 34 and passed its full sign-off run (SIGNOFF
-PASS: setup +0.054 ns, hold +0.044 ns, 98.06 mW over the steady window,
-static drop 0.024%, DRC clean). The top, run 38, on run 37's views, passed
-its full sign-off run (SIGNOFF PASS, 30 groups: setup +0.068 ns, hold
-+0.058 ns, 404.5 mW over the steady window, static drop 0.805% (VSS) and
-0.792% (VDD) against 0.96%, DRC clean in 5,848 s, levels with run 37's
-PASS). The late change on run 38 routes with no new antenna violation and keeps its base
-layers, but its sign-off fails slack: setup -0.222 ns at
-`u_ahb/error_count[15]` from `hwdata[10]` (func and bist, slow), 1 of
-1,058 endpoints; its record group also differs from the older record, and
-its other 30 groups pass (DRC clean, frozen 11 of 11, equivalence 6 of 6).
-`make check-eco-xor` finds no difference on the base layers, and its fault
-case fails as it must. The change's gating sits in front of the counter's
-adder, behind 1.6 ns of the top's hold cells on `hwdata` and 0.68 ns more
-on the detector's leaf net; this is open. Flat timing
-across the hierarchy passes on runs 37 and 38 (the reset repeater now
-serves the long route to `u_core1/rst_n`): 8 of 8 sessions, worst setup
-+0.048 ns, hold +0.042 ns; every own layout check and its fault case pass
-(10 of 10). CI of commit `5384a1b` in a clean clone with an empty HOME: 15
-of 15. `signoff/pending` is empty.
-Release 1.0 is not made.
+The top's supply is now fed by five TopMetal2 taps per supply net, one in
+the middle of each bar segment, and the static drop limit is shared as
+0.32% in the partition and 1.28% at the top. The late change now ORs an
+all-ones detector into each count bit at its register, from ten spare
+groups at the counter (record "Five taps per net and the late change, runs
+39").
+
+Runs from a clean clone (partition at commit `8172ff8`, whose partition
+inputs are those of the present commit; top and late change at `7a266ef`,
+whose flow inputs are those of the present commit; 8 threads, ECO 4):
+
+- Partition, run 39: the clean rebuild from committed files repeats run 37.
+  Its full sign-off run says SIGNOFF PASS (29 groups): setup +0.054 ns,
+  hold +0.044 ns, 98.06 mW over the steady window, static drop 0.024%
+  (VSS) and 0.021% (VDD) against 0.32%, DRC clean (2,703 s), LVS 11 of 11.
+- Trial top 39t (five taps per net, on run 39's base views): drop 1.108%
+  (VSS) and 0.999% (VDD) over the steady window against 1.28%, with the
+  partitions' power added by hand (402.9 mW); the outline check counts
+  five taps per net and fails on 6 and on 25.
+- Trial top 39u (ten spare groups at the counter): the late change's
+  touched paths read setup +1.817 ns and hold +0.305 ns (run 38's mapping:
+  -0.222 ns). Sign-off's slack, equivalence and frozen groups pass, and
+  the base layers show no difference.
+- Top run 40 on run 39's final views, with its late change 40L:
+  the sign-off groups run so far pass. Top: slack 84 of 84 (setup
+  +0.189 ns, hold +0.070 ns), crossings 20 of 20, clocks; power 404.4 mW
+  over the steady window and static drop 1.080% (VSS) and 0.990% (VDD)
+  against 1.28%, with the partitions' power from run 39's own run; the
+  outline check counts five taps per net. Late change 40L: 48 spare gates
+  in the ten groups at the counter and the nearest regular one, touched
+  paths setup +1.083 ns and hold +0.308 ns; sign-off's slack (84 of 84),
+  equivalence (6 of 6), frozen (11 of 11), routing and antenna groups
+  pass, and `make check-eco-xor` finds no difference on the base layers
+  (its fault case fails as it must).
+- Not run on runs 39 and 40: the top's and the late change's full
+  sign-off runs (DRC, LVS, levels, bench and the rest), flat timing,
+  the hand-off views, the netlist simulations (scan, reset, BIST) and the
+  own layout checks other than the outline check.
+
+The block is not signed off at the present commit, and release 1.0 is not
+made. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -76,7 +94,7 @@ lists every run.
 | Partition slew / capacitance | within limits | pass; worst capacitance 53.1 fF of 64 fF at an SRAM data pin (slow corner) (run 28: 305.9 fF at `u_app/_182_/Y`, now behind a buffer) | sign-off `electrical`, run 30 |
 | Partition clocks | pass | pass (clock-pin slew, port skew) | sign-off `clocks`, run 30 |
 | Partition power, static drop | reported; drop within limit | 74.6 mW on the workload; static drop 0.022% (VSS) and 0.020% (VDD) against 0.64% | sign-off `power`, `ir`, run 30 |
-| Partition power, static drop, steady window | reported; drop within limit | 97.7 mW; static drop 0.025% (VSS) and 0.021% (VDD) against 0.64% | sign-off `power`, `ir` on run 37's base database (the ECO rounds still to come) |
+| Partition power, static drop, steady window | reported; drop within limit | 98.06 mW; static drop 0.024% (VSS) and 0.021% (VDD) against 0.32% | sign-off `power`, `ir`, run 39 (full run, SIGNOFF PASS) |
 | Partition outline and utilization | 1.5:1 at 50% | 1.500:1, limits met at slow and fast | `make check-clock-tree-core`, run 30 |
 | Partition routing and antennas | clean | clean | sign-off `routing`, `antenna`, run 30 |
 | Partition parasitics | every loaded net | every loaded net annotated at every corner (runs 23 to 28: `spare_98_low` partial; the spare flop of group 98 has a tie of its own since run 29) | sign-off `parasitics`, run 30 |
@@ -85,7 +103,7 @@ lists every run.
 | Top setup / hold WNS | >= 0 | setup +0.105 ns (slow, `sym_data[2]` into the loader), hold +0.088 ns (capture, fast); every mode and corner passes | sign-off `slack`, run 32 |
 | Top clocks | pass | pass: port skew 0.249 ns (decode clock, limit 0.5), clock-pin slew 66 ps | sign-off `clocks`, run 32 |
 | Top slew, capacitance, static drop | within limits | pass; static drop VSS 0.938% and VDD 0.821% against 0.96%, with the partitions' power from run 30 (310.1 mW on the workload) | sign-off `electrical`, `power`, `ir`, run 32 |
-| Top static drop, steady window | <= 0.96% | estimate 0.819% (VSS) and 0.758% (VDD) with five taps per bar segment; 1.108% and 0.988% with one, a miss (402.9 mW) | sign-off `power`, `ir` on trial top 37t, with the partitions' power of run 37's base |
+| Top static drop, steady window | <= 1.28% | 1.080% (VSS) and 0.990% (VDD) with five taps per supply net (404.4 mW) | sign-off `power`, `ir` on top run 40, with the partitions' power of run 39's full sign-off run |
 | Top structure, crossings, macros, routing, antennas | pass | pass | sign-off, run 32 |
 | Top DRC / LVS | clean | DRC clean: the kit's main, extra and density rules (862 rules and density, no marker, 4,984 s), with each partition judged by its own run 30 (run 31: Activ 34.926% against 35%, AFil.g; run 29: AFil.g and one Metal4 space of 0.175 um, M4.b). LVS: clean at the top, and the merged partition by its own run's PASS (10 of 10 items) | sign-off `drc`, `lvs`, run 32 |
 | Top levels | the partition's own PASS | pass: the partition's run 30 says PASS on the GDS that the top merges | sign-off `levels`, run 32 |
@@ -137,12 +155,14 @@ a damaged input. On the RTL before commit `67151fc` both levels and the
 late change were signed off from full runs of every group, twice (runs 30
 and 32, then the clean rebuild's runs 34 and 36), DRC clean at both levels.
 
-Open: the late change's setup (-0.222 ns, above), so its sign-off fails
-and issue items on it stay open; the README's targets table below still
-gives the earlier runs' figures for rows that the new runs do not name.
-Then release 1.0: `make signoff` rebuilds every level from the committed
-files, runs `signoff run --release` on the partition, the top and the late
-change, and every own check (section "Use"). `signoff/pending` is empty.
+Open: the full sign-off runs of top run 40 and its late change 40L, with
+the top's drop judged on the final layout; flat timing, the hand-off views
+and the netlist simulations on runs 39 and 40; then release 1.0: `make
+signoff` rebuilds every level from the committed files, runs `signoff run
+--release` on the partition, the top and the late change, and every own
+check (section "Use"). The targets table below still gives the earlier
+runs' figures for rows that the new runs do not name. `signoff/pending` is
+empty.
 
 Known weaknesses: the partition's longest path (a zero-flag copy through
 the variable unit's about 5 ns of logic and the crossbar into a lane)
@@ -180,8 +200,8 @@ reads the views alone, does not judge hold on the partitions' outputs, and
 flat timing does; the partitions' reset, too, is read whole by flat
 timing alone, whose derates on the partition's own clock latency the views
 leave out (0.245 ns on that path in run 29). The top's
-static drop passed by a small margin over the whole workload (section
-"Targets and results") and has not been judged over the steady window. The
+static drop over the steady window with five taps per net has been judged
+by the power and drop groups alone on run 40, not yet by a full run. The
 partition's TopMetal2 fill lies under the top's supply lines, which the
 kit's deck accepts and a stricter deck may not. A frame-error event is
 lost when the decode reset asserts at the edge that takes the failed frame's
