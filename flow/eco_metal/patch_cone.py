@@ -816,6 +816,60 @@ else:
         reconnections.append((frozen_name, pin, source))
 
 # ============================================================================
+# Fan-out of the new gates
+# ============================================================================
+
+# No new gate drives more input pins than the Liberty's default fan-out
+# limit. A gate over it is copied, each copy with the same inputs, and its
+# loads are dealt out among the copies, a load's pins staying together. A
+# copy adds a load to each of its inputs, so the pass repeats until no gate
+# is over. (The points form ORs one detector into each of 16 count bits: on
+# run 40L its inverter drove 23 pins against a limit of 8.)
+match = re.search(r"default_max_fanout\s*:\s*([0-9.]+)", open(args.liberty).read())
+if not match:
+    fail(f"no default_max_fanout in {args.liberty}")
+MAX_FANOUT = int(float(match.group(1)))
+
+
+def gate_loads():
+    loads = {}
+    for index, (_, inputs, _, _) in enumerate(gates):
+        for pin, (kind, reference) in sorted(inputs.items()):
+            if kind == "gate":
+                loads.setdefault(reference, {}).setdefault(("gate", index), []).append(pin)
+    for index, (_, pin, (kind, reference)) in enumerate(reconnections):
+        if kind == "gate":
+            loads.setdefault(reference, {}).setdefault(("point", index), []).append(pin)
+    return loads
+
+
+copies = 0
+while True:
+    over = [(reference, consumers) for reference, consumers in sorted(gate_loads().items())
+            if sum(len(pins) for pins in consumers.values()) > MAX_FANOUT]
+    if not over:
+        break
+    reference, consumers = over[0]
+    chunks = [[]]
+    for consumer, pins in consumers.items():
+        if sum(len(pins) for _, pins in chunks[-1]) + len(pins) > MAX_FANOUT:
+            chunks.append([])
+        chunks[-1].append((consumer, pins))
+    master, inputs, output, _ = gates[reference]
+    for chunk in chunks[1:]:
+        gates.append((master, dict(inputs), output, None))
+        copies += 1
+        source = ("gate", len(gates) - 1)
+        for (kind, index), pins in chunk:
+            if kind == "gate":
+                for pin in pins:
+                    gates[index][1][pin] = source
+            else:
+                frozen_name, pin, _ = reconnections[index]
+                reconnections[index] = (frozen_name, pin, source)
+print(f"patch_cone.py: {copies} gates copied to hold each new gate to a fan-out of {MAX_FANOUT}")
+
+# ============================================================================
 # Check of the patch
 # ============================================================================
 
