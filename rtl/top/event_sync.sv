@@ -20,10 +20,12 @@ module event_sync (
   logic [1:0] settle;
   logic       counting;
 
-  // Decode clock side
+  // Decode clock side. hresetn_raw is a scan register's output, which
+  // shifts data in test mode, so test mode holds the synchronizer's own
+  // reset inactive, as it holds every other reset
   rst_sync u_toggle_reset_sync (
     .clk         (dec_clk),
-    .async_rst_n (hresetn_raw),
+    .async_rst_n (hresetn_raw | test_mode),
     .test_mode   (test_mode),
     .sync_rst_n  (toggle_rst_n)
   );
