@@ -458,7 +458,10 @@ follow TMS, so TMS is held high during scan. Each core has 4 chains and the top 
 ``scan_in[19:0]`` and ``scan_out[19:0]``, of equal length to within one
 register and stitched by location. Every chain ends on a register with a
 live reset, so the scan outputs are known after a functional reset, and no
-chain ends on the first stage of a synchronizer. The top's chains run from
+chain ends on the first stage of a synchronizer. Test mode holds every
+asynchronous reset inactive, the frame-error toggle's reset synchronizer
+included, whose reset is the sampled ``hresetn`` level, itself a scan
+register. The top's chains run from
 the decode clock's registers to the fabric clock's and then the test
 clock's. In shift mode the tree reaches the decode clock's registers last,
 because it matches the cores' insertion delay there, so this order needs no

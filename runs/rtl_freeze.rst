@@ -89,4 +89,11 @@ bist_run_sync    The decode side gives a ready       Bench case: RUN written 0 t
 .sv,             settled, and the TAP, behind a      TAP but never started a run, since the
 aradec_top.sv    two-flop synchronizer on ``tck``,   edge detector takes the level at its
                  holds RUN at 0 while it is low      release as its reference
+event_sync.sv    Test mode holds the frame-error     ``make scan-sim-top`` on top run 40's       Top run 41 and its late change
+                 toggle's reset synchronizer out of  netlist: top chain 0 did not shift. The     41L; ``make scan-sim-top``
+                 reset, as it holds every other      synchronizer's reset is the sampled
+                 reset                               ``hresetn`` level, a scan register, which
+                                                     shifts data in test mode and so cleared
+                                                     the synchronizer's two registers of the
+                                                     chain at random
 ===============  ==================================  ==========================================  ===============================
