@@ -235,7 +235,7 @@ reason = "each status bit is a register level with its own two-flop synchronizer
 # Scan outputs in the functional and BIST modes
 [[crossing]]
 scheme = "other"
-from   = ["u_core*.scan_out", "u_mbist.wait_count[1]", "u_merger.out_beat[1]", "u_event_sync.settle[1]"]
+from   = ["u_core*.scan_out", "u_mbist.wait_count[1]", "u_merger.out_beat[15]", "u_event_sync.settle[1]"]
 to     = ["scan_out"]
 modes  = ["func", "bist"]
 reason = "the scan outputs carry the last register of each chain (which the stitching by location chooses anew in each layout) and are read by the tester only in the shift mode, where the test clock runs every register. With test_mode at 0 nothing reads them, and their budget on tck is false-pathed."
