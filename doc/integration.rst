@@ -16,11 +16,11 @@ and the supply comes in through ten TopMetal2 taps, five for each supply
 net, on the north and south edges. What the ports and registers do is given in the aradec interface
 document, and the design in the aradec specification.
 
-Both levels are signed off: the partition by run 30 and the top by run 32
-(section 10). The figures below are those of run 32 of the top with the
-late change, built on the partition of run 30 (run table), unless a row
-names another run; the hand-off views
-(section 8) come from the same runs. Beside each corner's Liberty, the
+The partition is signed off by run 39 and the top's late change by run
+41L; the top's own run 41 is open on one group (section 10). The figures
+below are those of top run 41 with its late change 41L, built on the
+partition of run 39 (run table), unless a row names another run; the
+hand-off views (section 8) come from the same runs. Beside each corner's Liberty, the
 partition's views carry each output's earliest and latest arrival
 (``aradec_core_CORNER.windows``), since the Liberty arc is the latest time
 only. Section 10 lists what is open.
@@ -97,8 +97,8 @@ inputs reach no register that the chains load, so they are not timed there.
 The budgets assume that the chip's registers on each interface see their
 clock when the block's registers do. Any difference between the chip's
 insertion delay and the block's, in section 4, comes out of the budget. In
-run 32 every port path meets its budget in every mode and corner (worst
-setup +0.105 ns at the slow corner, worst hold +0.088 ns at the fast
+run 41 every port path meets its budget in every mode and corner (worst
+setup +0.055 ns at the slow corner, worst hold +0.111 ns at the fast
 corner). Each input budget counts from the late clock arrival of the
 register nearest the mean, with the 5% late derate, against the capturing
 register's early arrival, and the timer gives no common-path credit
@@ -111,19 +111,19 @@ of the tree.
 
 The clocks are listed in the following table. The mean arrival is the mean
 latency from the clock pin to the top's own registers of that clock, which
-sign-off reports with the port skew (run 32, ``clocks``), and it is the
+sign-off reports with the port skew (run 41, ``clocks``), and it is the
 reference of every budget in section 3.
 
 ===========  ==============  ===============  ================================  ================================
 Clock        Period          Uncertainty      Mean arrival, slow / typ / fast   Registers
                              (setup / hold)
 ===========  ==============  ===============  ================================  ================================
-``dec_clk``  8.680 ns        0.261 / 0.050    7.749 / 4.917 / 3.387 ns          partitions, loader, dispatch,
+``dec_clk``  8.680 ns        0.261 / 0.050    7.906 / 5.005 / 3.442 ns          partitions, loader, dispatch,
              (115.2 MHz)     ns                                                 merger, BIST controller
-``hclk``     20.833 ns       0.625 / 0.050    1.562 / 0.971 / 0.632 ns          AHB slave
+``hclk``     20.833 ns       0.625 / 0.050    1.683 / 1.037 / 0.667 ns          AHB slave
              (48 MHz)        ns
-``tck``      50.0 ns         1.500 / 0.050    9.864 / 6.134 / 4.105 ns (func),  TAP, and in the test modes every
-             (20 MHz)        ns               9.850 / 6.199 / 4.220 ns (shift)  register
+``tck``      50.0 ns         1.500 / 0.050    9.631 / 5.999 / 4.018 ns (func),  TAP, and in the test modes every
+             (20 MHz)        ns               9.768 / 6.166 / 4.205 ns (shift)  register
 ===========  ==============  ===============  ================================  ================================
 
 ``dec_clk`` is twice the demodulator's 57.6 MHz sample clock, and the symbol
@@ -186,24 +186,24 @@ fed.
 
 The power over the workload's steady window (one turn of the four
 partitions decoding noise frames at the iteration limit) at the typical
-corner is given in the following table. The figures are of top run 40,
-with five taps per supply net, on partition run 39, from their sign-off
-runs' power and drop groups; the top's full sign-off run is still to come.
+corner is given in the following table. The figures are of top run 41,
+with five taps per supply net, on partition run 39, from their full
+sign-off runs.
 
 ==========================  ==========  =========
 Part                        Power       Run
 ==========================  ==========  =========
 one partition               98.06 mW    39
-four partitions             392.2 mW    40
-top's own logic             12.1 mW     40
-block                       404.4 mW    40
+four partitions             392.2 mW    41
+top's own logic             12.3 mW     41
+block                       404.6 mW    41
 ==========================  ==========  =========
 
 The static drop limit of 2% per rail at 1.25 times this power is shared
 between the two levels as 0.32% in the partition (from its TopMetal1 pins)
 and 1.28% at the top (from the taps to the partition pins). The partition
-drops 0.024% on VSS and 0.021% on VDD, and the top 1.080% on VSS (13.0 mV)
-and 0.990% on VDD (11.9 mV), worst at clock delay buffers in the centre
+drops 0.024% on VSS and 0.021% on VDD, and the top 1.112% on VSS (13.3 mV)
+and 1.012% on VDD (12.1 mV), worst at clock delay buffers in the centre
 channel.
 
 The whole 2% is shared between the block's two levels, from the taps to the
@@ -219,21 +219,22 @@ taps adds to the block's and must be held by the chip's budget.
 Scan is used with ``test_mode`` at 1, ``scan_en`` at 1 to shift and at 0 to
 capture, with ``tck`` at 20 MHz (aradec interface, section 8). In functional
 use both pins must be held at 0. The chains are listed in the following
-table, with their lengths on the netlists of runs 30 and 32 (before and
-after the late change).
+table, with their lengths on the netlists of top run 41 and its late
+change 41L, on partition run 39.
 
 =================  ======================  ===========  ==========================
 Chains             Ports                   Registers    Length
 =================  ======================  ===========  ==========================
-4                  ``scan_in[3:0]``        top          159, 160, 38, 44
+4                  ``scan_in[3:0]``        top          160, 160, 39, 46
 4 per partition    ``scan_in[4k+7:4k+4]``  partition k  2,899, 2,899, 2,899, 2,899
 =================  ======================  ===========  ==========================
 
-The 20 chains hold 46,785 registers, and the longest loads in 2,899 cycles
+The 20 chains hold 46,789 registers, and the longest loads in 2,899 cycles
 (145.0 us at 20 MHz). The TAP's registers are on no chain (aradec
 specification, section 8). A shift simulation of the final netlists passes
-through every chain (``make scan-sim-top``, runs 30 and 32, before and
-after the late change).
+through every chain (``make scan-sim-top``, run 41 before and after the
+late change). The partition's netlist passes alone too (``make
+scan-sim-core``, run 39).
 
 7.2 Memory BIST
 ---------------
@@ -245,8 +246,8 @@ FAIL bits names one SRAM of one partition. ``dec_clk`` must run throughout.
 Decoding stops at the next frame boundary, the frames held are decoded and
 sent out, and decoding resumes after the test. A run takes 10,332
 ``dec_clk`` cycles from the TAP's start to DONE (bench ``bist``, and
-``make bist-netlist`` on the netlists of runs 30 and 32, the late change's
-at the top), against a limit
+``make bist-netlist`` on the netlists of runs 39 and 41, before and after
+the late change), against a limit
 of 50,000.
 
 8 Views and timing models
@@ -257,7 +258,7 @@ into one folder per level (``build/handoff/aradec_core`` and
 ``build/handoff/aradec_top``), reads each view back with the tool that uses
 it, and writes a manifest that names the commit, the run, the database
 and the sha1 of every view. The views of record are those of partition run
-30 and of the late change on top run 32 (section 9); each manifest names
+39 and of the late change on top run 41 (section 9); each manifest names
 its commit.
 
 ===============  ===========================================================
@@ -326,14 +327,14 @@ frozen RTL and scripts still rebuild the top before the change.
   its wrap test.
 * ``make eco-metal`` synthesizes the patched RTL, finds the change as an
   all-ones detector ORed into each of the 16 count bits at its register
-  (48 spare gates on run 40), maps it onto free spare cells beside
-  the counter (``u_ahb/error_count``), routes the touched nets (130 on
-  run 40) and streams the GDS. Only metal and via layers change,
+  (50 spare gates on run 41), maps it onto free spare cells beside
+  the counter (``u_ahb/error_count``), routes the touched nets (134 on
+  run 41) and streams the GDS. Only metal and via layers change,
   and the metal fill is cleared and laid again around the new wires alone;
   the Activ fill of the margins is copied from the GDS before the change.
 * ``make check-eco-xor`` compares every front-end layer of the kit's layer
   map between the GDS before and after the change, fill included: no
-  difference on 256 layers (run 32). A copy with one cell moved fails.
+  difference on 256 layers (run 41L). A copy with one cell moved fails.
 * ``signoff/aradec_top_eco.toml`` judges the changed top with the top's
   locked limits, a ``[frozen]`` table on the database before the change
   (base layers, placement, pins and outline kept) and equivalence between
@@ -345,9 +346,9 @@ The hand-off's top is the changed one (section 8).
 10 Open items
 =============
 
-The block is not signed off at its present RTL. Partition run 39 is signed
-off from a full run of every group. Top run 40 and its late change have
-passed the timing, crossing, power, drop, equivalence and frozen groups,
-but their full sign-off runs, with DRC and LVS, are still to come. The
-figures of sections 3, 4 and 8 are those of the earlier layouts (runs 30
-and 32).
+The block is not signed off at its present RTL. Partition run 39 and the
+late change on top run 41 (41L) are signed off from full runs of every
+group. Top run 41's full run passed every group but ``levels``, which
+failed because the partition's run 39 report predates a file of the top's
+RTL that the partition's bench also reads; the partition's and then the
+top's sign-off runs are to be made again on the same layouts.

@@ -67,8 +67,10 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 39    aradec_core, 8172ff8       sign-off     36,865 synth     +0.054    0.00       +0.044    0          0      2245.4 x 1496.9
 39t   aradec_top, 4a8af07        power, IR    \-               \-        \-         \-        0          \-     4550.9 x 3133.6
 39u   aradec_top, 7a266ef        late change  \-               +0.150    0.00       +0.056    0          \-     4550.9 x 3133.6
-40    aradec_top, 7a266ef        slack only   \-               +0.189    0.00       +0.070    0          \-     4550.9 x 3133.6
+40    aradec_top, 7a266ef        sign-off     \-               +0.189    0.00       +0.070    0          0      4550.9 x 3133.6
 40L   aradec_top, 7a266ef        late change  \-               +0.189    0.00       +0.070    0          \-     4550.9 x 3133.6
+41    aradec_top, 244fb12        sign-off     \-               +0.055    0.00       +0.111    0          0      4550.9 x 3133.6
+41L   aradec_top, 244fb12        late change  \-               +0.055    0.00       +0.111    0          0      4550.9 x 3133.6
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -261,6 +263,9 @@ Run 39t is a trial top on views of run 39's base database (6 threads, ECO
 4), judged by the power and drop groups; 39u is the same trial after the
 spare change, with its late change judged by the slack, equivalence and
 frozen groups. Run 40 is the top on run 39's final views (8 threads, ECO
-4) and 40L its late change, each judged by some sign-off groups only
-(slack, crossings, clocks, power and drop; slack, equivalence, frozen,
-routing and antenna).
+4) and 40L its late change; run 40's full sign-off run said SIGNOFF PASS,
+but its netlist failed the scan shift of top chain 0, and 40L failed the
+fan-out limit. Run 41 is the top of commit 244fb12 on run 39's final views
+(8 threads, ECO 4), whose full sign-off run failed only ``levels`` (the
+partition's report predates a top RTL file that its bench reads), and 41L
+its late change, signed off by a full run (SIGNOFF PASS).

@@ -45,6 +45,7 @@ that follow are from it.
   partition by ``power.macro_mw``.
 - The outline check (``make check-clock-tree-top``) counts 5 taps per net,
   one in each of 5 bar segments, and passes at slow and fast.
+
   - Its fault case fails on the damaged copy with a sixth VDD tap (``VDD
     has 6 TopMetal2 taps in 5 bar segments (2, 1, 1, 1, 1)``).
   - A copy made by a scratch script with the earlier grid's 25 taps per
@@ -72,6 +73,7 @@ check passed.
   drove 0.17 and 0.18 pF (1.65 and 2.06 ns).
 - Trial top 39u, the top of commit ``7a266ef`` with ten groups at the
   counter, 50 um apart, on the same views:
+
   - The same 48 gates all lie in groups 1 and 19 to 26 (x from 1,038 to
     1,383 um).
   - 130 nets were routed again, with no routing violation and no antenna
@@ -109,5 +111,80 @@ full sign-off run said SIGNOFF PASS (29 groups, DRC clean in 2,703 s, LVS
   of 84, setup +0.189 ns, hold +0.070 ns). ``make check-eco-xor`` found no
   difference, and its fault case failed as it must.
 
-The full sign-off runs of the top and the late change were not run in this
-pass.
+Full runs on run 40
+===================
+
+In a later pass the same clone, at commit ``20d9137``, ran the full
+sign-off runs beside the own checks (6, 4 and 4 jobs).
+
+- ``signoff run signoff/aradec_top.toml --record -j 6``: SIGNOFF PASS,
+  30 groups. Setup +0.189 ns (``sym_data[3]`` into the loader), hold
+  +0.070 ns (capture, fast), drop 1.080% (VSS) and 0.990% (VDD) against
+  1.28% at 404.4 mW, DRC clean (862 rules and density, 2,866 s), LVS 10
+  of 10, levels with run 39's PASS. Its figures did not go into the run
+  table, because run 41 replaced the layout.
+- ``signoff run signoff/aradec_top_eco.toml --record -j 4`` failed the
+  ``electrical`` group (25 of 37 items) and was stopped: the inverter
+  that gives the all-ones detector (``spare_22_5``) drove 23 input pins,
+  against the fan-out limit of 8, in every mode and corner. The partial
+  runs of the previous pass had left that group out. ``patch_cone.py``
+  now copies a new gate that is over the Liberty's limit and deals its
+  loads out among the copies: three inverters, 50 gates in all.
+- ``make netlist-sims`` failed at ``scan-sim-top``: top chain 0 did not
+  shift on run 40's netlist (the other 19 chains did). A probe of the
+  chain's 160 registers showed the two registers of the frame-error
+  toggle's reset synchronizer (``u_event_sync/u_toggle_reset_sync``)
+  losing their data. Their asynchronous reset is the sampled ``hresetn``
+  level, a scan register that shifts data in test mode. The RTL now ORs
+  test mode into that reset (record "RTL freeze"), so the top was laid out
+  again as run 41.
+- Passed on run 40: ``check-decap``, ``check-spares``,
+  ``check-clock-tree``, ``check-tm2``, ``check-rdc``, ``check-eco-xor``
+  (40L) and the fault cases of each, ``handoff`` and ``handoff-fault``,
+  ``model-check`` and the proofs. Not run on run 40: flat timing, and the
+  netlist simulations after ``scan-sim-top``.
+
+Top run 41 and late change 41L
+==============================
+
+Run 41 is the top of commit ``244fb12`` (the toggle's reset synchronizer
+held out of reset in test mode) from synthesis on run 39's final views, in
+the same clone, 8 threads, ECO 4 threads. Its ECO route read setup -1.18
+ns at first; the trim stage mended ``u_loader/sym_ready`` (-0.655 ns) by
+four cell swaps, and the final ECO route read setup +0.06 ns and hold
++0.10 ns on its own extraction.
+
+- The top's chain 1 now ends on ``u_merger.out_beat[15]`` (run 40:
+  ``out_beat[1]``), so the first full run failed ``crossings`` in func
+  and bist on the scan output. The scan-output [[crossing]] of both top
+  configurations now names it (commit ``70ce2b5``), and the group passes
+  20 of 20.
+- ``signoff run signoff/aradec_top.toml --record -j 6``: 29 groups pass
+  and ``levels`` fails: the partition's run 39 report "says PASS, but
+  changed since: rtl/top/event_sync.sv", a file that the partition's bench
+  reads through the top. Setup +0.055 ns (``sym_data[3]`` into the
+  loader), hold +0.111 ns (capture, fast), slack 78 of 78, clocks 32 of 32,
+  electrical 37 of 37, 404.6 mW over the steady window, drop 1.112% on VSS
+  (13.3 mV at ``delaybuf_205_dec_clk``) and 1.012% on VDD (12.1 mV)
+  against 1.28%, DRC clean (3,404 s at 6 jobs), LVS 10 of 10.
+- Late change 41L (``make eco-metal``, 2 minutes): 50 gates (18
+  inverters, 8 muxes, 9 NAND2, 15 NOR2), two of the inverters copies that
+  keep the detector's fan-out at 8, in groups 1 and 20 to 27 (x from 1,079
+  to 1,434 um). 134 nets were routed again with no routing or antenna
+  violation. The touched paths read setup +3.765 ns and hold +0.337 ns.
+- ``signoff run signoff/aradec_top_eco.toml --record -j 5``: SIGNOFF PASS,
+  31 groups, among them frozen 11 of 11, equivalence 6 of 6, the patched
+  bench 17 of 17, electrical 37 of 37, DRC clean (3,479 s), LVS 10 of 10
+  and ``levels``, which passed on the same partition report.
+- Own checks, each fault case failing as it must: ``check-decap`` (4.48%
+  and 4.39%), ``check-spares`` (131 and 29 groups), ``check-clock-tree``
+  (five taps per net), ``check-tm2``, ``check-flat-timing`` (8 of 8: setup
+  +0.048 ns at the partition's ``lane_input[3]``, recovery at the
+  partitions' reset +0.913 ns, hold +0.042 ns), ``netlist-sims`` (all 20
+  chains shift, 46,789 registers; reset and BIST on the netlists), the
+  same scan, reset and BIST simulations on the late change's netlist,
+  ``check-eco-xor`` (no difference on 256 layers), ``handoff`` and
+  ``handoff-fault`` (17 read-back sessions a level).
+
+The top's ``levels`` needs the partition's sign-off run at the present
+RTL, then the top's run again, on the same layouts.

@@ -17,108 +17,113 @@ samples it, `hresetn` ends at `hclk` registers and has the bus's 9.4 ns
 budget in place of 6.0 ns, the TAP refuses BIST RUN while the decode domain
 is in reset or settling (a RUN written then had started no run), and the
 late change's counter also saturates when 0xFFFF is written in an
-increment's cycle. Power and the static drop are judged over the
-workload's steady window, one turn of the four cores, at every level.
+increment's cycle. Commit `244fb12` makes test mode hold the frame-error
+toggle's reset synchronizer out of reset: its reset is the sampled
+`hresetn` level, a scan register, and on run 40's netlist it cleared two
+registers of top chain 0 while shifting. Power and the static drop are
+judged over the workload's steady window, one turn of the four cores, at
+every level.
 
-The top's supply is now fed by five TopMetal2 taps per supply net, one in
-the middle of each bar segment, and the static drop limit is shared as
-0.32% in the partition and 1.28% at the top. The late change now ORs an
-all-ones detector into each count bit at its register, from ten spare
-groups at the counter (record "Five taps per net and the late change, runs
-39").
+The top's supply is fed by five TopMetal2 taps per supply net, one in the
+middle of each bar segment, and the static drop limit is shared as 0.32%
+in the partition and 1.28% at the top. The late change ORs an all-ones
+detector into each count bit at its register, from ten spare groups at the
+counter, and no new gate drives more than the Liberty's fan-out limit of 8
+(record "Five taps per net and the late change, runs 39").
 
 Runs from a clean clone (partition at commit `8172ff8`, whose partition
-inputs are those of the present commit; top and late change at `7a266ef`,
-whose flow inputs are those of the present commit; 8 threads, ECO 4):
+inputs are those of the present commit; top and late change at `244fb12`
+with the sign-off configurations of `70ce2b5`, whose flow inputs are those
+of the present commit; 8 threads, ECO 4):
 
 - Partition, run 39: the clean rebuild from committed files repeats run 37.
   Its full sign-off run says SIGNOFF PASS (29 groups): setup +0.054 ns,
   hold +0.044 ns, 98.06 mW over the steady window, static drop 0.024%
   (VSS) and 0.021% (VDD) against 0.32%, DRC clean (2,703 s), LVS 11 of 11.
-- Trial top 39t (five taps per net, on run 39's base views): drop 1.108%
-  (VSS) and 0.999% (VDD) over the steady window against 1.28%, with the
-  partitions' power added by hand (402.9 mW); the outline check counts
-  five taps per net and fails on 6 and on 25.
-- Trial top 39u (ten spare groups at the counter): the late change's
-  touched paths read setup +1.817 ns and hold +0.305 ns (run 38's mapping:
-  -0.222 ns). Sign-off's slack, equivalence and frozen groups pass, and
-  the base layers show no difference.
-- Top run 40 on run 39's final views, with its late change 40L:
-  the sign-off groups run so far pass. Top: slack 84 of 84 (setup
-  +0.189 ns, hold +0.070 ns), crossings 20 of 20, clocks; power 404.4 mW
-  over the steady window and static drop 1.080% (VSS) and 0.990% (VDD)
-  against 1.28%, with the partitions' power from run 39's own run; the
-  outline check counts five taps per net. Late change 40L: 48 spare gates
-  in the ten groups at the counter and the nearest regular one, touched
-  paths setup +1.083 ns and hold +0.308 ns; sign-off's slack (84 of 84),
-  equivalence (6 of 6), frozen (11 of 11), routing and antenna groups
-  pass, and `make check-eco-xor` finds no difference on the base layers
-  (its fault case fails as it must).
-- Not run on runs 39 and 40: the top's and the late change's full
-  sign-off runs (DRC, LVS, levels, bench and the rest), flat timing,
-  the hand-off views, the netlist simulations (scan, reset, BIST) and the
-  own layout checks other than the outline check.
+- Top run 40 (commit `7a266ef`): its full sign-off run says SIGNOFF PASS,
+  but its netlist failed the own scan shift in top chain 0, and its late
+  change 40L failed sign-off's fan-out limit (23 pins on one inverter).
+  Both are mended; run 41 replaces it.
+- Top run 41 (commit `244fb12`) on run 39's final views: its full
+  sign-off run (`--record`) passed 29 groups and failed `levels`, since
+  the partition's run 39 report predates a file that the partition's
+  bench also reads (`rtl/top/event_sync.sv`); the partition's layout did
+  not change. Setup +0.055 ns (`sym_data[3]` into the loader), hold
+  +0.111 ns (capture, fast), crossings 20 of 20, clocks 32 of 32,
+  404.6 mW over the steady window, static drop 1.112% (VSS) and 1.012%
+  (VDD) against 1.28%, DRC clean (3,404 s), LVS 10 of 10.
+- Late change 41L: 50 spare gates in groups 1 and 20 to 27 (x from
+  1,079 to 1,434 um), no gate over a fan-out of 8, 134 nets routed again
+  with no routing or antenna violation, touched paths setup +3.765 ns and
+  hold +0.337 ns. Its full sign-off run says SIGNOFF PASS (31 groups:
+  frozen 11 of 11, equivalence 6 of 6, the patched bench 17 of 17,
+  electrical 37 of 37, DRC clean, LVS 10 of 10, levels). `make
+  check-eco-xor` finds no difference on 256 layers.
+- Own checks on runs 39 and 41, each with its fault case failing as it
+  must: decap share, spare groups, outline and clock tree (five taps per
+  net), TopMetal2 spacing, flat timing (8 of 8 sessions), the scan shift
+  of all 20 chains before and after the late change, the four-state reset
+  and BIST on the final netlists, the hand-off views (17 read-back
+  sessions a level); the reset-domain crossing listing and the proofs in
+  CI at `244fb12`.
 
-The block is not signed off at the present commit, and release 1.0 is not
-made. `signoff/pending` is empty.
+The block is not signed off at the present commit. The late change passes;
+the top fails only `levels`, because the partition's report (run 39) was
+made before commit `244fb12` changed a top RTL file that the partition's
+bench reads. A sign-off run of the partition and then of the top, on the
+same layouts, is what is left. Release 1.0 is not made. `signoff/pending`
+is empty.
 
 ## Targets and results
 
-The layout figures below are of the RTL before commit `67151fc` and come
-from runs 30 and 32; runs 34 and 36 (same RTL) are in their record. The
-bench, coverage and mutant rows are of the present commit where they say
-so. Partition figures are from the full sign-off run of run 30 (every group,
-DRC with the kit's extra rules included; ECO rounds 3 and 4 of commits
-`fa66c53` and `710cc96` on run 28); top figures are from the full sign-off
-run of run 32 (run 27's base database, ECO stage of commit `f354120` on run
-30's views, GDS with the Activ fill of commit `2666b7b`), and those of the
-late change from its own full sign-off run on run 32. The own checks ran on
-the same databases and the sign-offs' netlists and parasitics. The RTL
-bench, coverage and mutant figures are the sign-offs' of runs 30 and 32 and
-the clean-checkout CI run of the commit named. The run table in `runs/`
-lists every run.
+The layout figures below come from partition run 39 and top run 41 with its
+late change 41L, each from its full sign-off run (`--record`), and from the
+own checks on the same databases and on the sign-offs' netlists and
+parasitics; a row that names another run says so. The bench, coverage and
+mutant rows are of the present RTL: the sign-offs' runs and the
+clean-checkout CI run of commit `244fb12`. The run table in `runs/` lists
+every run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, sign-offs of runs 30 and 32 and CI at `2666b7b` |
-| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, sign-offs of runs 30 and 32 and CI at `2666b7b` |
+| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, sign-offs of runs 39 and 41 and CI at `244fb12` |
+| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, sign-offs of runs 39 and 41 and CI at `244fb12` |
 | Decoded throughput | >= 73.7 Mb/s | 91.2 Mb/s | 1,024 bits / 1,293 cycles at 115.2 MHz |
-| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, sign-offs of runs 30 and 32 and CI at `2666b7b` |
-| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition); the top's runs take about 44 s together | sign-off `bench`, present commit (`make ci` at `54e875f`) |
-| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench: 1,258 lines, 746 branches) | sign-off `coverage`, present commit (`make ci` at `54e875f`) |
-| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 30, 20 / 29, 19; the two survivors (partition) are proved to change no port | sign-off `mutants`, present commit; `make proofs` (`make ci` at `54e875f`) |
-| Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 32 and 30 |
-| Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,865 (run 17b: 36,853) | sign-off `size`, run 30 |
-| Partition setup WNS, slow corner | >= 0 | +0.044 ns (`g_slot[7].u_var/zero_stored` into `g_lane[0].u_lane/lane_input[2]`) (run 28: -0.076 ns at 6 endpoints) | sign-off `slack`, run 30 |
-| Partition hold WNS, all corners | >= 0 | +0.049 ns (fast, func and shift); every mode and corner passes | sign-off `slack`, run 30 |
-| Partition slew / capacitance | within limits | pass; worst capacitance 53.1 fF of 64 fF at an SRAM data pin (slow corner) (run 28: 305.9 fF at `u_app/_182_/Y`, now behind a buffer) | sign-off `electrical`, run 30 |
-| Partition clocks | pass | pass (clock-pin slew, port skew) | sign-off `clocks`, run 30 |
-| Partition power, static drop | reported; drop within limit | 74.6 mW on the workload; static drop 0.022% (VSS) and 0.020% (VDD) against 0.64% | sign-off `power`, `ir`, run 30 |
-| Partition power, static drop, steady window | reported; drop within limit | 98.06 mW; static drop 0.024% (VSS) and 0.021% (VDD) against 0.32% | sign-off `power`, `ir`, run 39 (full run, SIGNOFF PASS) |
-| Partition outline and utilization | 1.5:1 at 50% | 1.500:1, limits met at slow and fast | `make check-clock-tree-core`, run 30 |
-| Partition routing and antennas | clean | clean | sign-off `routing`, `antenna`, run 30 |
-| Partition parasitics | every loaded net | every loaded net annotated at every corner (runs 23 to 28: `spare_98_low` partial; the spare flop of group 98 has a tie of its own since run 29) | sign-off `parasitics`, run 30 |
-| Partition DRC / LVS | clean | DRC clean with the kit's main, density and extra rules (862 rules, 0 markers, 5,761 s at 8 jobs); LVS clean (11 of 11 items) | sign-off `drc`, `lvs`, run 30 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 groups pass; frozen, rebuilt, levels, faults and record not applicable) | `signoff run signoff/aradec_core.toml`, run 30 |
-| Top setup / hold WNS | >= 0 | setup +0.105 ns (slow, `sym_data[2]` into the loader), hold +0.088 ns (capture, fast); every mode and corner passes | sign-off `slack`, run 32 |
-| Top clocks | pass | pass: port skew 0.249 ns (decode clock, limit 0.5), clock-pin slew 66 ps | sign-off `clocks`, run 32 |
-| Top slew, capacitance, static drop | within limits | pass; static drop VSS 0.938% and VDD 0.821% against 0.96%, with the partitions' power from run 30 (310.1 mW on the workload) | sign-off `electrical`, `power`, `ir`, run 32 |
-| Top static drop, steady window | <= 1.28% | 1.080% (VSS) and 0.990% (VDD) with five taps per supply net (404.4 mW) | sign-off `power`, `ir` on top run 40, with the partitions' power of run 39's full sign-off run |
-| Top structure, crossings, macros, routing, antennas | pass | pass | sign-off, run 32 |
-| Top DRC / LVS | clean | DRC clean: the kit's main, extra and density rules (862 rules and density, no marker, 4,984 s), with each partition judged by its own run 30 (run 31: Activ 34.926% against 35%, AFil.g; run 29: AFil.g and one Metal4 space of 0.175 um, M4.b). LVS: clean at the top, and the merged partition by its own run's PASS (10 of 10 items) | sign-off `drc`, `lvs`, run 32 |
-| Top levels | the partition's own PASS | pass: the partition's run 30 says PASS on the GDS that the top merges | sign-off `levels`, run 32 |
-| Late change, base layers | no difference | none on 256 layers, Activ fill included (a moved cell fails) | `make check-eco-xor`, run 32 |
-| Late change sign-off | SIGNOFF PASS | SIGNOFF PASS from a full run of every group: frozen database 11 of 11, equivalence with the patched RTL 6 of 6, the patched bench 17 of 17, setup +0.105 ns and hold +0.088 ns as the top's, DRC clean, levels and LVS with run 30 | `signoff/aradec_top_eco.toml` on run 32 |
-| Hand-off views | every view loads | both levels, 17 read-back sessions each; setup and hold equal sign-off's (top: +0.105 ns, +0.088 ns); a damaged SPEF, LEF and GDS each fail on their view | `make handoff`, `make handoff-fault`, runs 30 and 32 (the late change) |
-| Decap share, both levels | >= 4% of cell area | 4.48% (partition), 4.39% (top) | `make check-decap`, runs 30 and 32 |
-| Spare groups, one per 150 um square | every square served | 131 (partition), 24 (top), all served | `make check-spares`, runs 30 and 32 |
-| TopMetal2 spacing and fill | TM2.bR, fill under lines | no violation; the partition's fill: 12,880 squares, none under a line inside the partition, and at the top all 51,520 under a line | `make check-tm2`, runs 30 and 32 |
-| Flat timing across the hierarchy | >= 0 | 8 of 8 sessions pass: worst setup +0.040 ns (the partition's own path), recovery at the partitions' reset +0.361 ns, worst hold +0.045 ns (fast) (runs 30 and 29: -0.065 ns recovery at that reset) | `make check-flat-timing`, runs 30 and 32 |
-| Scan shift through every chain | all chains | 20 chains, 46,785 flops, pass; 4 chains, 11,596 flops in the partition alone; a cut chain in each partition fails | `make scan-sim-core`, `scan-sim-top`, runs 30 and 32 (before and after the late change) |
-| Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 30 and 32 (after the late change) |
-| BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles; a stuck bit in one memory reported alone, and memories that never write fail | `make bist-netlist`, runs 30 and 32 (after the late change) |
-| Port budgets, top | the locked budgets; `hresetn` as the AHB-Lite pins, 9.4 ns | `hresetn` at 9.4 ns since commit `67151fc` (6.0 ns in runs 30 to 36); not yet judged on a layout | sign-off `slack` |
-| Sign-off, every level | SIGNOFF PASS | not at the present RTL. Before commit `67151fc`: partition SIGNOFF PASS (runs 30 and 34), top SIGNOFF PASS (runs 32 and 36), late change SIGNOFF PASS (runs 32 and 36); every own check passed on runs 30 and 32, flat timing failed on run 36 | `make signoff` |
+| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, sign-offs of runs 39 and 41 and CI at `244fb12` |
+| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition); the top's runs take about 45 s together | sign-off `bench`, present RTL (`make ci` at `244fb12`) |
+| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench: 1,258 lines, 746 branches) | sign-off `coverage`, present RTL (`make ci` at `244fb12`) |
+| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 30, 20 / 29, 19; the two survivors (partition) are proved to change no port | sign-off `mutants`, present RTL; `make proofs` (`make ci` at `244fb12`) |
+| Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 41 and 39 |
+| Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,865 (run 17b: 36,853) | sign-off `size`, run 39 |
+| Partition setup WNS, slow corner | >= 0 | +0.054 ns (`g_slot[7].u_var/zero_stored` into `g_lane[0].u_lane/lane_input[3]`) | sign-off `slack`, run 39 |
+| Partition hold WNS, all corners | >= 0 | +0.044 ns (fast, every mode); every mode and corner passes | sign-off `slack`, run 39 |
+| Partition slew / capacitance | within limits | pass; worst capacitance 55.3 fF of 64 fF at an SRAM data pin (`u_l/u_macro/B_DOUT[4]`, slow corner), worst slew 0.555 ns of 0.595 ns at an SRAM BIST address pin | sign-off `electrical`, run 39 |
+| Partition clocks | pass | pass: port skew 0.396 ns (decode clock, slow, limit 0.5), clock-pin slew 127 ps (limit 150) | sign-off `clocks`, run 39 |
+| Partition power, static drop, steady window | reported; drop within limit | 98.06 mW; static drop 0.024% (VSS) and 0.021% (VDD) against 0.32% | sign-off `power`, `ir`, run 39 |
+| Partition outline and utilization | 1.5:1 at 50% | 1.500:1, limits met at slow and fast | `make check-clock-tree-core`, run 39 |
+| Partition routing and antennas | clean | clean | sign-off `routing`, `antenna`, run 39 |
+| Partition parasitics | every loaded net | all 51,225 loaded nets annotated at every corner | sign-off `parasitics`, run 39 |
+| Partition DRC / LVS | clean | DRC clean with the kit's main, density and extra rules (862 rules, 0 markers, 2,703 s at 6 jobs); LVS clean (11 of 11 items) | sign-off `drc`, `lvs`, run 39 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 groups pass; frozen, rebuilt, levels, faults and record not applicable) | `signoff run signoff/aradec_core.toml`, run 39 |
+| Top setup / hold WNS | >= 0 | setup +0.055 ns (slow, `sym_data[3]` into the loader), hold +0.111 ns (capture, fast, `sym_data[4]`); every mode and corner passes | sign-off `slack`, run 41 (and 41L: the same) |
+| Top clocks | pass | pass: port skew 0.253 ns (decode clock, slow, limit 0.5), clock-pin slew 74 ps | sign-off `clocks`, run 41 |
+| Top slew, capacitance | within limits | pass; worst capacitance 204.1 fF of 300 fF at a hold buffer (slow), fan-out at most 8 | sign-off `electrical`, runs 41 and 41L |
+| Top static drop, steady window | <= 1.28% | 1.112% (VSS, 13.3 mV) and 1.012% (VDD, 12.1 mV) with five taps per supply net, at 404.6 mW with the partitions' power of run 39 | sign-off `power`, `ir`, runs 41 and 41L |
+| Top structure, crossings, macros, routing, antennas | pass | pass (crossings 20 of 20) | sign-off, runs 41 and 41L |
+| Top DRC / LVS | clean | DRC clean: the kit's main, extra and density rules (862 rules and density, no marker, 3,404 s at 6 jobs), with each partition judged by its own run 39. LVS: clean at the top, and the merged partition by its own run's PASS (10 of 10 items) | sign-off `drc`, `lvs`, run 41 (41L: 3,479 s, the same) |
+| Top levels | the partition's own PASS | FAIL on run 41: the partition's run 39 report predates `rtl/top/event_sync.sv`, which the partition's bench also reads; the late change's run 41L passed it with the same report | sign-off `levels`, runs 41 and 41L |
+| Late change, base layers | no difference | none on 256 layers, Activ fill included (a moved cell fails) | `make check-eco-xor`, run 41L |
+| Late change sign-off | SIGNOFF PASS | SIGNOFF PASS from a full run of every group: frozen database 11 of 11, equivalence with the patched RTL 6 of 6, the patched bench 17 of 17, electrical 37 of 37 (fan-out 8 at most; run 40L had 23), setup +0.055 ns and hold +0.111 ns, DRC clean, levels and LVS with run 39 | `signoff/aradec_top_eco.toml` on run 41 |
+| Hand-off views | every view loads | both levels, 17 read-back sessions each; setup and hold equal sign-off's (top: +0.055 ns, +0.111 ns); a damaged SPEF, LEF and GDS each fail on their view | `make handoff`, `make handoff-fault`, runs 39 and 41L |
+| Decap share, both levels | >= 4% of cell area | 4.48% (partition), 4.39% (top) | `make check-decap`, runs 39 and 41 |
+| Spare groups, one per 150 um square | every square served | 131 (partition), 29 (top, ten of them at the counter), all served | `make check-spares`, runs 39 and 41 |
+| TopMetal2 spacing and fill | TM2.bR, fill under lines | no violation; the partition's fill: 12,880 squares, none under a line inside the partition, and at the top all 51,520 under a line | `make check-tm2`, runs 39 and 41 |
+| Flat timing across the hierarchy | >= 0 | 8 of 8 sessions pass: worst setup +0.048 ns (the partition's own path into `lane_input[3]`), recovery at the partitions' reset +0.913 ns, worst hold +0.042 ns (fast) | `make check-flat-timing`, runs 39 and 41 |
+| Scan shift through every chain | all chains | 20 chains, 46,789 flops, pass (run 40: chain 0 failed); 4 chains, 11,596 flops in the partition alone; a cut chain in each partition fails | `make scan-sim-core`, `scan-sim-top`, runs 39 and 41 (before and after the late change) |
+| Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 39 and 41 (before and after the late change) |
+| BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles; a stuck bit in one memory reported alone, and memories that never write fail | `make bist-netlist`, runs 39 and 41 (before and after the late change) |
+| Port budgets, top | the locked budgets; `hresetn` as the AHB-Lite pins, 9.4 ns | every port path meets its budget, `hresetn` at 9.4 ns since commit `67151fc` | sign-off `slack`, run 41 |
+| Sign-off, every level | SIGNOFF PASS | partition SIGNOFF PASS (run 39), late change SIGNOFF PASS (run 41L); top SIGNOFF FAIL on `levels` alone (run 41); every own check passed on runs 39 and 41 | `signoff run`, each configuration |
 
 ## RTL freeze
 
@@ -127,7 +132,8 @@ report, a review or a failing test; the freeze record in `runs/` lists them
 (the CTRL shadow's fabric reset, first cleared asynchronously and since
 commit `67151fc` loaded on `dec_clk`, with `hresetn`'s level taken up from an
 `hclk` register; the scheduler's row flags; the loader's ready decision; the
-TAP's refusal of BIST RUN while the decode domain settles).
+TAP's refusal of BIST RUN while the decode domain settles; the frame-error
+toggle's reset synchronizer held out of reset in test mode).
 The outlines below are derived in the same record from run 11, whose
 partition filled 58.9% of its placement rows; the frozen ones give 50% and
 are the flow's from run 17 on.
@@ -154,14 +160,16 @@ and the project's own checks (below), each with a target that must fail on
 a damaged input. On the RTL before commit `67151fc` both levels and the
 late change were signed off from full runs of every group, twice (runs 30
 and 32, then the clean rebuild's runs 34 and 36), DRC clean at both levels.
+At the present RTL the partition (run 39) and the late change (run 41L) are
+signed off from full runs, and every own check passes on runs 39 and 41.
 
-Open: the full sign-off runs of top run 40 and its late change 40L, with
-the top's drop judged on the final layout; flat timing, the hand-off views
-and the netlist simulations on runs 39 and 40; then release 1.0: `make
-signoff` rebuilds every level from the committed files, runs `signoff run
---release` on the partition, the top and the late change, and every own
-check (section "Use"). The targets table below still gives the earlier
-runs' figures for rows that the new runs do not name. `signoff/pending` is
+Open: the top's `levels` group. Run 41's full sign-off run failed it alone,
+since the partition's run 39 report predates `rtl/top/event_sync.sv`, which
+the partition's bench reads through the top; a sign-off run of the
+partition and then of the top, on the same layouts, is what is left. Then
+release 1.0: `make signoff` rebuilds every level from the committed files
+as needed, runs `signoff run --release` on the partition, the top and the
+late change, and every own check (section "Use"). `signoff/pending` is
 empty.
 
 Known weaknesses: the partition's longest path (a zero-flag copy through
@@ -199,9 +207,14 @@ top's ECO sessions (a file beside the views), so the top's sign-off, which
 reads the views alone, does not judge hold on the partitions' outputs, and
 flat timing does; the partitions' reset, too, is read whole by flat
 timing alone, whose derates on the partition's own clock latency the views
-leave out (0.245 ns on that path in run 29). The top's
-static drop over the steady window with five taps per net has been judged
-by the power and drop groups alone on run 40, not yet by a full run. The
+leave out (0.245 ns on that path in run 29). The
+scan-output entry of the top's [[crossing]] list names the last register
+of each top chain, which the stitching by location chooses anew in each
+layout, so a new layout can need that list edited (run 41:
+`u_merger.out_beat[15]` in place of `out_beat[1]`). `make netlist-sims`
+simulates the top's netlist before the late change; the late change's
+netlist is simulated by the same targets with `TOP_NETLIST` and
+`NETSIM_WORK` given (run 41L). The
 partition's TopMetal2 fill lies under the top's supply lines, which the
 kit's deck accepts and a stricter deck may not. A frame-error event is
 lost when the decode reset asserts at the edge that takes the failed frame's
@@ -214,7 +227,7 @@ bench, which a release run of the sign-off does not count: there mutant 10
 of the top judges each partition by its own run, and the copy of the GDS
 that it checks holds only part of the partition's metal near its
 outline; the own DRC stand-in of the top (which judged run 21) was not run
-on run 32. The top's gate-level runs simulate the partitions by their RTL; the
+on runs 32 to 41. The top's gate-level runs simulate the partitions by their RTL; the
 partition's own gate-level runs cover its netlist. The netlist benches
 repeat declarations of the main bench, the proofs' harnesses repeat the
 port and register declarations of the units they copy, the second and
@@ -260,10 +273,10 @@ the four-state reset simulation and its fault case, the proofs
 (`make check-rdc`, `make check-rdc-fault`); the `mutants` group on both levels;
 and the partition placed, its floorplan and scan checks with their fault
 cases, the placed partition's chains simulated and `signoff run --early`
-on both levels. A clean checkout of commit `54e875f` with an empty HOME
-passed 15 of 15 targets in 1,691 s, beside a partition ECO round of eight
-threads and a trial top of four to six; later commits change sign-off
-configurations and records only.
+on both levels. A clean checkout of commit `244fb12` with an empty HOME
+passed 15 of 15 targets in 920 s, beside the top's layout run of eight
+threads; later commits change sign-off configurations, documents and
+records only.
 
     make signoff
 
