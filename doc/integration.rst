@@ -16,8 +16,8 @@ and the supply comes in through ten TopMetal2 taps, five for each supply
 net, on the north and south edges. What the ports and registers do is given in the aradec interface
 document, and the design in the aradec specification.
 
-The partition is signed off by run 39 and the top's late change by run
-41L; the top's own run 41 is open on one group (section 10). The figures
+Partition run 39, top run 41 and its late change 41L are signed off
+as release 1.0 (section 10). The figures
 below are those of top run 41 with its late change 41L, built on the
 partition of run 39 (run table), unless a row names another run; the
 hand-off views (section 8) come from the same runs. Beside each corner's Liberty, the
@@ -346,9 +346,8 @@ The hand-off's top is the changed one (section 8).
 10 Open items
 =============
 
-The block is not signed off at its present RTL. Partition run 39 and the
-late change on top run 41 (41L) are signed off from full runs of every
-group. Top run 41's full run passed every group but ``levels``, which
-failed because the partition's run 39 report predates a file of the top's
-RTL that the partition's bench also reads; the partition's and then the
-top's sign-off runs are to be made again on the same layouts.
+No item is open. Release 1.0 is signed off: the release run at commit
+``4644da0`` judged partition run 39, top run 41 and its late change 41L
+with the sign-off command's release bars (SIGNOFF PASS at every level),
+and every check of the project's own passed with its fault case. The
+weaknesses that stand are listed in the README, section "Closed and open".

@@ -71,6 +71,9 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 40L   aradec_top, 7a266ef        late change  \-               +0.189    0.00       +0.070    0          \-     4550.9 x 3133.6
 41    aradec_top, 244fb12        sign-off     \-               +0.055    0.00       +0.111    0          0      4550.9 x 3133.6
 41L   aradec_top, 244fb12        late change  \-               +0.055    0.00       +0.111    0          0      4550.9 x 3133.6
+R1    aradec_core, 4644da0       release      36,865 synth     +0.054    0.00       +0.044    0          0      2245.4 x 1496.9
+R1    aradec_top, 4644da0        release      \-               +0.055    0.00       +0.111    0          0      4550.9 x 3133.6
+R1L   aradec_top, 4644da0        release      \-               +0.055    0.00       +0.111    0          0      4550.9 x 3133.6
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -269,3 +272,10 @@ fan-out limit. Run 41 is the top of commit 244fb12 on run 39's final views
 (8 threads, ECO 4), whose full sign-off run failed only ``levels`` (the
 partition's report predates a top RTL file that its bench reads), and 41L
 its late change, signed off by a full run (SIGNOFF PASS).
+
+Rows R1 and R1L are release 1.0, made by ``make signoff`` in the same
+clean clone at commit 4644da0, which found every stage up to date: they
+are the release run's judgement (``signoff run --release``) of partition
+run 39, top run 41 and late change 41L, each SIGNOFF PASS, and every own
+check passed (record "Five taps per net and the late change, runs 39",
+section "Release 1.0 on runs 39, 41 and 41L").

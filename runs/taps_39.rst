@@ -186,5 +186,35 @@ four cell swaps, and the final ECO route read setup +0.06 ns and hold
   ``check-eco-xor`` (no difference on 256 layers), ``handoff`` and
   ``handoff-fault`` (17 read-back sessions a level).
 
-The top's ``levels`` needs the partition's sign-off run at the present
-RTL, then the top's run again, on the same layouts.
+The top's ``levels`` needed the partition's sign-off run at the present
+RTL, then the top's run again, on the same layouts (next section).
+
+Release 1.0 on runs 39, 41 and 41L
+==================================
+
+``make signoff`` ran in the same clean clone at commit ``4644da0``, whose
+stage inputs are those of runs 39, 41 and 41L: every build target found
+its stages up to date (0 to 1 s each), so the release judges those
+databases. It took 4,956 s and passed 27 of 27 targets.
+
+- ``signoff run signoff/aradec_core.toml --release -j 7`` (1,320 s):
+  SIGNOFF PASS, 30 groups (levels, frozen, rebuilt and faults not
+  applicable). Setup +0.054 ns, hold +0.044 ns, 98.06 mW over the steady
+  window, drop 0.024% (VSS) and 0.021% (VDD) against 0.32%, DRC clean (590
+  rules and density), LVS 11 of 11, bench 15 of 15, mutants 2 of 2.
+- ``signoff run signoff/aradec_top.toml --release -j 6`` (2,654 s):
+  SIGNOFF PASS, 31 groups. ``levels`` passes on the partition's new
+  report. Setup +0.055 ns, hold +0.111 ns, slack 78 of 78, crossings 20 of
+  20, clocks 32 of 32, 404.6 mW, drop 1.112% (VSS, 13.3 mV at
+  ``delaybuf_205_dec_clk``) and 1.012% (VDD) against 1.28%, DRC clean (862
+  rules and density), LVS 10 of 10.
+- ``signoff run signoff/aradec_top_eco.toml --release -j 4`` (2,687 s):
+  SIGNOFF PASS, 32 groups, frozen 11 of 11 and ``levels`` among them; the
+  same timing, power and drop as the top.
+- Own checks, each with its fault case: ``check-rdc``, ``check-eco-xor``,
+  ``check-decap``, ``check-spares``, ``check-clock-tree``, ``check-tm2``,
+  ``check-flat-timing`` (8 of 8 sessions: setup +0.048 ns, hold +0.042 ns
+  at the fast corner), ``netlist-sims`` (on the top before the late
+  change: every chain shifts, the four-state reset, BIST 10,332 cycles
+  with the stuck bit reported alone), ``handoff`` and ``handoff-fault``,
+  ``model-check``, ``proofs`` and ``proofs-fault``.

@@ -34,53 +34,44 @@ counter, and no new gate drives more than the Liberty's fan-out limit of 8
 Runs from a clean clone (partition at commit `8172ff8`, whose partition
 inputs are those of the present commit; top and late change at `244fb12`
 with the sign-off configurations of `70ce2b5`, whose flow inputs are those
-of the present commit; 8 threads, ECO 4):
+of the present commit; 8 threads, ECO 4), and release 1.0 judged on them:
 
 - Partition, run 39: the clean rebuild from committed files repeats run 37.
-  Its full sign-off run says SIGNOFF PASS (29 groups): setup +0.054 ns,
-  hold +0.044 ns, 98.06 mW over the steady window, static drop 0.024%
-  (VSS) and 0.021% (VDD) against 0.32%, DRC clean (2,703 s), LVS 11 of 11.
+  Setup +0.054 ns, hold +0.044 ns, 98.06 mW over the steady window, static
+  drop 0.024% (VSS) and 0.021% (VDD) against 0.32%, DRC clean, LVS 11 of
+  11.
 - Top run 40 (commit `7a266ef`): its full sign-off run says SIGNOFF PASS,
   but its netlist failed the own scan shift in top chain 0, and its late
   change 40L failed sign-off's fan-out limit (23 pins on one inverter).
   Both are mended; run 41 replaces it.
-- Top run 41 (commit `244fb12`) on run 39's final views: its full
-  sign-off run (`--record`) passed 29 groups and failed `levels`, since
-  the partition's run 39 report predates a file that the partition's
-  bench also reads (`rtl/top/event_sync.sv`); the partition's layout did
-  not change. Setup +0.055 ns (`sym_data[3]` into the loader), hold
-  +0.111 ns (capture, fast), crossings 20 of 20, clocks 32 of 32,
-  404.6 mW over the steady window, static drop 1.112% (VSS) and 1.012%
-  (VDD) against 1.28%, DRC clean (3,404 s), LVS 10 of 10.
+- Top run 41 (commit `244fb12`) on run 39's final views: setup +0.055 ns
+  (`sym_data[3]` into the loader), hold +0.111 ns (capture, fast),
+  crossings 20 of 20, clocks 32 of 32, 404.6 mW over the steady window,
+  static drop 1.112% (VSS) and 1.012% (VDD) against 1.28%, DRC clean, LVS
+  10 of 10.
 - Late change 41L: 50 spare gates in groups 1 and 20 to 27 (x from
   1,079 to 1,434 um), no gate over a fan-out of 8, 134 nets routed again
   with no routing or antenna violation, touched paths setup +3.765 ns and
-  hold +0.337 ns. Its full sign-off run says SIGNOFF PASS (31 groups:
-  frozen 11 of 11, equivalence 6 of 6, the patched bench 17 of 17,
-  electrical 37 of 37, DRC clean, LVS 10 of 10, levels). `make
-  check-eco-xor` finds no difference on 256 layers.
-- Own checks on runs 39 and 41, each with its fault case failing as it
-  must: decap share, spare groups, outline and clock tree (five taps per
-  net), TopMetal2 spacing, flat timing (8 of 8 sessions), the scan shift
-  of all 20 chains before and after the late change, the four-state reset
-  and BIST on the final netlists, the hand-off views (17 read-back
-  sessions a level); the reset-domain crossing listing and the proofs in
-  CI at `244fb12`.
+  hold +0.337 ns. `make check-eco-xor` finds no difference on 256 layers.
+- Release 1.0: `make signoff` in the same clone at commit `4644da0` found
+  every stage up to date and judged runs 39, 41 and 41L with
+  `signoff run --release`: SIGNOFF PASS at every level (partition 30
+  groups, top 31, late change 32; the top's and the late change's
+  `levels` on the partition's new report), and every own check passed
+  with its fault case, 27 of 27 targets in 4,956 s.
 
-The block is not signed off at the present commit. The late change passes;
-the top fails only `levels`, because the partition's report (run 39) was
-made before commit `244fb12` changed a top RTL file that the partition's
-bench reads. A sign-off run of the partition and then of the top, on the
-same layouts, is what is left. Release 1.0 is not made. `signoff/pending`
+Release 1.0 is signed off: partition run 39, top run 41 and its late
+change 41L, from the release run at commit `4644da0`. `signoff/pending`
 is empty.
 
 ## Targets and results
 
 The layout figures below come from partition run 39 and top run 41 with its
-late change 41L, each from its full sign-off run (`--record`), and from the
+late change 41L, each judged by the release run at commit `4644da0`
+(`make signoff`: `signoff run --release` on each configuration, and the
 own checks on the same databases and on the sign-offs' netlists and
-parasitics; a row that names another run says so. The bench, coverage and
-mutant rows are of the present RTL: the sign-offs' runs and the
+parasitics); a row that names another run says so. The bench, coverage and
+mutant rows are of the present RTL: the release run and the
 clean-checkout CI run of commit `244fb12`. The run table in `runs/` lists
 every run.
 
@@ -103,17 +94,17 @@ every run.
 | Partition outline and utilization | 1.5:1 at 50% | 1.500:1, limits met at slow and fast | `make check-clock-tree-core`, run 39 |
 | Partition routing and antennas | clean | clean | sign-off `routing`, `antenna`, run 39 |
 | Partition parasitics | every loaded net | all 51,225 loaded nets annotated at every corner | sign-off `parasitics`, run 39 |
-| Partition DRC / LVS | clean | DRC clean with the kit's main, density and extra rules (862 rules, 0 markers, 2,703 s at 6 jobs); LVS clean (11 of 11 items) | sign-off `drc`, `lvs`, run 39 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 groups pass; frozen, rebuilt, levels, faults and record not applicable) | `signoff run signoff/aradec_core.toml`, run 39 |
+| Partition DRC / LVS | clean | DRC clean with the kit's main, density and extra rules (862 rules, 0 markers; 1,271 s at 7 jobs in the release run, 2,703 s at 6 in run 39's own); LVS clean (11 of 11 items) | sign-off `drc`, `lvs`, run 39 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (30 groups pass; frozen, rebuilt, levels and faults not applicable) | `signoff run signoff/aradec_core.toml --release`, run 39, release run |
 | Top setup / hold WNS | >= 0 | setup +0.055 ns (slow, `sym_data[3]` into the loader), hold +0.111 ns (capture, fast, `sym_data[4]`); every mode and corner passes | sign-off `slack`, run 41 (and 41L: the same) |
 | Top clocks | pass | pass: port skew 0.253 ns (decode clock, slow, limit 0.5), clock-pin slew 74 ps | sign-off `clocks`, run 41 |
 | Top slew, capacitance | within limits | pass; worst capacitance 204.1 fF of 300 fF at a hold buffer (slow), fan-out at most 8 | sign-off `electrical`, runs 41 and 41L |
 | Top static drop, steady window | <= 1.28% | 1.112% (VSS, 13.3 mV) and 1.012% (VDD, 12.1 mV) with five taps per supply net, at 404.6 mW with the partitions' power of run 39 | sign-off `power`, `ir`, runs 41 and 41L |
 | Top structure, crossings, macros, routing, antennas | pass | pass (crossings 20 of 20) | sign-off, runs 41 and 41L |
-| Top DRC / LVS | clean | DRC clean: the kit's main, extra and density rules (862 rules and density, no marker, 3,404 s at 6 jobs), with each partition judged by its own run 39. LVS: clean at the top, and the merged partition by its own run's PASS (10 of 10 items) | sign-off `drc`, `lvs`, run 41 (41L: 3,479 s, the same) |
-| Top levels | the partition's own PASS | FAIL on run 41: the partition's run 39 report predates `rtl/top/event_sync.sv`, which the partition's bench also reads; the late change's run 41L passed it with the same report | sign-off `levels`, runs 41 and 41L |
+| Top DRC / LVS | clean | DRC clean: the kit's main, extra and density rules (862 rules and density, no marker, 2,648 s at 6 jobs), with each partition judged by its own run 39. LVS: clean at the top, and the merged partition by its own run's PASS (10 of 10 items) | sign-off `drc`, `lvs`, run 41 (41L: 2,682 s at 4 jobs, the same) |
+| Top levels | the partition's own PASS | pass: the partition's release report says PASS at the present RTL (run 41's own `--record` run had failed it on run 39's earlier report, which predates `rtl/top/event_sync.sv`) | sign-off `levels`, runs 41 and 41L, release run |
 | Late change, base layers | no difference | none on 256 layers, Activ fill included (a moved cell fails) | `make check-eco-xor`, run 41L |
-| Late change sign-off | SIGNOFF PASS | SIGNOFF PASS from a full run of every group: frozen database 11 of 11, equivalence with the patched RTL 6 of 6, the patched bench 17 of 17, electrical 37 of 37 (fan-out 8 at most; run 40L had 23), setup +0.055 ns and hold +0.111 ns, DRC clean, levels and LVS with run 39 | `signoff/aradec_top_eco.toml` on run 41 |
+| Late change sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (32 groups): frozen database 11 of 11, equivalence with the patched RTL 6 of 6, the patched bench 17 of 17, electrical 37 of 37 (fan-out 8 at most; run 40L had 23), setup +0.055 ns and hold +0.111 ns, DRC clean, levels and LVS with run 39 | `signoff/aradec_top_eco.toml` on run 41 |
 | Hand-off views | every view loads | both levels, 17 read-back sessions each; setup and hold equal sign-off's (top: +0.055 ns, +0.111 ns); a damaged SPEF, LEF and GDS each fail on their view | `make handoff`, `make handoff-fault`, runs 39 and 41L |
 | Decap share, both levels | >= 4% of cell area | 4.48% (partition), 4.39% (top) | `make check-decap`, runs 39 and 41 |
 | Spare groups, one per 150 um square | every square served | 131 (partition), 29 (top, ten of them at the counter), all served | `make check-spares`, runs 39 and 41 |
@@ -123,7 +114,7 @@ every run.
 | Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 39 and 41 (before and after the late change) |
 | BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles; a stuck bit in one memory reported alone, and memories that never write fail | `make bist-netlist`, runs 39 and 41 (before and after the late change) |
 | Port budgets, top | the locked budgets; `hresetn` as the AHB-Lite pins, 9.4 ns | every port path meets its budget, `hresetn` at 9.4 ns since commit `67151fc` | sign-off `slack`, run 41 |
-| Sign-off, every level | SIGNOFF PASS | partition SIGNOFF PASS (run 39), late change SIGNOFF PASS (run 41L); top SIGNOFF FAIL on `levels` alone (run 41); every own check passed on runs 39 and 41 | `signoff run`, each configuration |
+| Sign-off, every level | SIGNOFF PASS | SIGNOFF PASS at every level with the release bars: partition (run 39), top (run 41), late change (run 41L); every own check passed, 27 of 27 targets | `make signoff` at `4644da0`, release run |
 
 ## RTL freeze
 
@@ -160,17 +151,13 @@ and the project's own checks (below), each with a target that must fail on
 a damaged input. On the RTL before commit `67151fc` both levels and the
 late change were signed off from full runs of every group, twice (runs 30
 and 32, then the clean rebuild's runs 34 and 36), DRC clean at both levels.
-At the present RTL the partition (run 39) and the late change (run 41L) are
-signed off from full runs, and every own check passes on runs 39 and 41.
+At the present RTL, release 1.0 is signed off: the release run at commit
+`4644da0` (`make signoff`) says SIGNOFF PASS with the release bars for the
+partition (run 39), the top (run 41) and the late change (run 41L), and
+every own check passes with its fault case.
 
-Open: the top's `levels` group. Run 41's full sign-off run failed it alone,
-since the partition's run 39 report predates `rtl/top/event_sync.sv`, which
-the partition's bench reads through the top; a sign-off run of the
-partition and then of the top, on the same layouts, is what is left. Then
-release 1.0: `make signoff` rebuilds every level from the committed files
-as needed, runs `signoff run --release` on the partition, the top and the
-late change, and every own check (section "Use"). `signoff/pending` is
-empty.
+Open: nothing in `signoff/pending`, which is empty. The weaknesses below
+are known and stand.
 
 Known weaknesses: the partition's longest path (a zero-flag copy through
 the variable unit's about 5 ns of logic and the crossbar into a lane)
@@ -291,7 +278,9 @@ four-state reset simulation on the netlists, BIST from the TAP on the
 netlists of all levels, the proofs and the hand-off views with their
 read-back, each check with its fault case. The partition's sign-off runs
 beside the top's build, and the top's and the late change's beside the own
-checks, each target logged apart in `build/checks/release`. The flow's
+checks, each target logged apart in `build/checks/release`. At commit `4644da0`, in a
+clean clone whose stages were all up to date, it took 4,956 s and passed
+27 of 27 targets. The flow's
 thread counts are pinned in the Makefile (`CORE_THREADS`, `TOP_THREADS`
 and `TOP_ECO_THREADS`), since a run repeats exactly only at the same
 thread count. Stages rerun
