@@ -346,8 +346,18 @@ The hand-off's top is the changed one (section 8).
 10 Open items
 =============
 
-No item is open. Release 1.0 is signed off: the release run at commit
-``4644da0`` judged partition run 39, top run 41 and its late change 41L
-with the sign-off command's release bars (SIGNOFF PASS at every level),
-and every check of the project's own passed with its fault case. The
-weaknesses that stand are listed in the README, section "Closed and open".
+No sign-off item is open. Release 1.0 is signed off: the release run at
+commit ``4644da0`` judged partition run 39, top run 41 and its late change
+41L with the sign-off command's release bars (SIGNOFF PASS at every
+level), and every check of the project's own in the release passed with
+its fault case.
+
+One probe outside the release fails. The kit's antenna deck, read so that
+a protection diode counts only where the metal up to the layer in question
+joins it (``make check-antenna-strict``), marks 7 input gates inside three
+SRAMs of the partition, in every copy, at cumulative metal-to-gate ratios
+of 205 to 264 against the kit's 200. The nets are the partition's routing
+into those SRAM pins; the SRAMs alone have no marker, and the top's own
+nets have none. The sign-off command's antenna and DRC groups pass. The
+weaknesses that stand are listed in the README, section "Closed and
+open".

@@ -218,3 +218,27 @@ databases. It took 4,956 s and passed 27 of 27 targets.
   change: every chain shifts, the four-state reset, BIST 10,332 cycles
   with the stuck bit reported alone), ``handoff`` and ``handoff-fault``,
   ``model-check``, ``proofs`` and ``proofs-fault``.
+
+Strict antenna reading of runs 39 and 41L
+=========================================
+
+The kit's antenna deck was run, outside the release, in a copy edited so
+that a protection diode counts only where the metal up to the layer in
+question joins it (``make check-antenna-strict``, 4 threads).
+
+- On run 41L's GDS (``ANTENNA_GDS`` the late change's, cell
+  ``aradec_top``, 25 minutes): 62 markers of rule Ant.b, all in cell
+  ``aradec_core``, none on the top's own nets. They lie on 14 gate
+  shapes, in 7 pairs of equal ratio: 263.9, 253.9, 253.2, 221.6, 206.8,
+  206.3 and 205.2 against 200.
+- On run 39's GDS alone (the default, 19.5 minutes): the same 62
+  markers on the same 14 shapes, and the check fails.
+- The places, in the partition's coordinates, fall inside three SRAMs:
+  ``u_l/u_macro`` (four gates, x 87 to 98 um, y 1,120 to 1,160 um),
+  ``u_e1/u_macro`` (x 1,901 and 2,021 um) and ``u_e2/u_macro`` (x 1,456
+  um). Which pin each gate serves was not traced; the nearest pins
+  are address and data inputs.
+- Each of the two SRAM GDS files of the kit, run alone through the same
+  deck, has no marker. So the metal that counts is the partition's
+  routing into those pins. The sign-off command's antenna group passed
+  the same databases; the deck in its unedited form was not run.

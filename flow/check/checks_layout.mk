@@ -192,3 +192,39 @@ check-flat-timing-fault:
 	! $(call flat_session,func,slow,FLAT_MIN_SLACK=100,_fault)
 	tail -n 1 $(FLAT_OUT)/func_slow_fault.log
 	grep -q "^FAIL  flat timing func slow: .* below 100.000 ns" $(FLAT_OUT)/func_slow_fault.log
+
+# ============================================================================
+# Antenna ratio, strict reading
+# ============================================================================
+
+# The kit's antenna deck credits a net with a protection diode wherever the
+# diode lies on it, also where only a higher metal joins it, so charge that
+# a lower metal gathers before that join goes uncounted. This check runs a
+# copy of the deck, edited at run time, that counts a diode only where the
+# metal up to the layer in question joins it, and fails on any marker
+# (the kit's ratio of 200). The GDS is the partition's by default (about
+# 20 minutes at 4 threads); the top's GDS (ANTENNA_GDS=$(TOP_GDS)
+# ANTENNA_CELL=aradec_top) holds the partitions too and took 25 minutes.
+# Neither CI nor the release runs it.
+ANTENNA_OUT     = $(ROOT)/build/checks/antenna
+ANTENNA_DECKS   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS    ?= $(CORE_GDS)
+ANTENNA_CELL   ?= aradec_core
+ANTENNA_LIMIT   = 200
+ANTENNA_THREADS = 4
+
+.PHONY: check-antenna-strict
+
+check-antenna-strict:
+	mkdir -p $(ANTENNA_OUT)
+	test -f $(ANTENNA_GDS)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
+	test $$(grep -c "put('has_diode', 0)" $(ANTENNA_OUT)/strict.drc) -eq 1
+	test $$(grep -c '"d" => diode, var =>' $(ANTENNA_OUT)/strict.drc) -eq 1
+	test $$(grep -c "area(d) > 0.16 ? 0 : area(" $(ANTENNA_OUT)/strict.drc) -eq 1
+	rm -f $(ANTENNA_OUT)/$(ANTENNA_CELL).lyrdb
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=$(ANTENNA_CELL) \
+	  -rd threads=$(ANTENNA_THREADS) -rd report=$(ANTENNA_OUT)/$(ANTENNA_CELL).lyrdb \
+	  > $(ANTENNA_OUT)/$(ANTENNA_CELL).log 2>&1
+	$(KLAYOUT_PYTHON) $(ROOT)/flow/check/antenna_strict.py $(ANTENNA_OUT)/$(ANTENNA_CELL).lyrdb $(ANTENNA_LIMIT)

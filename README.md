@@ -72,18 +72,18 @@ late change 41L, each judged by the release run at commit `4644da0`
 own checks on the same databases and on the sign-offs' netlists and
 parasitics); a row that names another run says so. The bench, coverage and
 mutant rows are of the present RTL: the release run and the
-clean-checkout CI run of commit `244fb12`. The run table in `runs/` lists
+clean-checkout CI run of commit `82f6c4a`. The run table in `runs/` lists
 every run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, sign-offs of runs 39 and 41 and CI at `244fb12` |
-| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, sign-offs of runs 39 and 41 and CI at `244fb12` |
+| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, the release run and CI at `82f6c4a` |
+| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, the release run and CI at `82f6c4a` |
 | Decoded throughput | >= 73.7 Mb/s | 91.2 Mb/s | 1,024 bits / 1,293 cycles at 115.2 MHz |
-| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, sign-offs of runs 39 and 41 and CI at `244fb12` |
-| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition); the top's runs take about 45 s together | sign-off `bench`, present RTL (`make ci` at `244fb12`) |
-| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench: 1,258 lines, 746 branches) | sign-off `coverage`, present RTL (`make ci` at `244fb12`) |
-| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 30, 20 / 29, 19; the two survivors (partition) are proved to change no port | sign-off `mutants`, present RTL; `make proofs` (`make ci` at `244fb12`) |
+| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, the release run and CI at `82f6c4a` |
+| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition); the top's runs take about 45 s together | sign-off `bench`, present RTL (`make ci` at `82f6c4a`) |
+| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench: 1,258 lines, 746 branches) | sign-off `coverage`, present RTL (`make ci` at `82f6c4a`) |
+| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 30, 20 / 29, 19; the two survivors (partition) are proved to change no port | sign-off `mutants`, present RTL; `make proofs` (`make ci` at `82f6c4a`) |
 | Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 41 and 39 |
 | Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,865 (run 17b: 36,853) | sign-off `size`, run 39 |
 | Partition setup WNS, slow corner | >= 0 | +0.054 ns (`g_slot[7].u_var/zero_stored` into `g_lane[0].u_lane/lane_input[3]`) | sign-off `slack`, run 39 |
@@ -92,7 +92,7 @@ every run.
 | Partition clocks | pass | pass: port skew 0.396 ns (decode clock, slow, limit 0.5), clock-pin slew 127 ps (limit 150) | sign-off `clocks`, run 39 |
 | Partition power, static drop, steady window | reported; drop within limit | 98.06 mW; static drop 0.024% (VSS) and 0.021% (VDD) against 0.32% | sign-off `power`, `ir`, run 39 |
 | Partition outline and utilization | 1.5:1 at 50% | 1.500:1, limits met at slow and fast | `make check-clock-tree-core`, run 39 |
-| Partition routing and antennas | clean | clean | sign-off `routing`, `antenna`, run 39 |
+| Partition routing and antennas | clean | clean by sign-off; the strict reading of the kit's antenna deck marks 7 SRAM input gates at ratios of 205 to 264 against 200 (section "Closed and open") | sign-off `routing`, `antenna`, run 39; `make check-antenna-strict`, runs 39 and 41L |
 | Partition parasitics | every loaded net | all 51,225 loaded nets annotated at every corner | sign-off `parasitics`, run 39 |
 | Partition DRC / LVS | clean | DRC clean with the kit's main, density and extra rules (862 rules, 0 markers; 1,271 s at 7 jobs in the release run, 2,703 s at 6 in run 39's own); LVS clean (11 of 11 items) | sign-off `drc`, `lvs`, run 39 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (30 groups pass; frozen, rebuilt, levels and faults not applicable) | `signoff run signoff/aradec_core.toml --release`, run 39, release run |
@@ -100,7 +100,7 @@ every run.
 | Top clocks | pass | pass: port skew 0.253 ns (decode clock, slow, limit 0.5), clock-pin slew 74 ps | sign-off `clocks`, run 41 |
 | Top slew, capacitance | within limits | pass; worst capacitance 204.1 fF of 300 fF at a hold buffer (slow), fan-out at most 8 | sign-off `electrical`, runs 41 and 41L |
 | Top static drop, steady window | <= 1.28% | 1.112% (VSS, 13.3 mV) and 1.012% (VDD, 12.1 mV) with five taps per supply net, at 404.6 mW with the partitions' power of run 39 | sign-off `power`, `ir`, runs 41 and 41L |
-| Top structure, crossings, macros, routing, antennas | pass | pass (crossings 20 of 20) | sign-off, runs 41 and 41L |
+| Top structure, crossings, macros, routing, antennas | pass | pass (crossings 20 of 20); the strict antenna reading marks none of the top's own nets, only the partitions' SRAM inputs | sign-off, runs 41 and 41L; `make check-antenna-strict` on 41L |
 | Top DRC / LVS | clean | DRC clean: the kit's main, extra and density rules (862 rules and density, no marker, 2,648 s at 6 jobs), with each partition judged by its own run 39. LVS: clean at the top, and the merged partition by its own run's PASS (10 of 10 items) | sign-off `drc`, `lvs`, run 41 (41L: 2,682 s at 4 jobs, the same) |
 | Top levels | the partition's own PASS | pass: the partition's release report says PASS at the present RTL (run 41's own `--record` run had failed it on run 39's earlier report, which predates `rtl/top/event_sync.sv`) | sign-off `levels`, runs 41 and 41L, release run |
 | Late change, base layers | no difference | none on 256 layers, Activ fill included (a moved cell fails) | `make check-eco-xor`, run 41L |
@@ -156,8 +156,20 @@ At the present RTL, release 1.0 is signed off: the release run at commit
 partition (run 39), the top (run 41) and the late change (run 41L), and
 every own check passes with its fault case.
 
-Open: nothing in `signoff/pending`, which is empty. The weaknesses below
-are known and stand.
+Open: `signoff/pending` is empty, and no sign-off item is open. One own
+probe fails: `make check-antenna-strict`, the kit's antenna deck read
+strictly (a protection diode counts only where the metal up to the layer
+in question joins it), marks 7 input gates inside three of the
+partition's SRAMs (`u_l`, `u_e1`, `u_e2`, each copy of the partition
+alike), whose cumulative metal-to-gate ratio is 205 to 264 against the
+kit's 200; three of them exceed 250 (run 41L's GDS, which holds the four
+partitions of run 39, and run 39's own GDS alike). Each SRAM alone
+has no marker, so it is the partition's routing into those pins. The
+sign-off command's antenna and DRC groups pass; the deck in its unedited
+form was not run.
+Mending it means diodes beside those pins in a new partition ECO round,
+and then the top, the late change and every sign-off again. The
+weaknesses below are known and stand.
 
 Known weaknesses: the partition's longest path (a zero-flag copy through
 the variable unit's about 5 ns of logic and the crossbar into a lane)
@@ -260,9 +272,8 @@ the four-state reset simulation and its fault case, the proofs
 (`make check-rdc`, `make check-rdc-fault`); the `mutants` group on both levels;
 and the partition placed, its floorplan and scan checks with their fault
 cases, the placed partition's chains simulated and `signoff run --early`
-on both levels. A clean checkout of commit `244fb12` with an empty HOME
-passed 15 of 15 targets in 920 s, beside the top's layout run of eight
-threads; later commits change sign-off configurations, documents and
+on both levels. A clean checkout of commit `82f6c4a` with an empty HOME
+passed 15 of 15 targets in 976 s; later commits change documents and
 records only.
 
     make signoff
@@ -291,7 +302,9 @@ top's ECO stage, whose results are the top's final ones; `TOP_ECO_TEST_HOLD=0`
 leaves out its test-mode hold session, which is on by default), `make eco-metal`
 (the late change on spare cells), `make check-eco-xor`, `make handoff` (the
 hand-off views of both levels, each read back, with a manifest),
-`make check-drc-top-main` and `make check-drc-top-extra` (the own DRC
+`make check-antenna-strict` (the strict antenna reading above, not in CI
+or the release; it fails on run 39), `make check-drc-top-main` and
+`make check-drc-top-extra` (the own DRC
 stand-in of the top, from the time when the command could not run the top's
 DRC; last run on run 21), `make proofs` and `make images`.
 
