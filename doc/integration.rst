@@ -354,9 +354,9 @@ its fault case.
 
 One probe outside the release fails. The kit's antenna deck, read so that
 a protection diode counts only where the metal up to the layer in question
-joins it (``make check-antenna-strict``), marks 7 input gates inside three
-SRAMs of the partition, in every copy, at cumulative metal-to-gate ratios
-of 205 to 264 against the kit's 200. The nets are the partition's routing
+joins it (``make check-antenna-strict``), marks 14 gate shapes inside
+three SRAMs of the partition, in every copy, in 7 pairs of equal
+cumulative metal-to-gate ratio, 205 to 264 against the kit's 200. The nets are the partition's routing
 into those SRAM pins; the SRAMs alone have no marker, and the top's own
 nets have none. The sign-off command's antenna and DRC groups pass. The
 weaknesses that stand are listed in the README, section "Closed and

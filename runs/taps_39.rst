@@ -234,9 +234,9 @@ question joins it (``make check-antenna-strict``, 4 threads).
 - On run 39's GDS alone (the default, 19.5 minutes): the same 62
   markers on the same 14 shapes, and the check fails.
 - The places, in the partition's coordinates, fall inside three SRAMs:
-  ``u_l/u_macro`` (four gates, x 87 to 98 um, y 1,120 to 1,160 um),
+  ``u_l/u_macro`` (four pairs, x 87 to 98 um, y 1,120 to 1,160 um),
   ``u_e1/u_macro`` (x 1,901 and 2,021 um) and ``u_e2/u_macro`` (x 1,456
-  um). Which pin each gate serves was not traced; the nearest pins
+  um). Which pin each pair serves was not traced; the nearest pins
   are address and data inputs.
 - Each of the two SRAM GDS files of the kit, run alone through the same
   deck, has no marker. So the metal that counts is the partition's

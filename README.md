@@ -92,7 +92,7 @@ every run.
 | Partition clocks | pass | pass: port skew 0.396 ns (decode clock, slow, limit 0.5), clock-pin slew 127 ps (limit 150) | sign-off `clocks`, run 39 |
 | Partition power, static drop, steady window | reported; drop within limit | 98.06 mW; static drop 0.024% (VSS) and 0.021% (VDD) against 0.32% | sign-off `power`, `ir`, run 39 |
 | Partition outline and utilization | 1.5:1 at 50% | 1.500:1, limits met at slow and fast | `make check-clock-tree-core`, run 39 |
-| Partition routing and antennas | clean | clean by sign-off; the strict reading of the kit's antenna deck marks 7 SRAM input gates at ratios of 205 to 264 against 200 (section "Closed and open") | sign-off `routing`, `antenna`, run 39; `make check-antenna-strict`, runs 39 and 41L |
+| Partition routing and antennas | clean | clean by sign-off; the strict reading of the kit's antenna deck marks 14 gate shapes inside three SRAMs (7 ratios, 205 to 264) against 200 (section "Closed and open") | sign-off `routing`, `antenna`, run 39; `make check-antenna-strict`, runs 39 and 41L |
 | Partition parasitics | every loaded net | all 51,225 loaded nets annotated at every corner | sign-off `parasitics`, run 39 |
 | Partition DRC / LVS | clean | DRC clean with the kit's main, density and extra rules (862 rules, 0 markers; 1,271 s at 7 jobs in the release run, 2,703 s at 6 in run 39's own); LVS clean (11 of 11 items) | sign-off `drc`, `lvs`, run 39 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (30 groups pass; frozen, rebuilt, levels and faults not applicable) | `signoff run signoff/aradec_core.toml --release`, run 39, release run |
@@ -159,10 +159,10 @@ every own check passes with its fault case.
 Open: `signoff/pending` is empty, and no sign-off item is open. One own
 probe fails: `make check-antenna-strict`, the kit's antenna deck read
 strictly (a protection diode counts only where the metal up to the layer
-in question joins it), marks 7 input gates inside three of the
+in question joins it), marks 14 gate shapes inside three of the
 partition's SRAMs (`u_l`, `u_e1`, `u_e2`, each copy of the partition
-alike), whose cumulative metal-to-gate ratio is 205 to 264 against the
-kit's 200; three of them exceed 250 (run 41L's GDS, which holds the four
+alike). They come in 7 pairs of equal cumulative metal-to-gate ratio,
+205 to 264 against the kit's 200; three ratios exceed 250 (run 41L's GDS, which holds the four
 partitions of run 39, and run 39's own GDS alike). Each SRAM alone
 has no marker, so it is the partition's routing into those pins. The
 sign-off command's antenna and DRC groups pass; the deck in its unedited
