@@ -127,7 +127,7 @@ $(CORE_OUT)/6_final.gds: $(CORE_OUT)/6_final.odb
 # also fill to the kit's metal densities. The last round's final database
 # and GDS are the partition's from then on.
 #
-# Four rounds, each from the last one's final database, whose extracted
+# Six rounds, each from the last one's final database, whose extracted
 # wires include the nets that the last round added and could judge only
 # without wire. The first reads the flow's routed partition and trims the
 # port registers' clock arrivals (eco_edits.tcl); the second gives register
@@ -136,7 +136,10 @@ $(CORE_OUT)/6_final.gds: $(CORE_OUT)/6_final.odb
 # clock, which reached them 0.70 ns before the variable units that feed
 # them, and gives a spare flop a tie of its own (eco_round3.tcl); the
 # fourth buffers one 1 mm enable wire over its driver's capacitance limit
-# (eco_round4.tcl). Each
+# (eco_round4.tcl); the fifth puts a protection diode beside every SRAM
+# input, whose inner metal the router's antenna check does not count
+# (eco_round5.tcl); the sixth repairs the slew at the SRAM inputs on the
+# fifth's extracted wires to those diodes (eco_round6.tcl). Each
 # round gives new global routes only to the nets that it touched, and the
 # detailed route follows the kept ones of the others. A second round that
 # also held each output's earliest arrival near its latest (run 27) padded
@@ -146,13 +149,17 @@ $(CORE_OUT)/6_final.gds: $(CORE_OUT)/6_final.odb
 CORE_ROUND1    = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/eco1
 CORE_ROUND2    = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/eco2
 CORE_ROUND3    = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/eco3
+CORE_ROUND4    = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/eco4
+CORE_ROUND5    = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/eco5
 CORE_FINAL     = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/eco
 ECO_FILL_RULES = flow/lib/fill.json
 CORE_ECO_FILL  = FILL_CONFIG=$(ROOT)/$(ECO_FILL_RULES) POST_DENSITY_FILL_TCL=$(ROOT)/flow/eco/fill_clear.tcl
 CORE_ECO1      = $(CORE_ORFS) FLOW_VARIANT=eco1 ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_edits.tcl $(CORE_ECO_FILL)
 CORE_ECO2      = $(CORE_ORFS) FLOW_VARIANT=eco2 ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_round2.tcl $(CORE_ECO_FILL)
 CORE_ECO3      = $(CORE_ORFS) FLOW_VARIANT=eco3 ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_round3.tcl $(CORE_ECO_FILL)
-CORE_ECO       = $(CORE_ORFS) FLOW_VARIANT=eco ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_round4.tcl $(CORE_ECO_FILL)
+CORE_ECO4      = $(CORE_ORFS) FLOW_VARIANT=eco4 ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_round4.tcl $(CORE_ECO_FILL)
+CORE_ECO5      = $(CORE_ORFS) FLOW_VARIANT=eco5 ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_round5.tcl $(CORE_ECO_FILL)
+CORE_ECO       = $(CORE_ORFS) FLOW_VARIANT=eco ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_round6.tcl $(CORE_ECO_FILL)
 ECO_REPAIR     = flow/eco/repair.tcl flow/eco/parasitics.tcl
 ECO_ROUTE      = flow/eco/route.tcl flow/eco/parasitics.tcl
 CORE_FINAL_RUN = $(CORE_ECO) run RUN_SCRIPT
@@ -168,6 +175,10 @@ $(CORE_STAMP)/eco2: $(CORE_STAMP)/eco1_fill $(CORE_FLOW)/eco_round2.tcl $(ECO_RE
 $(CORE_STAMP)/eco3: $(CORE_STAMP)/eco2_fill $(CORE_FLOW)/eco_round3.tcl $(ECO_REPAIR) FORCE
 	$(write_stamp)
 $(CORE_STAMP)/eco4: $(CORE_STAMP)/eco3_fill $(CORE_FLOW)/eco_round4.tcl $(ECO_REPAIR) FORCE
+	$(write_stamp)
+$(CORE_STAMP)/eco5: $(CORE_STAMP)/eco4_fill $(CORE_FLOW)/eco_round5.tcl $(ECO_REPAIR) FORCE
+	$(write_stamp)
+$(CORE_STAMP)/eco6: $(CORE_STAMP)/eco5_fill $(CORE_FLOW)/eco_round6.tcl $(ECO_REPAIR) FORCE
 	$(write_stamp)
 
 # One round of a level: its stamp, the database that it reads, its
@@ -196,7 +207,9 @@ endef
 $(eval $(call eco_stage,$(CORE_STAMP)/eco1,$(CORE_OUT)/6_final.odb,$(CORE_ROUND1),$(CORE_ECO1)))
 $(eval $(call eco_stage,$(CORE_STAMP)/eco2,$(CORE_ROUND1)/6_final.odb,$(CORE_ROUND2),$(CORE_ECO2)))
 $(eval $(call eco_stage,$(CORE_STAMP)/eco3,$(CORE_ROUND2)/6_final.odb,$(CORE_ROUND3),$(CORE_ECO3)))
-$(eval $(call eco_stage,$(CORE_STAMP)/eco4,$(CORE_ROUND3)/6_final.odb,$(CORE_FINAL),$(CORE_ECO)))
+$(eval $(call eco_stage,$(CORE_STAMP)/eco4,$(CORE_ROUND3)/6_final.odb,$(CORE_ROUND4),$(CORE_ECO4)))
+$(eval $(call eco_stage,$(CORE_STAMP)/eco5,$(CORE_ROUND4)/6_final.odb,$(CORE_ROUND5),$(CORE_ECO5)))
+$(eval $(call eco_stage,$(CORE_STAMP)/eco6,$(CORE_ROUND5)/6_final.odb,$(CORE_FINAL),$(CORE_ECO)))
 
 $(CORE_FINAL)/6_final.gds: $(CORE_FINAL)/6_final.odb
 	$(CORE_ECO) do-gds

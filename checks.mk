@@ -53,7 +53,7 @@ early-top: $(CORE_OUT)/3_place.odb
 # SIGNOFF_FLAGS = --release applies the release bars: every check runs and
 # no item may be open.
 .PHONY: signoff signoff-core signoff-top release-build release-lanes release-core release-top \
-        release-top-signoff release-eco-signoff release-checks
+        release-top-signoff release-eco-signoff release-checks release-antenna-core release-antenna-top
 
 SIGNOFF_FLAGS ?=
 
@@ -68,7 +68,10 @@ signoff-top: eco-top views-core
 # first. The partition's sign-off then runs beside the top's build and the
 # late change (7 jobs and 8 threads); the top's and the late change's
 # sign-offs read the partition's verdict, so they follow it, side by side
-# with the own checks (6 jobs, 4 jobs and 4 threads). Flat timing reads the
+# with the own checks (6 jobs, 4 jobs and 3 threads). The strict antenna
+# reading of the partition's GDS and its fault case run beside the
+# partition's sign-off (4 threads), those of the top's and the late
+# change's GDS beside the top's sign-off (3 threads). Flat timing reads the
 # parasitics of both levels' sign-offs, so it follows the top's. Each target's output
 # goes to its own log in build/checks/release, and a failing target does
 # not stop the others.
@@ -80,7 +83,10 @@ RELEASE_FLAT   = signoff-top check-flat-timing check-flat-timing-fault
 RELEASE_CHECKS = model-check proofs proofs-fault check-rdc check-rdc-fault check-eco-xor check-eco-xor-fault \
                  $(filter-out check-flat-timing%,$(LAYOUT_CHECKS) $(LAYOUT_FAULTS)) \
                  netlist-sims handoff handoff-fault
-RELEASE_ALL    = $(RELEASE_BUILD) $(RELEASE_CORE) $(RELEASE_TOP) $(RELEASE_FLAT) signoff-eco $(RELEASE_CHECKS)
+RELEASE_ANTENNA_CORE = check-antenna-core check-antenna-fault
+RELEASE_ANTENNA_TOP  = check-antenna-top check-antenna-eco
+RELEASE_ALL    = $(RELEASE_BUILD) $(RELEASE_CORE) $(RELEASE_TOP) $(RELEASE_FLAT) signoff-eco $(RELEASE_CHECKS) \
+                 $(RELEASE_ANTENNA_CORE) $(RELEASE_ANTENNA_TOP)
 
 release-build:
 	$(call run_lane,$(RELEASE_OUT),$(RELEASE_BUILD),)
@@ -93,14 +99,18 @@ release-top-signoff:
 release-eco-signoff:
 	$(call run_lane,$(RELEASE_OUT),signoff-eco,SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release)
 release-checks:
-	$(call run_lane,$(RELEASE_OUT),$(RELEASE_CHECKS),NUM_CORES=4 SIGNOFF_JOBS=4)
+	$(call run_lane,$(RELEASE_OUT),$(RELEASE_CHECKS),NUM_CORES=3 SIGNOFF_JOBS=4)
+release-antenna-core:
+	$(call run_lane,$(RELEASE_OUT),$(RELEASE_ANTENNA_CORE),ANTENNA_THREADS=4)
+release-antenna-top:
+	$(call run_lane,$(RELEASE_OUT),$(RELEASE_ANTENNA_TOP),ANTENNA_THREADS=3)
 
 signoff:
 	@rm -rf $(RELEASE_OUT) && mkdir -p $(RELEASE_OUT)
 	@start=$$(date +%s); \
 	  $(MAKE) --no-print-directory release-build; \
-	  $(MAKE) --no-print-directory -j2 release-core release-top; \
-	  $(MAKE) --no-print-directory -j3 release-top-signoff release-eco-signoff release-checks; \
+	  $(MAKE) --no-print-directory -j3 release-core release-top release-antenna-core; \
+	  $(MAKE) --no-print-directory -j4 release-top-signoff release-eco-signoff release-checks release-antenna-top; \
 	  echo "release took $$(( $$(date +%s) - start )) s"
 	@echo "=== verdicts"; for target in signoff-core signoff-top signoff-eco; do \
 	  echo "$$target: $$(grep -h '^SIGNOFF' $(RELEASE_OUT)/$$target.log | tail -n 1)"; done

@@ -197,34 +197,68 @@ check-flat-timing-fault:
 # Antenna ratio, strict reading
 # ============================================================================
 
-# The kit's antenna deck credits a net with a protection diode wherever the
-# diode lies on it, also where only a higher metal joins it, so charge that
-# a lower metal gathers before that join goes uncounted. This check runs a
-# copy of the deck, edited at run time, that counts a diode only where the
-# metal up to the layer in question joins it, and fails on any marker
-# (the kit's ratio of 200). The GDS is the partition's by default (about
-# 20 minutes at 4 threads); the top's GDS (ANTENNA_GDS=$(TOP_GDS)
-# ANTENNA_CELL=aradec_top) holds the partitions too and took 25 minutes.
-# Neither CI nor the release runs it.
+# The sign-off command's antenna group reads the router's check, which
+# counts an SRAM input as its gate area alone, and its DRC group does not
+# run the kit's antenna deck. These checks run that deck on the final GDS
+# of each level, in a copy edited at run time so that a protection diode
+# counts only where the metal up to the layer in question joins it (the
+# deck as the kit ships it credits a diode that only a higher metal
+# joins), and fail on any marker, the kit's ratio of 200. About 20 minutes
+# at 4 threads for the partition and 25 for the top, whose GDS holds the
+# four partitions. The fault case removes the diodes beside the SRAM inputs
+# from a copy of the partition's GDS, and must fail. check-antenna-strict
+# runs one GDS (ANTENNA_GDS, ANTENNA_CELL) by hand.
 ANTENNA_OUT     = $(ROOT)/build/checks/antenna
 ANTENNA_DECKS   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_GDS    ?= $(CORE_GDS)
 ANTENNA_CELL   ?= aradec_core
 ANTENNA_LIMIT   = 200
-ANTENNA_THREADS = 4
+ANTENNA_THREADS ?= 4
 
-.PHONY: check-antenna-strict
+.PHONY: check-antenna-strict check-antenna-core check-antenna-top check-antenna-eco check-antenna-fault
 
-check-antenna-strict:
+# The deck, edited; each edit must have taken exactly once
+$(ANTENNA_OUT)/strict.drc: FORCE
 	mkdir -p $(ANTENNA_OUT)
-	test -f $(ANTENNA_GDS)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
-	test $$(grep -c "put('has_diode', 0)" $(ANTENNA_OUT)/strict.drc) -eq 1
-	test $$(grep -c '"d" => diode, var =>' $(ANTENNA_OUT)/strict.drc) -eq 1
-	test $$(grep -c "area(d) > 0.16 ? 0 : area(" $(ANTENNA_OUT)/strict.drc) -eq 1
-	rm -f $(ANTENNA_OUT)/$(ANTENNA_CELL).lyrdb
-	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=$(ANTENNA_CELL) \
-	  -rd threads=$(ANTENNA_THREADS) -rd report=$(ANTENNA_OUT)/$(ANTENNA_CELL).lyrdb \
-	  > $(ANTENNA_OUT)/$(ANTENNA_CELL).log 2>&1
-	$(KLAYOUT_PYTHON) $(ROOT)/flow/check/antenna_strict.py $(ANTENNA_OUT)/$(ANTENNA_CELL).lyrdb $(ANTENNA_LIMIT)
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $@.tmp
+	test $$(grep -c "put('has_diode', 0)" $@.tmp) -eq 1
+	test $$(grep -c '"d" => diode, var =>' $@.tmp) -eq 1
+	test $$(grep -c "area(d) > 0.16 ? 0 : area(" $@.tmp) -eq 1
+	mv $@.tmp $@
+
+# One run of the deck: name, GDS, top cell
+define antenna_strict
+	test -f $(2)
+	rm -f $(ANTENNA_OUT)/$(1).lyrdb
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(2) -rd topcell=$(3) \
+	  -rd threads=$(ANTENNA_THREADS) -rd report=$(ANTENNA_OUT)/$(1).lyrdb \
+	  > $(ANTENNA_OUT)/$(1).log 2>&1
+	status=0; $(KLAYOUT_PYTHON) $(ROOT)/flow/check/antenna_strict.py $(ANTENNA_OUT)/$(1).lyrdb $(ANTENNA_LIMIT) \
+	  > $(ANTENNA_OUT)/$(1).result || status=$$?; cat $(ANTENNA_OUT)/$(1).result; exit $$status
+endef
+
+check-antenna-strict: $(ANTENNA_OUT)/strict.drc
+	$(call antenna_strict,$(ANTENNA_CELL),$(ANTENNA_GDS),$(ANTENNA_CELL))
+
+check-antenna-core: $(ANTENNA_OUT)/strict.drc
+	$(call antenna_strict,core,$(CORE_GDS),aradec_core)
+
+check-antenna-top: $(ANTENNA_OUT)/strict.drc
+	$(call antenna_strict,top,$(TOP_GDS),aradec_top)
+
+check-antenna-eco: $(ANTENNA_OUT)/strict.drc
+	$(call antenna_strict,eco,$(METAL_OUT)/6_final.gds,aradec_top)
+
+# The damaged copy must give markers (exit 1); a missing or unread report
+# (exit 2) fails the fault case too
+check-antenna-fault: $(ANTENNA_OUT)/strict.drc
+	$(KLAYOUT_PYTHON) $(ROOT)/flow/check/antenna_damage.py $(CORE_FINAL)/6_final.def $(CORE_GDS) aradec_core \
+	  $(ANTENNA_OUT)/core_damaged.gds
+	status=0; $(MAKE) --no-print-directory ANTENNA_GDS=$(ANTENNA_OUT)/core_damaged.gds ANTENNA_CELL=aradec_core \
+	  check-antenna-strict-damaged || status=$$?; \
+	  grep -q "^FAIL  strict antenna: .* markers on" $(ANTENNA_OUT)/core_damaged.result && echo "fault case failed as it must"
+
+.PHONY: check-antenna-strict-damaged
+check-antenna-strict-damaged: $(ANTENNA_OUT)/strict.drc
+	$(call antenna_strict,core_damaged,$(ANTENNA_GDS),$(ANTENNA_CELL))
