@@ -16,8 +16,10 @@ and the supply comes in through ten TopMetal2 taps, five for each supply
 net, on the north and south edges. What the ports and registers do is given in the aradec interface
 document, and the design in the aradec specification.
 
-Partition run 39, top run 41 and its late change 41L are signed off
-as release 1.0 (section 10). The figures
+Partition run 39, top run 41 and its late change 41L were signed off as
+release 1.0. The present layout is partition run 42, which adds a
+protection diode beside every SRAM input, with top run 43 and its late
+change 43L on it; it is not signed off yet (section 10). The figures
 below are those of top run 41 with its late change 41L, built on the
 partition of run 39 (run table), unless a row names another run; the
 hand-off views (section 8) come from the same runs. Beside each corner's Liberty, the
@@ -346,18 +348,18 @@ The hand-off's top is the changed one (section 8).
 10 Open items
 =============
 
-No sign-off item is open. Release 1.0 is signed off: the release run at
-commit ``4644da0`` judged partition run 39, top run 41 and its late change
-41L with the sign-off command's release bars (SIGNOFF PASS at every
-level), and every check of the project's own in the release passed with
-its fault case.
-
-One probe outside the release fails. The kit's antenna deck, read so that
-a protection diode counts only where the metal up to the layer in question
-joins it (``make check-antenna-strict``), marks 14 gate shapes inside
-three SRAMs of the partition, in every copy, in 7 pairs of equal
-cumulative metal-to-gate ratio, 205 to 264 against the kit's 200. The nets are the partition's routing
-into those SRAM pins; the SRAMs alone have no marker, and the top's own
-nets have none. The sign-off command's antenna and DRC groups pass. The
+Release 1.0 (partition run 39, top run 41, late change 41L, commit
+``4644da0``) was signed off by the sign-off command, but the strict
+reading of the kit's antenna deck (a protection diode counts only where
+the metal up to the layer in question joins it) marks 14 gate shapes in
+three SRAMs of its partition, ratios up to 263.9 against 200: the
+router's antenna check leaves out the SRAMs' inner metal between pin and
+gate. Partition run 42 puts a diode beside each of the 1,532 SRAM signal
+inputs, and its GDS has no marker in that reading, which the release now
+runs on the final GDS of every level (``make check-antenna-core``,
+``-top``, ``-eco``, with a fault case). Run 42's sign-off misses setup by
+0.038 ns at 2 endpoints (``signoff/pending``), so the top's and the late
+change's ``levels`` cannot pass yet, and release 1.1 is not signed off.
+The
 weaknesses that stand are listed in the README, section "Closed and
 open".

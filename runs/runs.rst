@@ -74,6 +74,10 @@ Run   Level and commit           Stage        Cells            WNS (ns)  TNS (ns
 R1    aradec_core, 4644da0       release      36,865 synth     +0.054    0.00       +0.044    0          0      2245.4 x 1496.9
 R1    aradec_top, 4644da0        release      \-               +0.055    0.00       +0.111    0          0      4550.9 x 3133.6
 R1L   aradec_top, 4644da0        release      \-               +0.055    0.00       +0.111    0          0      4550.9 x 3133.6
+42a   aradec_core, e206fab       ECO rnd 5    \-               \-        \-         \-        0          0 rte  2245.4 x 1496.9
+42    aradec_core, 10b3447       release      36,865 synth     -0.038    -0.04      +0.047    0          0      2245.4 x 1496.9
+43    aradec_top, 10b3447        built        \-               \-        \-         \-        \-         \-     4550.9 x 3133.6
+43L   aradec_top, 10b3447        built        \-               \-        \-         \-        \-         \-     4550.9 x 3133.6
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -279,3 +283,15 @@ are the release run's judgement (``signoff run --release``) of partition
 run 39, top run 41 and late change 41L, each SIGNOFF PASS, and every own
 check passed (record "Five taps per net and the late change, runs 39",
 section "Release 1.0 on runs 39, 41 and 41L").
+
+Runs 42 to 43L belong to record "SRAM input diodes, runs 42, 43 and 43L,
+and release 1.1". Run 42a is run 39's database after a fifth ECO round
+that put a protection diode beside each SRAM input (commit e206fab's
+flow, 8 threads); its sign-off run, stopped once the timing groups had
+run, failed ``electrical`` on six SRAM input transitions. Run 42 is run
+42a after a sixth ECO round that repairs them, the partition's final
+layout, judged by ``make signoff`` at commit 10b3447 in the working
+checkout (SIGNOFF FAIL on ``slack`` alone). Run 43 is the top on run 42's
+final views and 43L its late change (8 threads, ECO 4), built by the same
+release run, whose sign-off of them had not ended when the table was
+written; their rows carry no figure yet.

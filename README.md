@@ -10,59 +10,46 @@ JTAG TAP.
 
 ![Routed partition, run 39 (`make images`)](runs/aradec_core_routed.png)
 
-Commit `67151fc` changed the top after its earlier layouts (section "RTL
-freeze"): the CTRL shadow takes the fabric reset on `dec_clk` from a
-synchronized level instead of being cleared asynchronously while every core
-samples it, `hresetn` ends at `hclk` registers and has the bus's 9.4 ns
-budget in place of 6.0 ns, the TAP refuses BIST RUN while the decode domain
-is in reset or settling (a RUN written then had started no run), and the
-late change's counter also saturates when 0xFFFF is written in an
-increment's cycle. Commit `244fb12` makes test mode hold the frame-error
-toggle's reset synchronizer out of reset: its reset is the sampled
-`hresetn` level, a scan register, and on run 40's netlist it cleared two
-registers of top chain 0 while shifting. Power and the static drop are
-judged over the workload's steady window, one turn of the four cores, at
-every level.
-
 The top's supply is fed by five TopMetal2 taps per supply net, one in the
 middle of each bar segment, and the static drop limit is shared as 0.32%
-in the partition and 1.28% at the top. The late change ORs an all-ones
-detector into each count bit at its register, from ten spare groups at the
-counter, and no new gate drives more than the Liberty's fan-out limit of 8
-(record "Five taps per net and the late change, runs 39").
+in the partition and 1.28% at the top. Power and the static drop are
+judged over the workload's steady window, one turn of the four cores, at
+every level. The late change ORs an all-ones detector into each count bit
+at its register, from ten spare groups at the counter, and no new gate
+drives more than the Liberty's fan-out limit of 8 (record "Five taps per
+net and the late change, runs 39"). Every signal input of the partition's
+SRAMs, 1,532 in all, has a protection diode beside it, since the router's
+antenna check leaves out the metal inside an SRAM between its pin and its
+gate; the release reads the kit's antenna deck strictly on the final GDS
+of every level (record "SRAM input diodes, runs 42, 43 and 43L, and
+release 1.1").
 
-Runs from a clean clone (partition at commit `8172ff8`, whose partition
-inputs are those of the present commit; top and late change at `244fb12`
-with the sign-off configurations of `70ce2b5`, whose flow inputs are those
-of the present commit; 8 threads, ECO 4), and release 1.0 judged on them:
+Runs of the present flow (8 threads, ECO 4), built and judged by `make
+signoff` at commit `10b3447` in the working checkout:
 
-- Partition, run 39: the clean rebuild from committed files repeats run 37.
-  Setup +0.054 ns, hold +0.044 ns, 98.06 mW over the steady window, static
-  drop 0.024% (VSS) and 0.021% (VDD) against 0.32%, DRC clean, LVS 11 of
-  11.
-- Top run 40 (commit `7a266ef`): its full sign-off run says SIGNOFF PASS,
-  but its netlist failed the own scan shift in top chain 0, and its late
-  change 40L failed sign-off's fan-out limit (23 pins on one inverter).
-  Both are mended; run 41 replaces it.
-- Top run 41 (commit `244fb12`) on run 39's final views: setup +0.055 ns
-  (`sym_data[3]` into the loader), hold +0.111 ns (capture, fast),
-  crossings 20 of 20, clocks 32 of 32, 404.6 mW over the steady window,
-  static drop 1.112% (VSS) and 1.012% (VDD) against 1.28%, DRC clean, LVS
-  10 of 10.
-- Late change 41L: 50 spare gates in groups 1 and 20 to 27 (x from
-  1,079 to 1,434 um), no gate over a fan-out of 8, 134 nets routed again
-  with no routing or antenna violation, touched paths setup +3.765 ns and
-  hold +0.337 ns. `make check-eco-xor` finds no difference on 256 layers.
-- Release 1.0: `make signoff` in the same clone at commit `4644da0` found
-  every stage up to date and judged runs 39, 41 and 41L with
-  `signoff run --release`: SIGNOFF PASS at every level (partition 30
-  groups, top 31, late change 32; the top's and the late change's
-  `levels` on the partition's new report), and every own check passed
-  with its fault case, 27 of 27 targets in 4,956 s.
+- Partition, run 42: run 39's database after its four ECO rounds (a clean
+  clone at commit `8172ff8`, whose inputs to those rounds are the present
+  commit's), with a fifth round that puts the SRAM input diodes in and a
+  sixth that buffers eight SRAM inputs of slow transition. Its release
+  sign-off says SIGNOFF FAIL on `slack` alone (29 of 30 groups pass):
+  setup -0.038 ns at 2 endpoints (`g_slot[7].u_var/zero_stored` into
+  `g_lane[9].u_lane/lane_input[3]`, func and bist, slow); hold +0.047 ns
+  (fast), 98.12 mW, static drop 0.025% against 0.32%, electrical 37 of
+  37, DRC clean, LVS 11 of 11. The strict antenna reading of its GDS finds
+  no marker (1,052 s); the same GDS without the SRAM input diodes gives
+  112 markers on 24 gate shapes, and the fault case fails as it must.
+- Top run 43 on run 42's final views and its late change 43L: built in the
+  same release run (the top's flow and ECO stage 2,701 s, the late change
+  159 s). Their sign-off runs and the strict antenna reading of their GDS
+  were still running when this commit was written; no figure of them is
+  given here.
 
-Release 1.0 is signed off: partition run 39, top run 41 and its late
-change 41L, from the release run at commit `4644da0`. `signoff/pending`
-is empty.
+Release 1.1 is not signed off: the partition misses setup by 0.038 ns
+(`signoff/pending`), and the top's and the late change's `levels` cannot
+pass before the partition does. Release 1.0 (partition run 39, top run 41,
+late change 41L, commit `4644da0`) was signed off by the command, but its
+partition GDS fails the strict antenna reading (62 markers, ratios up to
+263.9 against 200), which the release did not then judge.
 
 ## Targets and results
 
@@ -75,6 +62,12 @@ mutant rows are of the present RTL: the release run and the
 clean-checkout CI run of commit `82f6c4a`. The run table in `runs/` lists
 every run.
 
+The layout rows below are still those of release 1.0 (partition run 39,
+top run 41, late change 41L) wherever they name those runs; the present
+layout is run 42's partition with top run 43 and late change 43L, whose
+figures so far are in the list above and in the record "SRAM input diodes,
+runs 42, 43 and 43L, and release 1.1".
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, the release run and CI at `82f6c4a` |
@@ -85,14 +78,14 @@ every run.
 | RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench: 1,258 lines, 746 branches) | sign-off `coverage`, present RTL (`make ci` at `82f6c4a`) |
 | Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 30, 20 / 29, 19; the two survivors (partition) are proved to change no port | sign-off `mutants`, present RTL; `make proofs` (`make ci` at `82f6c4a`) |
 | Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 41 and 39 |
-| Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,865 (run 17b: 36,853) | sign-off `size`, run 39 |
-| Partition setup WNS, slow corner | >= 0 | +0.054 ns (`g_slot[7].u_var/zero_stored` into `g_lane[0].u_lane/lane_input[3]`) | sign-off `slack`, run 39 |
-| Partition hold WNS, all corners | >= 0 | +0.044 ns (fast, every mode); every mode and corner passes | sign-off `slack`, run 39 |
+| Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,865 | sign-off `size`, run 39 |
+| Partition setup WNS, slow corner | >= 0 | missed: -0.038 ns in run 42 (`g_slot[7].u_var/zero_stored` into `g_lane[9].u_lane/lane_input[3]`, 2 endpoints); +0.054 ns in run 39 | sign-off `slack`, runs 42 and 39 |
+| Partition hold WNS, all corners | >= 0 | +0.047 ns (run 42, fast, every mode); every mode and corner passes | sign-off `slack`, run 42 |
 | Partition slew / capacitance | within limits | pass; worst capacitance 55.3 fF of 64 fF at an SRAM data pin (`u_l/u_macro/B_DOUT[4]`, slow corner), worst slew 0.555 ns of 0.595 ns at an SRAM BIST address pin | sign-off `electrical`, run 39 |
 | Partition clocks | pass | pass: port skew 0.396 ns (decode clock, slow, limit 0.5), clock-pin slew 127 ps (limit 150) | sign-off `clocks`, run 39 |
 | Partition power, static drop, steady window | reported; drop within limit | 98.06 mW; static drop 0.024% (VSS) and 0.021% (VDD) against 0.32% | sign-off `power`, `ir`, run 39 |
 | Partition outline and utilization | 1.5:1 at 50% | 1.500:1, limits met at slow and fast | `make check-clock-tree-core`, run 39 |
-| Partition routing and antennas | clean | clean by sign-off; the strict reading of the kit's antenna deck marks 14 gate shapes inside three SRAMs (7 ratios, 205 to 264) against 200 (section "Closed and open") | sign-off `routing`, `antenna`, run 39; `make check-antenna-strict`, runs 39 and 41L |
+| Partition routing and antennas | clean; strict antenna reading, no ratio over 200 | run 42: clean by sign-off, and the strict reading of the kit's antenna deck finds no marker (a copy without the SRAM input diodes: 112 markers on 24 gate shapes); run 39: 62 markers on 14 gate shapes inside three SRAMs, ratios up to 263.9 | sign-off `routing`, `antenna`, run 42; `make check-antenna-core`, `check-antenna-fault`, release run at `10b3447` |
 | Partition parasitics | every loaded net | all 51,225 loaded nets annotated at every corner | sign-off `parasitics`, run 39 |
 | Partition DRC / LVS | clean | DRC clean with the kit's main, density and extra rules (862 rules, 0 markers; 1,271 s at 7 jobs in the release run, 2,703 s at 6 in run 39's own); LVS clean (11 of 11 items) | sign-off `drc`, `lvs`, run 39 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (30 groups pass; frozen, rebuilt, levels and faults not applicable) | `signoff run signoff/aradec_core.toml --release`, run 39, release run |
@@ -110,11 +103,11 @@ every run.
 | Spare groups, one per 150 um square | every square served | 131 (partition), 29 (top, ten of them at the counter), all served | `make check-spares`, runs 39 and 41 |
 | TopMetal2 spacing and fill | TM2.bR, fill under lines | no violation; the partition's fill: 12,880 squares, none under a line inside the partition, and at the top all 51,520 under a line | `make check-tm2`, runs 39 and 41 |
 | Flat timing across the hierarchy | >= 0 | 8 of 8 sessions pass: worst setup +0.048 ns (the partition's own path into `lane_input[3]`), recovery at the partitions' reset +0.913 ns, worst hold +0.042 ns (fast) | `make check-flat-timing`, runs 39 and 41 |
-| Scan shift through every chain | all chains | 20 chains, 46,789 flops, pass (run 40: chain 0 failed); 4 chains, 11,596 flops in the partition alone; a cut chain in each partition fails | `make scan-sim-core`, `scan-sim-top`, runs 39 and 41 (before and after the late change) |
+| Scan shift through every chain | all chains | 20 chains, 46,789 flops, pass; 4 chains, 11,596 flops in the partition alone; a cut chain in each partition fails | `make scan-sim-core`, `scan-sim-top`, runs 39 and 41 (before and after the late change) |
 | Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 39 and 41 (before and after the late change) |
 | BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles; a stuck bit in one memory reported alone, and memories that never write fail | `make bist-netlist`, runs 39 and 41 (before and after the late change) |
-| Port budgets, top | the locked budgets; `hresetn` as the AHB-Lite pins, 9.4 ns | every port path meets its budget, `hresetn` at 9.4 ns since commit `67151fc` | sign-off `slack`, run 41 |
-| Sign-off, every level | SIGNOFF PASS | SIGNOFF PASS at every level with the release bars: partition (run 39), top (run 41), late change (run 41L); every own check passed, 27 of 27 targets | `make signoff` at `4644da0`, release run |
+| Port budgets, top | the locked budgets; `hresetn` as the AHB-Lite pins, 9.4 ns | every port path meets its budget, `hresetn` at 9.4 ns | sign-off `slack`, run 41 |
+| Sign-off, every level | SIGNOFF PASS | missed: partition run 42 SIGNOFF FAIL on `slack` (setup -0.038 ns, 2 endpoints); top run 43 and late change 43L not yet judged; release 1.0 (runs 39, 41, 41L) had passed | `make signoff` at `10b3447` (partition); at `4644da0` (release 1.0) |
 
 ## RTL freeze
 
@@ -148,28 +141,19 @@ layers, the hand-off views of both levels with their read-back, the
 integration notes (`doc/integration.rst`), proofs for the two mutants that
 change no port, a listing of the reset-domain crossings (`make check-rdc`),
 and the project's own checks (below), each with a target that must fail on
-a damaged input. On the RTL before commit `67151fc` both levels and the
-late change were signed off from full runs of every group, twice (runs 30
-and 32, then the clean rebuild's runs 34 and 36), DRC clean at both levels.
-At the present RTL, release 1.0 is signed off: the release run at commit
-`4644da0` (`make signoff`) says SIGNOFF PASS with the release bars for the
-partition (run 39), the top (run 41) and the late change (run 41L), and
-every own check passes with its fault case.
+a damaged input, the protection diodes beside every SRAM input and the
+strict reading of the kit's antenna deck on the final GDS of every level.
+Release 1.1 is not signed off: in the release run at commit `10b3447`
+the partition (run 42) passes every sign-off group but `slack`, and the
+strict antenna reading finds no marker on its GDS.
 
-Open: `signoff/pending` is empty, and no sign-off item is open. One own
-probe fails: `make check-antenna-strict`, the kit's antenna deck read
-strictly (a protection diode counts only where the metal up to the layer
-in question joins it), marks 14 gate shapes inside three of the
-partition's SRAMs (`u_l`, `u_e1`, `u_e2`, each copy of the partition
-alike). They come in 7 pairs of equal cumulative metal-to-gate ratio,
-205 to 264 against the kit's 200; three ratios exceed 250 (run 41L's GDS, which holds the four
-partitions of run 39, and run 39's own GDS alike). Each SRAM alone
-has no marker, so it is the partition's routing into those pins. The
-sign-off command's antenna and DRC groups pass; the deck in its unedited
-form was not run.
-Mending it means diodes beside those pins in a new partition ECO round,
-and then the top, the late change and every sign-off again. The
-weaknesses below are known and stand.
+Open: `signoff/pending` lists the partition's setup miss (-0.038 ns at 2
+endpoints of the path that the third ECO round's clock delay carries) and
+the top's and the late change's `levels`, which wait on it. The sign-off
+runs of top run 43 and late change 43L, and the strict antenna reading of
+their GDS, had not ended at this commit. Mending the miss takes another
+partition ECO round and then the top, the late change and every sign-off
+again. The weaknesses below are known and stand.
 
 Known weaknesses: the partition's longest path (a zero-flag copy through
 the variable unit's about 5 ns of logic and the crossbar into a lane)
@@ -177,10 +161,23 @@ passes by the clock skew that the third ECO round gives the lane inputs'
 registers (one delay cell at each of 44 clock pins in run 30, 60 in run 34), not by a shorter
 path. Each ECO round routes every net again along the kept global routes,
 and the route moved setup by 0.06 to 0.48 ns from the repair's figure in
-runs 26 to 30. The partition was built in four ECO rounds from run 23's
+runs 26 to 30. The partition was built in six ECO rounds from run 23's
 route, each on the last one's database, so a clean build runs all four
 (hours) and need not give the same figures; the top's run 32 is run 27's
-base database with a new ECO stage. The top's reset repeater and chain
+base database with a new ECO stage. The diodes of the fifth round stand in the first row beyond the SRAMs'
+20 um halo, 20 to 64 um from their pins, and are joined wherever the
+router chooses; in 7 of the 1,532 SRAM inputs (BIST and data inputs of
+`u_d`, `u_e0`, `u_e1` and `u_e2`) the round's fan-out repair put a new
+buffer between the pin and its diode, so those pins rely on the ratio
+that the strict reading measures, not on a diode of their own. The router's
+antenna check still leaves out the SRAMs' inner metal, so the strict
+reading of the GDS, not the router, is what judges SRAM inputs. The
+partition's GDS holds 24 SRAM cells, whose names the two SRAM GDS files
+share with different content, with the shapes of both files (the flow
+merges the files by cell name); the merged geometry equals the kit's (an
+XOR of each SRAM against the kit's GDS finds no difference, record "SRAM
+input diodes, runs 42, 43 and 43L, and release 1.1"), but a check that
+counts shapes unmerged sees them twice. The top's reset repeater and chain
 sizing follow the partitions' `rst_n` pins by structure (buffers only) and
 were set from one path, the one that flat timing found short; flat timing,
 not the top's own sign-off, is what reads that path whole. The top's
@@ -234,7 +231,9 @@ third ECO rounds' edits repeat the buffering of a register's clock pin,
 the top's trim repeats the ECO repair's rerouting of changed cells'
 nets (about 15 lines in three scripts), and the bench's placement of a
 write against an increment repeats the fork of a frame release and a read
-burst that finds the increment's cycle (6 lines).
+burst that finds the increment's cycle (6 lines), and the fifth ECO round's
+legalization of its diodes repeats the ECO repair's halo blockages (7
+lines).
 The ECO's sign-off configuration copies the top's and must be kept with
 it.
 
@@ -272,8 +271,8 @@ the four-state reset simulation and its fault case, the proofs
 (`make check-rdc`, `make check-rdc-fault`); the `mutants` group on both levels;
 and the partition placed, its floorplan and scan checks with their fault
 cases, the placed partition's chains simulated and `signoff run --early`
-on both levels. A clean checkout of commit `82f6c4a` with an empty HOME
-passed 15 of 15 targets in 976 s; later commits change documents and
+on both levels. A clean checkout of commit `10b3447` with an empty HOME
+passed 15 of 15 targets in 886 s; later commits change documents and
 records only.
 
     make signoff
@@ -287,23 +286,28 @@ share, spare groups, outline and clock figures, TopMetal2 spacing, flat
 timing across the hierarchy, scan shift through every chain, the
 four-state reset simulation on the netlists, BIST from the TAP on the
 netlists of all levels, the proofs and the hand-off views with their
-read-back, each check with its fault case. The partition's sign-off runs
-beside the top's build, and the top's and the late change's beside the own
-checks, each target logged apart in `build/checks/release`. At commit `4644da0`, in a
-clean clone whose stages were all up to date, it took 4,956 s and passed
-27 of 27 targets. The flow's
+read-back, and the strict reading of the kit's antenna deck on the final
+GDS of every level, each check with its fault case. The partition's
+sign-off runs beside the top's build, and the top's and the late change's
+beside the own checks, each target logged apart in `build/checks/release`.
+At commit `4644da0`, in a clean clone whose stages were all up to date, it
+took 4,956 s and passed its 27 targets of then; at commit `10b3447` it
+rebuilt the top and the late change and had not ended at the time of the
+latest commit (the partition's sign-off failed on `slack`). The flow's
 thread counts are pinned in the Makefile (`CORE_THREADS`, `TOP_THREADS`
 and `TOP_ECO_THREADS`), since a run repeats exactly only at the same
 thread count. Stages rerun
 when the content of their inputs changes. Other targets: `make place-core`, `make gds-core`, `make eco-core`
-(the partition's ECO stage, whose final database and GDS the views, the top
+(the partition's six ECO rounds, whose last final database and GDS the views, the top
 and sign-off read), `make views-core`, `make gds-top`, `make eco-top` (the
 top's ECO stage, whose results are the top's final ones; `TOP_ECO_TEST_HOLD=0`
 leaves out its test-mode hold session, which is on by default), `make eco-metal`
 (the late change on spare cells), `make check-eco-xor`, `make handoff` (the
 hand-off views of both levels, each read back, with a manifest),
-`make check-antenna-strict` (the strict antenna reading above, not in CI
-or the release; it fails on run 39), `make check-drc-top-main` and
+`make check-antenna-core`, `check-antenna-top`, `check-antenna-eco` and
+`check-antenna-fault` (the strict antenna reading of each level's final
+GDS, and its fault case; `make check-antenna-strict` reads the GDS that
+`ANTENNA_GDS` names), `make check-drc-top-main` and
 `make check-drc-top-extra` (the own DRC
 stand-in of the top, from the time when the command could not run the top's
 DRC; last run on run 21), `make proofs` and `make images`.
