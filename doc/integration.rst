@@ -358,8 +358,10 @@ gate. Partition run 42 puts a diode beside each of the 1,532 SRAM signal
 inputs, and its GDS has no marker in that reading, which the release now
 runs on the final GDS of every level (``make check-antenna-core``,
 ``-top``, ``-eco``, with a fault case). Run 42's sign-off misses setup by
-0.038 ns at 2 endpoints (``signoff/pending``), so the top's and the late
-change's ``levels`` cannot pass yet, and release 1.1 is not signed off.
+0.038 ns at 2 endpoints, and top run 43 and its late change 43L miss
+setup by 0.049 ns from the port ``out_ready`` into a merger clock gate
+(``signoff/pending``); the top's and the late change's ``levels`` cannot
+pass before the partition's does, and release 1.1 is not signed off.
 The
 weaknesses that stand are listed in the README, section "Closed and
 open".

@@ -148,14 +148,21 @@ and the late change (43L, 159 s), and judged them.
   fault case fails as it must.
 - The decap, spare, clock-tree, TopMetal2 and XOR checks with their fault
   cases, the proofs and the crossing listing passed in the same run.
-- The top's and the late change's sign-off runs, flat timing, the strict
-  antenna reading of the top's and the late change's GDS, the netlist
-  simulations and the hand-off had not ended when this record was
-  written.
+- Top run 43 (``--release``, 6 jobs) and late change 43L (4 jobs): both
+  fail ``slack`` with setup -0.0487 ns in func and bist at the slow
+  corner, 2 of 1,059 endpoints, 0.059 ns in all, from the port
+  ``out_ready`` into ``u_merger/gen_entry[2].u_entry_gate/u_cell/GATE``.
+  Crossings 20 of 20 (the scan-output entry holds for run 43's chains),
+  electrical 37 of 37, clocks 32 of 32, parasitics, grid, routing,
+  antenna and, for 43L, the frozen database 11 of 11 and equivalence 6 of
+  6 pass.
+- The top's DRC, LVS and ``levels``, flat timing, the strict antenna
+  reading of the top's and the late change's GDS, the netlist simulations
+  and the hand-off had not ended when this record was written.
 
 The setup miss is on the path that the third ECO round's lane-input clock
 delay carries, and each round routes every net again along the kept
 global routes; the route of round 6 took the flow's reading from +0.08 ns
-(round 5) to -0.04 ns. ``signoff/pending`` lists it, with the top's and
-the late change's ``levels``, which cannot pass before the partition's
-sign-off does. Release 1.1 is not signed off.
+(round 5) to -0.04 ns. ``signoff/pending`` lists it, the top's and the late
+change's setup miss, and their ``levels``, which cannot pass before the
+partition's sign-off does. Release 1.1 is not signed off.

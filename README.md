@@ -40,13 +40,18 @@ signoff` at commit `10b3447` in the working checkout:
   112 markers on 24 gate shapes, and the fault case fails as it must.
 - Top run 43 on run 42's final views and its late change 43L: built in the
   same release run (the top's flow and ECO stage 2,701 s, the late change
-  159 s). Their sign-off runs and the strict antenna reading of their GDS
-  were still running when this commit was written; no figure of them is
-  given here.
+  159 s). Both sign-off runs fail `slack`: setup -0.049 ns at 2 endpoints
+  (func and bist, slow) from the port `out_ready` into the merger's entry
+  clock gate `u_merger/gen_entry[2].u_entry_gate`; crossings 20 of 20,
+  electrical 37 of 37, clocks 32 of 32 and the late change's frozen
+  database 11 of 11 pass. Their DRC, LVS and `levels` groups and the
+  strict antenna reading of their GDS were still running when this commit
+  was written.
 
-Release 1.1 is not signed off: the partition misses setup by 0.038 ns
-(`signoff/pending`), and the top's and the late change's `levels` cannot
-pass before the partition does. Release 1.0 (partition run 39, top run 41,
+Release 1.1 is not signed off: the partition misses setup by 0.038 ns,
+the top and the late change by 0.049 ns (`signoff/pending`), and the
+top's and the late change's `levels` cannot pass before the partition
+does. Release 1.0 (partition run 39, top run 41,
 late change 41L, commit `4644da0`) was signed off by the command, but its
 partition GDS fails the strict antenna reading (62 markers, ratios up to
 263.9 against 200), which the release did not then judge.
@@ -107,7 +112,7 @@ runs 42, 43 and 43L, and release 1.1".
 | Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 39 and 41 (before and after the late change) |
 | BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles; a stuck bit in one memory reported alone, and memories that never write fail | `make bist-netlist`, runs 39 and 41 (before and after the late change) |
 | Port budgets, top | the locked budgets; `hresetn` as the AHB-Lite pins, 9.4 ns | every port path meets its budget, `hresetn` at 9.4 ns | sign-off `slack`, run 41 |
-| Sign-off, every level | SIGNOFF PASS | missed: partition run 42 SIGNOFF FAIL on `slack` (setup -0.038 ns, 2 endpoints); top run 43 and late change 43L not yet judged; release 1.0 (runs 39, 41, 41L) had passed | `make signoff` at `10b3447` (partition); at `4644da0` (release 1.0) |
+| Sign-off, every level | SIGNOFF PASS | missed: partition run 42 fails `slack` (setup -0.038 ns, 2 endpoints); top run 43 and late change 43L fail `slack` (setup -0.049 ns, 2 endpoints), their other groups partly judged; release 1.0 (runs 39, 41, 41L) had passed | `make signoff` at `10b3447` (partition); at `4644da0` (release 1.0) |
 
 ## RTL freeze
 
@@ -148,12 +153,14 @@ the partition (run 42) passes every sign-off group but `slack`, and the
 strict antenna reading finds no marker on its GDS.
 
 Open: `signoff/pending` lists the partition's setup miss (-0.038 ns at 2
-endpoints of the path that the third ECO round's clock delay carries) and
-the top's and the late change's `levels`, which wait on it. The sign-off
-runs of top run 43 and late change 43L, and the strict antenna reading of
-their GDS, had not ended at this commit. Mending the miss takes another
-partition ECO round and then the top, the late change and every sign-off
-again. The weaknesses below are known and stand.
+endpoints of the path that the third ECO round's clock delay carries), the
+top's and the late change's setup miss (-0.049 ns at 2 endpoints, the
+port `out_ready` into a merger clock gate), and the top's and the late
+change's `levels`, which wait on the partition. The DRC, LVS and `levels`
+groups of top run 43 and late change 43L, and the strict antenna reading
+of their GDS, had not ended at this commit. Mending the misses takes
+another partition ECO round, a repair of the top's ECO stage, and then
+the late change and every sign-off again. The weaknesses below are known and stand.
 
 Known weaknesses: the partition's longest path (a zero-flag copy through
 the variable unit's about 5 ns of logic and the crossbar into a lane)
