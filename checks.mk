@@ -18,6 +18,7 @@ model-check:
 	python3 model/row_map.py
 	python3 model/make_cases.py
 	python3 model/make_boundary_case.py
+	python3 model/make_iterations.py
 	git diff --exit-code --stat -- $(GENERATED)
 
 # ============================================================================

@@ -23,6 +23,10 @@ module aradec_top_tb;
   localparam int BEATS_IN  = 1024;
   localparam int BEATS_OUT = 64;
 
+  // Last input beat to first output beat
+  localparam int LATENCY_BASE     = 85;
+  localparam int ITERATION_CYCLES = 398;
+
   // Symbol frames of the reference cases, stored back to back
   localparam int SYM_CLEAN    = 0;
   localparam int SYM_NOISE    = 8;
@@ -282,19 +286,23 @@ module aradec_top_tb;
   // --------------------------------------------------------------------------
   // Reference vectors
   // --------------------------------------------------------------------------
-  logic [8:0]  symbol_vector [SYM_FRAMES * BEATS_IN];
-  logic [19:0] output_vector [OUT_FRAMES * BEATS_OUT];
+  logic [8:0]  symbol_vector     [SYM_FRAMES * BEATS_IN];
+  logic [19:0] output_vector     [OUT_FRAMES * BEATS_OUT];
+  logic [3:0]  output_iterations [OUT_FRAMES];
 
   task automatic load_case(input string name, input int symbol_frame, input int output_frame, input int frames, input bit symbols);
     string sym_file;
     string out_file;
+    string iter_file;
     int    missing;
     sym_file = {"tests/cases/", name, ".sym.hex"};
     out_file = {"tests/cases/", name, ".out.hex"};
+    iter_file = {"tests/cases/", name, ".iter.hex"};
     if (symbols) begin
       $readmemh(sym_file, symbol_vector, symbol_frame * BEATS_IN, (symbol_frame + frames) * BEATS_IN - 1);
     end
     $readmemh(out_file, output_vector, output_frame * BEATS_OUT, (output_frame + frames) * BEATS_OUT - 1);
+    $readmemh(iter_file, output_iterations, output_frame, output_frame + frames - 1);
     missing = 0;
     for (int i = symbol_frame * BEATS_IN; symbols && i < (symbol_frame + frames) * BEATS_IN; i++) begin
       if (symbol_vector[i][8]) begin
@@ -303,6 +311,11 @@ module aradec_top_tb;
     end
     for (int i = output_frame * BEATS_OUT; i < (output_frame + frames) * BEATS_OUT; i++) begin
       if (output_vector[i][19:17] != 3'b000) begin
+        missing = missing + 1;
+      end
+    end
+    for (int i = output_frame; i < output_frame + frames; i++) begin
+      if (output_iterations[i] == 4'd0) begin
         missing = missing + 1;
       end
     end
@@ -318,6 +331,9 @@ module aradec_top_tb;
     end
     for (int i = 0; i < OUT_FRAMES * BEATS_OUT; i++) begin
       output_vector[i] = 20'hFFFFF;
+    end
+    for (int i = 0; i < OUT_FRAMES; i++) begin
+      output_iterations[i] = 4'd0;
     end
     load_case("clean", SYM_CLEAN, OUT_CLEAN, 8, 1'b1);
     load_case("noise", SYM_NOISE, OUT_NOISE, 8, 1'b1);
@@ -478,6 +494,7 @@ module aradec_top_tb;
   int      frame_start_cycle [MAX_FRAMES];
   int      frame_load_cycle  [MAX_FRAMES];
   int      frame_out_cycle   [MAX_FRAMES];
+  int      frame_done_cycle  [MAX_FRAMES];
   realtime frame_start_time  [MAX_FRAMES];
   realtime frame_done_time   [MAX_FRAMES];
   int      in_flight [$];
@@ -518,6 +535,7 @@ module aradec_top_tb;
     frame_start_time[serial] = start_time;
     frame_load_cycle[serial] = -1;
     frame_out_cycle[serial] = -1;
+    frame_done_cycle[serial] = -1;
     frame_matched[serial] = -2;
     frame_expect(serial);
   endfunction
@@ -734,6 +752,7 @@ module aradec_top_tb;
       end
     end
     frame_done_time[serial] = edge_time;
+    frame_done_cycle[serial] = cycle;
     if (out_fail) begin
       departure_time.push_back(edge_time);
     end
@@ -911,6 +930,48 @@ module aradec_top_tb;
         fail($sformatf("frame %0d (symbol frame %0d) did not end correctly: state %0d", s, frame_symbol[s], frame_matched[s]));
       end
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Decode latency
+  // --------------------------------------------------------------------------
+  function automatic int decode_latency(input int iterations);
+    return LATENCY_BASE + ITERATION_CYCLES * iterations;
+  endfunction
+
+  function automatic void check_latency(input int serial, input int iterations, input string what);
+    int latency;
+    latency = frame_out_cycle[serial] - frame_load_cycle[serial];
+    if (latency != decode_latency(iterations)) begin
+      fail($sformatf("%s (frame %0d): first output beat %0d cycles after the last input beat, expected %0d for %0d iterations",
+                     what, serial, latency, decode_latency(iterations), iterations));
+    end
+  endfunction
+
+  // For frames decoded at the cases' own MAX_ITER 10 and EARLY_STOP 1 and
+  // drained with out_ready high. The merger keeps frame order, so a frame is
+  // held to the exact latency only when the frame before it left before its
+  // own last iteration ended, and may otherwise only be later.
+  task automatic check_all_latencies(input int first_serial);
+    int iterations;
+    int decoded;
+    int checked;
+    checked = 0;
+    for (int s = first_serial; s < frame_count; s++) begin
+      if (frame_matched[s] < 0) begin
+        continue;
+      end
+      iterations = int'(output_iterations[frame_matched[s]]);
+      decoded = frame_load_cycle[s] + ITERATION_CYCLES * iterations;
+      if (s == first_serial || frame_done_cycle[s - 1] <= decoded) begin
+        check_latency(s, iterations, $sformatf("symbol frame %0d", frame_symbol[s]));
+        checked = checked + 1;
+      end else if (frame_out_cycle[s] - frame_load_cycle[s] < decode_latency(iterations)) begin
+        fail($sformatf("frame %0d (symbol frame %0d): first output beat %0d cycles after the last input beat, before the %0d of %0d iterations",
+                       s, frame_symbol[s], frame_out_cycle[s] - frame_load_cycle[s], decode_latency(iterations), iterations));
+      end
+    end
+    note($sformatf("%0d frames left exactly at the latency of their iteration count", checked));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1481,6 +1542,7 @@ module aradec_top_tb;
     end
     wait_idle(75000);
     check_all_matched(0);
+    check_all_latencies(0);
 
     // Error counter against the reference
     failing = 0;
@@ -1502,6 +1564,7 @@ module aradec_top_tb;
   // --------------------------------------------------------------------------
   task automatic test_workload();
     int first;
+    int clean;
     int latency_10;
     int latency_5;
     int latency_1;
@@ -1514,19 +1577,40 @@ module aradec_top_tb;
     // depends on every symbol, so a -8 taken as anything but -7 shows.
     source_eight_percent = 50;
 
-    // Latency of one noise frame on an idle decoder, at 10 and at 5 iterations
+    // Clean frame that converges in a forward iteration. Its early stop
+    // rests on the checks 64l that a forward pass closes last, with the q
+    // decision handed over by the lane below.
+    clean = -1;
+    for (int i = 7; i >= 0; i--) begin
+      if (output_iterations[OUT_CLEAN + i] % 2 == 1) begin
+        clean = i;
+      end
+    end
+    if (clean < 0) begin
+      fail("no clean case converges in a forward iteration");
+      return;
+    end
+
+    // Latency on an idle decoder, of the clean frame and of one noise frame
+    // at 10, 5 and 1 iterations. The noise frame loads behind the clean one,
+    // which has left before the noise frame's decoding ends.
+    queue_frames(SYM_CLEAN + clean, 1);
     queue_frames(SYM_NOISE, 1);
     wait_idle(12000);
+    check_latency(frame_count - 2, int'(output_iterations[OUT_CLEAN + clean]), "clean frame with early stop");
+    check_latency(frame_count - 1, int'(output_iterations[OUT_NOISE]), "noise frame at MAX_ITER 10");
     latency_10 = frame_out_cycle[frame_count - 1] - frame_load_cycle[frame_count - 1];
     ahb_write(ADDR_CTRL, 32'h15);
     hclk_wait(21);
     queue_frames(SYM_NOISE, 1);
     wait_idle(12000);
+    check_latency(frame_count - 1, int'(output_iterations[OUT_LIMIT5]), "noise frame at MAX_ITER 5");
     latency_5 = frame_out_cycle[frame_count - 1] - frame_load_cycle[frame_count - 1];
     ahb_write(ADDR_CTRL, 32'h11);
     hclk_wait(21);
     queue_frames(SYM_NOISE, 1);
     wait_idle(12000);
+    check_latency(frame_count - 1, 1, "noise frame at MAX_ITER 1");
     latency_1 = frame_out_cycle[frame_count - 1] - frame_load_cycle[frame_count - 1];
     if (5 * (latency_5 - latency_1) != 4 * (latency_10 - latency_5)) begin
       fail($sformatf("latency %0d cycles at 1 iteration does not fit %0d at 5 and %0d at 10", latency_1, latency_5, latency_10));

@@ -3,11 +3,17 @@
 # Room for the top ECO's new cells, ahead of their legalization
 # ----------------------------------------------------------------------------
 
+# Sourced by the ECO repair, which defines block and before.
+
+# Diodes beside the repair's new gates on the partitions' nets, placed
+# first so that they get room as well
+source $::env(ARADEC_ROOT)/flow/aradec_top/diodes.tcl
+partition_diodes
+
 # The merger's end of the centre channel is full once the routed cells are
 # locked: in run 25 ten hold cells of the functional repair found no free
 # site within the legalizer's reach there (DPL-0036). The decap cells near
 # each new cell are taken out to give it sites; they join no signal net.
-# Sourced by the ECO repair, which defines block and before.
 set room_radius [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
 set removed 0
 set near {}

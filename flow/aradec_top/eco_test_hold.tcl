@@ -70,6 +70,12 @@ foreach mode {capture shift} {
 # without wire
 source $::env(ARADEC_ROOT)/flow/aradec_top/eco_reset_repeaters.tcl
 
+# Diodes beside the new gates on the partitions' nets, since a hold cell
+# that a partition output drives has none (run 43: 709 and 706 on Metal4
+# at two such cells in the strict antenna reading)
+source $::env(ARADEC_ROOT)/flow/aradec_top/diodes.tcl
+partition_diodes
+
 # Only the new and resized cells move
 set added 0
 foreach inst [$block getInsts] {

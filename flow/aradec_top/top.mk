@@ -54,7 +54,7 @@ TOP_SETUP     = $(TOP_FLOW)/config.mk $(TOP_FLOW)/setup.tcl flow/lib/cells.mk $(
 TOP_SDC       = $(TOP_FLOW)/flow.sdc $(wildcard constraints/aradec_top_*.sdc)
 TOP_CORE      = $(addprefix $(TOP_VIEWS)/,aradec_core.lef aradec_core_slow.lib aradec_core_typ.lib aradec_core_fast.lib)
 TOP_FLOORPLAN = $(addprefix $(TOP_FLOW)/,floorplan.tcl cores.tcl scan.tcl rows.tcl pdn.tcl tracks.tcl route.tcl)
-TOP_PLACE     = $(addprefix $(TOP_FLOW)/,regions.tcl place.tcl spares.tcl chains.tcl antennas.tcl)
+TOP_PLACE     = $(addprefix $(TOP_FLOW)/,regions.tcl place.tcl spares.tcl chains.tcl antennas.tcl diodes.tcl)
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top gds-top
 
@@ -148,7 +148,7 @@ TOP_WINDOWS = $(addprefix $(TOP_VIEWS)/,aradec_core_slow.windows aradec_core_fas
 $(TOP_WINDOWS): $(TOP_VIEWS)/aradec_core.lef
 
 $(TOP_STAMP)/eco: $(TOP_STAMP)/final $(TOP_FLOW)/eco_test_hold.tcl $(TOP_FLOW)/parasitics.tcl $(TOP_FLOW)/eco_reset_repeaters.tcl $(TOP_FLOW)/eco_room.tcl $(TOP_FLOW)/eco_edits.tcl \
-                  $(TOP_FLOW)/eco_partition_edges.tcl \
+                  $(TOP_FLOW)/eco_partition_edges.tcl $(TOP_FLOW)/diodes.tcl \
                   $(TOP_FLOW)/windows.tcl $(TOP_WINDOWS) $(ECO_REPAIR) $(ECO_ROUTE) FORCE
 	$(write_stamp)
 $(TOP_STAMP)/eco_route: $(TOP_STAMP)/eco $(ECO_ROUTE) FORCE
