@@ -362,6 +362,12 @@ runs on the final GDS of every level (``make check-antenna-core``,
 setup by 0.049 ns from the port ``out_ready`` into a merger clock gate
 (``signoff/pending``); the top's and the late change's ``levels`` cannot
 pass before the partition's does, and release 1.1 is not signed off.
+The same strict reading of top run 43 and late change 43L marks two hold
+cells that the top's ECO stage put on partition outputs with no diode
+beside them (``u_dispatch/hold2005/A`` on ``ld_ready[3]``, 709 on Metal4,
+and ``u_dispatch/hold2015/A`` on ``ld_ready[1]``, 706, against 200). The
+ECO stage's sessions now put a diode beside each gate that a partition
+drives, as the placement does; the top has not been rebuilt with them.
 The
 weaknesses that stand are listed in the README, section "Closed and
 open".

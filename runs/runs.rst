@@ -78,6 +78,7 @@ R1L   aradec_top, 4644da0        release      \-               +0.055    0.00   
 42    aradec_core, 10b3447       release      36,865 synth     -0.038    -0.04      +0.047    0          0      2245.4 x 1496.9
 43    aradec_top, 10b3447        built        \-               \-        \-         \-        \-         \-     4550.9 x 3133.6
 43L   aradec_top, 10b3447        built        \-               \-        \-         \-        \-         \-     4550.9 x 3133.6
+44t   aradec_top, 76f6312        trial        \-               \-        \-         \-        \-         0 ant  4550.9 x 3133.6
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -295,3 +296,9 @@ checkout (SIGNOFF FAIL on ``slack`` alone). Run 43 is the top on run 42's
 final views and 43L its late change (8 threads, ECO 4), built by the same
 release run, whose sign-off of them had not ended when the table was
 written; their rows carry no figure yet.
+
+Run 44t belongs to record "Partition-edge diodes in the top's ECO, trial
+44t": a trial top on views of the partition's clock-tree stage (4 threads,
+ECO 4) with the ECO stage's new diode step, whose GDS, with the
+partition's content left out, has no marker in the strict antenna
+reading (the DRC column); it was not judged by sign-off.

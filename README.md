@@ -22,7 +22,11 @@ SRAMs, 1,532 in all, has a protection diode beside it, since the router's
 antenna check leaves out the metal inside an SRAM between its pin and its
 gate; the release reads the kit's antenna deck strictly on the final GDS
 of every level (record "SRAM input diodes, runs 42, 43 and 43L, and
-release 1.1").
+release 1.1"). At the top, a diode stands beside each partition input and
+beside each gate that a partition output drives. The placement puts them
+in, and each session of the top's ECO stage puts them in again for the
+gates that its hold repair adds on those nets (record "Partition-edge
+diodes in the top's ECO, trial 44t").
 
 Runs of the present flow (8 threads, ECO 4), built and judged by `make
 signoff` at commit `10b3447` in the working checkout:
@@ -44,12 +48,21 @@ signoff` at commit `10b3447` in the working checkout:
   (func and bist, slow) from the port `out_ready` into the merger's entry
   clock gate `u_merger/gen_entry[2].u_entry_gate`; crossings 20 of 20,
   electrical 37 of 37, clocks 32 of 32 and the late change's frozen
-  database 11 of 11 pass. Their DRC, LVS and `levels` groups and the
-  strict antenna reading of their GDS were still running when this commit
-  was written.
+  database 11 of 11 pass. The strict antenna reading of their GDS marks
+  two hold cells of the ECO stage that partition outputs drive, with no
+  diode beside them: `u_dispatch/hold2005/A` (net `ld_ready[3]`, 709 on
+  Metal4) and `u_dispatch/hold2015/A` (`ld_ready[1]`, 706), against 200.
+  Their DRC, LVS and `levels` groups had not ended when the release run
+  stopped.
+- Trial top 44t, on views of the partition's clock-tree stage and a GDS
+  without the partition's content, built with the ECO stage's new diode
+  step: the ECO's sessions added 46 diodes, and the strict antenna reading
+  of its final GDS finds no marker. The committed flow has not rebuilt
+  the top since.
 
 Release 1.1 is not signed off: the partition misses setup by 0.038 ns,
-the top and the late change by 0.049 ns (`signoff/pending`), and the
+the top and the late change by 0.049 ns (`signoff/pending`), the strict
+antenna reading marks two gates of the top and of the late change, and the
 top's and the late change's `levels` cannot pass before the partition
 does. Release 1.0 (partition run 39, top run 41,
 late change 41L, commit `4644da0`) was signed off by the command, but its
@@ -64,7 +77,7 @@ late change 41L, each judged by the release run at commit `4644da0`
 own checks on the same databases and on the sign-offs' netlists and
 parasitics); a row that names another run says so. The bench, coverage and
 mutant rows are of the present RTL: the release run and the
-clean-checkout CI run of commit `82f6c4a`. The run table in `runs/` lists
+clean-checkout CI run of commit `76f6312`. The run table in `runs/` lists
 every run.
 
 The layout rows below are still those of release 1.0 (partition run 39,
@@ -75,13 +88,13 @@ runs 42, 43 and 43L, and release 1.1".
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, the release run and CI at `82f6c4a` |
-| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, the release run and CI at `82f6c4a` |
+| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, CI at `76f6312` |
+| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, CI at `76f6312` |
 | Decoded throughput | >= 73.7 Mb/s | 91.2 Mb/s | 1,024 bits / 1,293 cycles at 115.2 MHz |
-| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, the release run and CI at `82f6c4a` |
-| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition); the top's runs take about 45 s together | sign-off `bench`, present RTL (`make ci` at `82f6c4a`) |
-| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench: 1,258 lines, 746 branches) | sign-off `coverage`, present RTL (`make ci` at `82f6c4a`) |
-| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 30, 20 / 29, 19; the two survivors (partition) are proved to change no port | sign-off `mutants`, present RTL; `make proofs` (`make ci` at `82f6c4a`) |
+| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, CI at `76f6312` |
+| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition); the top's runs take about 36 s together; the `decode` and `workload` runs hold frames to the exact decode latency, 85 + 398 cycles an iteration, with each frame's iteration count from the model | sign-off `bench`, present RTL (`make ci` at `76f6312`) |
+| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench: 1,258 lines, 746 branches) | sign-off `coverage`, present RTL (`make ci` at `76f6312`) |
+| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 30, 20 / 29, 19; the two survivors (partition) are proved to change no port | sign-off `mutants`, present RTL; `make proofs` (`make ci` at `76f6312`) |
 | Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 41 and 39 |
 | Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,865 | sign-off `size`, run 39 |
 | Partition setup WNS, slow corner | >= 0 | missed: -0.038 ns in run 42 (`g_slot[7].u_var/zero_stored` into `g_lane[9].u_lane/lane_input[3]`, 2 endpoints); +0.054 ns in run 39 | sign-off `slack`, runs 42 and 39 |
@@ -98,7 +111,7 @@ runs 42, 43 and 43L, and release 1.1".
 | Top clocks | pass | pass: port skew 0.253 ns (decode clock, slow, limit 0.5), clock-pin slew 74 ps | sign-off `clocks`, run 41 |
 | Top slew, capacitance | within limits | pass; worst capacitance 204.1 fF of 300 fF at a hold buffer (slow), fan-out at most 8 | sign-off `electrical`, runs 41 and 41L |
 | Top static drop, steady window | <= 1.28% | 1.112% (VSS, 13.3 mV) and 1.012% (VDD, 12.1 mV) with five taps per supply net, at 404.6 mW with the partitions' power of run 39 | sign-off `power`, `ir`, runs 41 and 41L |
-| Top structure, crossings, macros, routing, antennas | pass | pass (crossings 20 of 20); the strict antenna reading marks none of the top's own nets, only the partitions' SRAM inputs | sign-off, runs 41 and 41L; `make check-antenna-strict` on 41L |
+| Top structure, crossings, macros, routing, antennas | pass | sign-off: pass (crossings 20 of 20). Strict antenna reading: missed in runs 43 and 43L, two ECO hold cells on partition outputs (709 and 706 on Metal4, against 200); on 41L it had marked only the partitions' SRAM inputs; trial 44t, with the ECO's diode step and without the partitions' content, has no marker | sign-off, runs 41 and 41L; strict reading of the GDS of runs 43, 43L and 41L, and of trial 44t (`make check-antenna-strict`) |
 | Top DRC / LVS | clean | DRC clean: the kit's main, extra and density rules (862 rules and density, no marker, 2,648 s at 6 jobs), with each partition judged by its own run 39. LVS: clean at the top, and the merged partition by its own run's PASS (10 of 10 items) | sign-off `drc`, `lvs`, run 41 (41L: 2,682 s at 4 jobs, the same) |
 | Top levels | the partition's own PASS | pass: the partition's release report says PASS at the present RTL (run 41's own `--record` run had failed it on run 39's earlier report, which predates `rtl/top/event_sync.sv`) | sign-off `levels`, runs 41 and 41L, release run |
 | Late change, base layers | no difference | none on 256 layers, Activ fill included (a moved cell fails) | `make check-eco-xor`, run 41L |
@@ -156,9 +169,12 @@ Open: `signoff/pending` lists the partition's setup miss (-0.038 ns at 2
 endpoints of the path that the third ECO round's clock delay carries), the
 top's and the late change's setup miss (-0.049 ns at 2 endpoints, the
 port `out_ready` into a merger clock gate), and the top's and the late
-change's `levels`, which wait on the partition. The DRC, LVS and `levels`
-groups of top run 43 and late change 43L, and the strict antenna reading
-of their GDS, had not ended at this commit. Mending the misses takes
+change's `levels`, which wait on the partition, and the strict antenna
+reading of top run 43 and late change 43L (two hold cells on partition
+outputs, 709 and 706 against 200). The ECO stage's diode step that answers
+the last was tried on trial 44t only; the full top has not been rebuilt
+with it. The DRC, LVS and `levels` groups of top run 43 and late change
+43L had not ended when the release run stopped. Mending the misses takes
 another partition ECO round, a repair of the top's ECO stage, and then
 the late change and every sign-off again. The weaknesses below are known and stand.
 
@@ -241,6 +257,16 @@ write against an increment repeats the fork of a frame release and a read
 burst that finds the increment's cycle (6 lines), and the fifth ECO round's
 legalization of its diodes repeats the ECO repair's halo blockages (7
 lines).
+The late change is metal-only and can add no diode, so a spare gate that
+it joined to a partition's net would have none beside it; the present
+change joins none. The bench holds a frame to the exact decode latency
+(85 + 398 cycles an iteration, interface document, section 3) only where
+the frame ahead of it has left before the frame's last iteration ends (21
+of 27 frames in the `decode` run, the others being held only to leave no
+earlier) and in the `workload` run's four frames on an idle decoder. No
+run decodes with early stop off at an odd iteration limit, where a wrong
+boundary check of the parity would show in `out_fail` and not in the
+latency.
 The ECO's sign-off configuration copies the top's and must be kept with
 it.
 
@@ -249,8 +275,14 @@ it.
 Two mutants that survived the top-level bench are now caught: a row-map slot
 bit by a check of the repetition rows' read order in the SRAM model, and the
 BIST collar's range flip by a partition bench that drives `bist_cmd`
-directly. Two change no port, which SymbiYosys proofs on the real and the
-patched unit show (`make proofs`; details in `formal/proofs.rst`). A third,
+directly. The exact decode latency in the `decode` and `workload` runs
+catches two one-line faults that every run had passed, since each leaves
+the decided bits as they are: a lane that takes its boundary parity term
+at every check instead of the first (one more iteration where the frame
+converges in a forward iteration, 398 cycles) and a convergence snapshot
+one cycle late (every frame one cycle late); each, applied to a copy of
+the RTL, fails both runs. Two drawn mutants change no port, which
+SymbiYosys proofs on the real and the patched unit show (`make proofs`; details in `formal/proofs.rst`). A third,
 the CTRL hold register without its reset, is now the design, since the
 fabric reset must not change the hold registers while the decode domain may
 load them. The following table gives what each proof shows and under which
@@ -278,8 +310,8 @@ the four-state reset simulation and its fault case, the proofs
 (`make check-rdc`, `make check-rdc-fault`); the `mutants` group on both levels;
 and the partition placed, its floorplan and scan checks with their fault
 cases, the placed partition's chains simulated and `signoff run --early`
-on both levels. A clean checkout of commit `10b3447` with an empty HOME
-passed 15 of 15 targets in 886 s; later commits change documents and
+on both levels. A clean checkout of commit `76f6312` with an empty HOME
+passed 15 of 15 targets in 1,000 s, beside a partition build of 8 threads; later commits change documents and
 records only.
 
     make signoff
@@ -333,7 +365,7 @@ and is not committed.
 | `model/` | bit-exact Python model, row-map generator, vector generator |
 | `rtl/` | SystemVerilog: `lib/` wrappers, `core/` partition, `top/` top level |
 | `tb/` | self-checking testbench, SRAM models, netlist simulations |
-| `tests/cases/` | reference vectors written by `model/make_cases.py` and `model/make_boundary_case.py` |
+| `tests/cases/` | reference vectors written by `model/make_cases.py` and `model/make_boundary_case.py`, and their iteration counts by `model/make_iterations.py` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow library, per-block flow settings, ECO stages, hand-off, own checks |
 | `eco/` | the late change as a patch of the frozen RTL and bench |
