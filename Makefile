@@ -127,7 +127,7 @@ $(CORE_OUT)/6_final.gds: $(CORE_OUT)/6_final.odb
 # also fill to the kit's metal densities. The last round's final database
 # and GDS are the partition's from then on.
 #
-# Six rounds, each from the last one's final database, whose extracted
+# Seven rounds, each from the last one's final database, whose extracted
 # wires include the nets that the last round added and could judge only
 # without wire. The first reads the flow's routed partition and trims the
 # port registers' clock arrivals (eco_edits.tcl); the second gives register
@@ -139,9 +139,12 @@ $(CORE_OUT)/6_final.gds: $(CORE_OUT)/6_final.odb
 # (eco_round4.tcl); the fifth puts a protection diode beside every SRAM
 # input, whose inner metal the router's antenna check does not count
 # (eco_round5.tcl); the sixth repairs the slew at the SRAM inputs on the
-# fifth's extracted wires to those diodes (eco_round6.tcl). Each
-# round gives new global routes only to the nets that it touched, and the
-# detailed route follows the kept ones of the others. A second round that
+# fifth's extracted wires to those diodes (eco_round6.tcl); the seventh
+# gives the lane input registers still within 0.15 ns of missing setup a
+# second clock delay, which the route's noise cannot take back
+# (eco_round7.tcl). Each round gives new global routes only to the nets
+# that it touched, and the detailed route follows the kept ones of the
+# others. A second round that
 # also held each output's earliest arrival near its latest (run 27) padded
 # the outputs' shared last stages and missed setup at dq_data[8], and its
 # route took setup inside from -0.25 to -0.39 ns; it is not part of the
@@ -151,6 +154,7 @@ CORE_ROUND2    = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/eco2
 CORE_ROUND3    = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/eco3
 CORE_ROUND4    = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/eco4
 CORE_ROUND5    = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/eco5
+CORE_ROUND6    = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/eco6
 CORE_FINAL     = $(CORE_WORK)/results/$(PLATFORM)/aradec_core/eco
 ECO_FILL_RULES = flow/lib/fill.json
 CORE_ECO_FILL  = FILL_CONFIG=$(ROOT)/$(ECO_FILL_RULES) POST_DENSITY_FILL_TCL=$(ROOT)/flow/eco/fill_clear.tcl
@@ -159,9 +163,11 @@ CORE_ECO2      = $(CORE_ORFS) FLOW_VARIANT=eco2 ECO_EDITS_TCL=$(ROOT)/$(CORE_FLO
 CORE_ECO3      = $(CORE_ORFS) FLOW_VARIANT=eco3 ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_round3.tcl $(CORE_ECO_FILL)
 CORE_ECO4      = $(CORE_ORFS) FLOW_VARIANT=eco4 ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_round4.tcl $(CORE_ECO_FILL)
 CORE_ECO5      = $(CORE_ORFS) FLOW_VARIANT=eco5 ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_round5.tcl $(CORE_ECO_FILL)
-CORE_ECO       = $(CORE_ORFS) FLOW_VARIANT=eco ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_round6.tcl $(CORE_ECO_FILL)
+CORE_ECO6      = $(CORE_ORFS) FLOW_VARIANT=eco6 ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_round6.tcl $(CORE_ECO_FILL)
+CORE_ECO       = $(CORE_ORFS) FLOW_VARIANT=eco ECO_EDITS_TCL=$(ROOT)/$(CORE_FLOW)/eco_round7.tcl $(CORE_ECO_FILL)
 ECO_REPAIR     = flow/eco/repair.tcl flow/eco/parasitics.tcl
 ECO_ROUTE      = flow/eco/route.tcl flow/eco/parasitics.tcl
+ECO_TOUCHED    = flow/eco/route_touched.tcl flow/eco/parasitics.tcl
 CORE_FINAL_RUN = $(CORE_ECO) run RUN_SCRIPT
 
 .PHONY: eco-core
@@ -180,11 +186,14 @@ $(CORE_STAMP)/eco5: $(CORE_STAMP)/eco4_fill $(CORE_FLOW)/eco_round5.tcl $(ECO_RE
 	$(write_stamp)
 $(CORE_STAMP)/eco6: $(CORE_STAMP)/eco5_fill $(CORE_FLOW)/eco_round6.tcl $(ECO_REPAIR) FORCE
 	$(write_stamp)
+$(CORE_STAMP)/eco7: $(CORE_STAMP)/eco6_fill $(CORE_FLOW)/eco_round7.tcl $(ECO_REPAIR) FORCE
+	$(write_stamp)
 
 # One round of a level: its stamp, the database that it reads, its
-# results and the flow command of its variant
+# results, the flow command of its variant and its routing script with the
+# one that it shares
 define eco_stage
-$(1)_route: $(1) $(ECO_ROUTE) FORCE
+$(1)_route: $(1) $(5) flow/eco/parasitics.tcl FORCE
 	$$(write_stamp)
 
 $(3)/5_1_eco.odb: $(1) | $(2)
@@ -195,7 +204,7 @@ $(3)/5_1_eco.odb: $(1) | $(2)
 	$(4) run RUN_SCRIPT=$(ROOT)/flow/eco/repair.tcl RUN_LOG_NAME_STEM=5_0_eco ECO_IN=5_0_routed ECO_OUT=5_1_eco
 
 $(3)/5_2_route.odb: $(1)_route | $(3)/5_1_eco.odb
-	$(4) run RUN_SCRIPT=$(ROOT)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_1_eco_route ECO_IN=5_1_eco ECO_OUT=5_2_route
+	$(4) run RUN_SCRIPT=$(ROOT)/$(5) RUN_LOG_NAME_STEM=5_1_eco_route ECO_IN=5_1_eco ECO_OUT=5_2_route
 
 $(1)_fill: $(1)_route $(ECO_FILL_RULES) flow/eco/fill_clear.tcl FORCE
 	$$(write_stamp)
@@ -204,12 +213,13 @@ $(3)/6_final.odb: $(1)_fill | $(3)/5_2_route.odb
 	$(4) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 endef
 
-$(eval $(call eco_stage,$(CORE_STAMP)/eco1,$(CORE_OUT)/6_final.odb,$(CORE_ROUND1),$(CORE_ECO1)))
-$(eval $(call eco_stage,$(CORE_STAMP)/eco2,$(CORE_ROUND1)/6_final.odb,$(CORE_ROUND2),$(CORE_ECO2)))
-$(eval $(call eco_stage,$(CORE_STAMP)/eco3,$(CORE_ROUND2)/6_final.odb,$(CORE_ROUND3),$(CORE_ECO3)))
-$(eval $(call eco_stage,$(CORE_STAMP)/eco4,$(CORE_ROUND3)/6_final.odb,$(CORE_ROUND4),$(CORE_ECO4)))
-$(eval $(call eco_stage,$(CORE_STAMP)/eco5,$(CORE_ROUND4)/6_final.odb,$(CORE_ROUND5),$(CORE_ECO5)))
-$(eval $(call eco_stage,$(CORE_STAMP)/eco6,$(CORE_ROUND5)/6_final.odb,$(CORE_FINAL),$(CORE_ECO)))
+$(eval $(call eco_stage,$(CORE_STAMP)/eco1,$(CORE_OUT)/6_final.odb,$(CORE_ROUND1),$(CORE_ECO1),flow/eco/route.tcl))
+$(eval $(call eco_stage,$(CORE_STAMP)/eco2,$(CORE_ROUND1)/6_final.odb,$(CORE_ROUND2),$(CORE_ECO2),flow/eco/route.tcl))
+$(eval $(call eco_stage,$(CORE_STAMP)/eco3,$(CORE_ROUND2)/6_final.odb,$(CORE_ROUND3),$(CORE_ECO3),flow/eco/route.tcl))
+$(eval $(call eco_stage,$(CORE_STAMP)/eco4,$(CORE_ROUND3)/6_final.odb,$(CORE_ROUND4),$(CORE_ECO4),flow/eco/route.tcl))
+$(eval $(call eco_stage,$(CORE_STAMP)/eco5,$(CORE_ROUND4)/6_final.odb,$(CORE_ROUND5),$(CORE_ECO5),flow/eco/route.tcl))
+$(eval $(call eco_stage,$(CORE_STAMP)/eco6,$(CORE_ROUND5)/6_final.odb,$(CORE_ROUND6),$(CORE_ECO6),flow/eco/route.tcl))
+$(eval $(call eco_stage,$(CORE_STAMP)/eco7,$(CORE_ROUND6)/6_final.odb,$(CORE_FINAL),$(CORE_ECO),flow/eco/route.tcl))
 
 $(CORE_FINAL)/6_final.gds: $(CORE_FINAL)/6_final.odb
 	$(CORE_ECO) do-gds

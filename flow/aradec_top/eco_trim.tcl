@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # eco_trim.tcl
-# Last timing misses of the routed top, mended by swapping delay cells
+# Last timing misses of the routed top, mended by swapping buffers, delay
+# cells and gates
 # ----------------------------------------------------------------------------
 
 # The loader's inputs have narrow windows: in run 35's trial the routed top
@@ -11,12 +12,15 @@
 # without wire and its route moved setup by up to 0.17 ns there. This stage
 # reads the routed top on its extracted wires, in the functional mode, with
 # the test modes' hold from the session before it (eco_trim_test.tcl). For
-# each endpoint within the margin of failing, it takes the buffers and
-# delay cells on the failing path, tries each of them as each cell of the
-# ladder, and keeps the one swap that leaves the most slack at the cell's
-# output, the least of setup, hold and test-mode hold over every path
-# through it, if that is more than before. Only the swapped cells move,
-# and only their nets are routed again.
+# each endpoint within the margin of failing, it takes the buffers, delay
+# cells and gates on the failing path, tries each buffer or delay cell as
+# each cell of the ladder and each gate as each drive strength of its
+# family (trim.tcl), and keeps the one swap that leaves the most slack, the
+# least of setup, hold and test-mode hold over every path through the
+# cell's output and through the outputs that drive it, if that is more
+# than before. Only the swapped cells move, and only their nets are routed
+# again, every other wire kept (flow/eco/route_touched.tcl), so that the
+# figures read here are those of the routed top.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN).odb 5_0_routed.sdc
 set_propagated_clock [all_clocks]
@@ -69,6 +73,21 @@ proc trim_score { pin } {
   return [tcl::mathfunc::min {*}[trim_slacks $pin]]
 }
 
+# A swap is judged at the cell's output and at the outputs that drive its
+# inputs, since a larger gate loads its drivers and slows their other
+# paths
+proc trim_swap_score { cell } {
+  set pins [list [trim_output $cell]]
+  foreach input [get_pins -quiet -of_objects [get_cells $cell] -filter "direction == input"] {
+    foreach net [get_nets -quiet -of_objects $input] {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        lappend pins [get_full_name $driver]
+      }
+    }
+  }
+  return [tcl::mathfunc::min {*}[lmap pin $pins { trim_score $pin }]]
+}
+
 # The buffers and delay cells on a path. The slacks at a cell's output are
 # the worst of every path through it, so a swap is judged on all of its
 # loads, those off the failing path too.
@@ -80,7 +99,9 @@ proc trim_candidates { pins } {
       continue
     }
     set cell [get_cells -of_objects $pin]
-    if { [get_property $cell ref_name] in $::trim_ladder } {
+    regexp {[^/]+$} $name port
+    set net [[[sta::sta_to_db_inst $cell] findITerm $port] getNet]
+    if { [llength [trim_trials [get_property $cell ref_name]]] > 0 && $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
       lappend candidates [get_full_name $cell]
     }
   }
@@ -104,7 +125,7 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
     set candidates [trim_candidates $pins]
     set now 1e3
     foreach cell $candidates {
-      set now [expr {min($now, [lindex [trim_slacks $cell/X] 2])}]
+      set now [expr {min($now, [lindex [trim_slacks [trim_output $cell]] 2])}]
     }
     if { $candidates eq "" || $now < $::trim_margin } {
       lappend ends [list $mode $endpoint [expr {$candidates eq "" ? $slack : $now}] $pins]
@@ -123,13 +144,13 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
     foreach cell [trim_candidates $pins] {
       set inst [db_inst $cell]
       set master [[$inst getMaster] getName]
-      set base [trim_score $cell/X]
-      foreach trial $::trim_ladder {
+      set base [trim_swap_score $cell]
+      foreach trial [trim_trials $master] {
         if { $trial eq $master } {
           continue
         }
         $inst swapMaster [[ord::get_db] findMaster $trial]
-        set score [trim_score $cell/X]
+        set score [trim_swap_score $cell]
         $inst swapMaster [[ord::get_db] findMaster $master]
         if { $score - $base > $best_gain && $score > $best_score } {
           set best [list $cell $master $trial $base]
@@ -146,7 +167,7 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
     [db_inst $cell] swapMaster [[ord::get_db] findMaster $trial]
     dict set swapped $cell $trial
     incr changed
-    lassign [trim_slacks $cell/X] setup hold test
+    lassign [trim_slacks [trim_output $cell]] setup hold test
     utl::info FLW 1032 [format "%s %.4f ns at %s: %s %s -> %s, least slack %.4f -> %.4f ns (setup %.4f, hold %.4f, test hold %s)" \
       $kind $slack $endpoint $cell $master $trial $base $best_score $setup $hold \
       [expr {$test < 1e3 ? [format %.4f $test] : "unconstrained"}]]

@@ -153,7 +153,7 @@ $(TOP_STAMP)/eco: $(TOP_STAMP)/final $(TOP_FLOW)/eco_test_hold.tcl $(TOP_FLOW)/p
 	$(write_stamp)
 $(TOP_STAMP)/eco_route: $(TOP_STAMP)/eco $(ECO_ROUTE) FORCE
 	$(write_stamp)
-$(TOP_STAMP)/eco_trim: $(TOP_STAMP)/eco_route $(addprefix $(TOP_FLOW)/,eco_trim_test.tcl eco_trim.tcl trim.tcl parasitics.tcl eco_room.tcl windows.tcl) $(ECO_ROUTE) FORCE
+$(TOP_STAMP)/eco_trim: $(TOP_STAMP)/eco_route $(addprefix $(TOP_FLOW)/,eco_trim_test.tcl eco_trim.tcl trim.tcl parasitics.tcl eco_room.tcl windows.tcl) $(ECO_TOUCHED) FORCE
 	$(write_stamp)
 $(TOP_STAMP)/eco_fill: $(TOP_STAMP)/eco_trim FORCE
 	$(write_stamp)
@@ -173,11 +173,12 @@ $(TOP_FINAL)/5_1_route.odb: $(TOP_STAMP)/eco_route | $(TOP_FINAL)/5_1_eco.odb
 	$(TOP_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_1_eco_route ECO_IN=5_1_eco ECO_OUT=5_1_route
 
 # The last misses of the routed top are trimmed on its extracted wires, the
-# test modes' hold read in a session of their own, and routed once more
+# test modes' hold read in a session of their own, and the nets of the
+# swapped cells routed, every other wire kept
 $(TOP_FINAL)/5_2_route.odb: $(TOP_STAMP)/eco_trim | $(TOP_FINAL)/5_1_route.odb
 	$(TOP_ECO) run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco_trim_test.tcl RUN_LOG_NAME_STEM=5_1_trim_test ECO_IN=5_1_route ECO_OUT=5_1_trim
 	$(TOP_ECO) run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco_trim.tcl RUN_LOG_NAME_STEM=5_1_trim ECO_IN=5_1_route ECO_OUT=5_1_trim
-	$(TOP_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_2_eco_route ECO_IN=5_1_trim ECO_OUT=5_2_route
+	$(TOP_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco/route_touched.tcl RUN_LOG_NAME_STEM=5_2_eco_route ECO_IN=5_1_trim ECO_OUT=5_2_route
 
 $(TOP_FINAL)/6_final.odb: $(TOP_STAMP)/eco_fill | $(TOP_FINAL)/5_2_route.odb
 	$(TOP_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

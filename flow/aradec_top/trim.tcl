@@ -19,20 +19,76 @@ set ::trim_ladder {
   sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 }
 
-# Outputs of the top's own buffers and delay cells on data nets
-proc trim_candidate_pins { } {
-  set pins {}
-  foreach master $::trim_ladder {
-    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master" *] {
-      set net [[[sta::sta_to_db_inst $cell] findITerm X] getNet]
-      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-        continue
+# Logic gates are swapped within their family of drive strengths (nor3_1
+# and nor3_2, say), where the kit has more than one that the flow may use.
+# In trial 44t out_ready's path into the merger's entry clock gate held no
+# buffer whose swap helped and missed by 0.21 ns behind a sg13g2_nor3_1
+# (1.13 ns) and a sg13g2_nor2_2 (0.73 ns). Registers, latches, clock
+# gates, tristate drivers and the ladder's cells have no family here.
+set ::trim_families [dict create]
+proc trim_family { master } {
+  if { [dict exists $::trim_families $master] } {
+    return [dict get $::trim_families $master]
+  }
+  set family {}
+  if { [regexp {^(sg13g2_[a-z0-9]+)_\d+$} $master -> base] && \
+       ![regexp {^sg13g2_(s?df|dl|s?lgcp|ebufn|einvn|fill|decap|antenna|tie|sighold|buf|dlygate)} $master] } {
+    set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : {}}]
+    foreach lib [[ord::get_db] getLibs] {
+      foreach cell [$lib getMasters] {
+        set name [$cell getName]
+        if { [regexp "^${base}_\\d+\$" $name] && $name ni $dont_use } {
+          lappend family $name
+        }
       }
-      lappend pins [get_full_name $cell]/X
+    }
+    if { [llength $family] < 2 } {
+      set family {}
     }
   }
+  dict set ::trim_families $master $family
+  return $family
+}
+
+# The masters a cell may be swapped for: the ladder, or its family
+proc trim_trials { master } {
+  if { $master in $::trim_ladder } {
+    return $::trim_ladder
+  }
+  return [trim_family $master]
+}
+
+# A cell's output pin
+proc trim_output { cell } {
+  set pin [lindex [get_pins -quiet -of_objects [get_cells $cell] -filter "direction == output"] 0]
+  if { $pin eq "" } {
+    utl::error FLW 1053 "No output pin on $cell"
+  }
+  return [get_full_name $pin]
+}
+
+# Outputs of the top's own buffers, delay cells and sizable gates on data
+# nets
+proc trim_candidate_pins { } {
+  set pins {}
+  foreach cell [get_cells -quiet -hierarchical *] {
+    if { [llength [trim_trials [get_property $cell ref_name]]] == 0 } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set net [$iterm getNet]
+      }
+    }
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    lappend pins [trim_output [get_full_name $cell]]
+  }
   if { [llength $pins] == 0 } {
-    utl::error FLW 1031 "No buffer or delay cell found to trim"
+    utl::error FLW 1031 "No buffer, delay cell or gate found to trim"
   }
   return $pins
 }
