@@ -17,12 +17,13 @@ net, on the north and south edges. What the ports and registers do is given in t
 document, and the design in the aradec specification.
 
 Partition run 39, top run 41 and its late change 41L were signed off as
-release 1.0. The present layout is partition run 42, which adds a
-protection diode beside every SRAM input, with top run 43 and its late
-change 43L on it; it is not signed off yet (section 10). The figures
-below are those of top run 41 with its late change 41L, built on the
-partition of run 39 (run table), unless a row names another run; the
-hand-off views (section 8) come from the same runs. Beside each corner's Liberty, the
+release 1.0. The present layout, release 1.1, is partition run 45, which
+has a protection diode beside every SRAM input, with top run 46 and its
+late change 46L on it, signed off (section 10). The figures in sections 2
+to 7 are still those of top run 41 with its late change 41L, built on the
+partition of run 39 (run table), unless a row names another run; they
+were not read again on runs 45 and 46. The hand-off views (section 8) and
+the late change (section 9) are those of runs 45, 46 and 46L. Beside each corner's Liberty, the
 partition's views carry each output's earliest and latest arrival
 (``aradec_core_CORNER.windows``), since the Liberty arc is the latest time
 only. Section 10 lists what is open.
@@ -260,8 +261,8 @@ into one folder per level (``build/handoff/aradec_core`` and
 ``build/handoff/aradec_top``), reads each view back with the tool that uses
 it, and writes a manifest that names the commit, the run, the database
 and the sha1 of every view. The views of record are those of partition run
-39 and of the late change on top run 41 (section 9); each manifest names
-its commit.
+45 and of the late change 46L on top run 46 (section 9); each manifest
+names its commit.
 
 ===============  ===========================================================
 View             Files of each level
@@ -329,14 +330,14 @@ frozen RTL and scripts still rebuild the top before the change.
   its wrap test.
 * ``make eco-metal`` synthesizes the patched RTL, finds the change as an
   all-ones detector ORed into each of the 16 count bits at its register
-  (50 spare gates on run 41), maps it onto free spare cells beside
+  (50 spare gates on run 46), maps it onto free spare cells beside
   the counter (``u_ahb/error_count``), routes the touched nets (134 on
-  run 41) and streams the GDS. Only metal and via layers change,
+  run 46) and streams the GDS. Only metal and via layers change,
   and the metal fill is cleared and laid again around the new wires alone;
   the Activ fill of the margins is copied from the GDS before the change.
 * ``make check-eco-xor`` compares every front-end layer of the kit's layer
   map between the GDS before and after the change, fill included: no
-  difference on 256 layers (run 41L). A copy with one cell moved fails.
+  difference on 256 layers (run 46L). A copy with one cell moved fails.
 * ``signoff/aradec_top_eco.toml`` judges the changed top with the top's
   locked limits, a ``[frozen]`` table on the database before the change
   (base layers, placement, pins and outline kept) and equivalence between
@@ -348,26 +349,15 @@ The hand-off's top is the changed one (section 8).
 10 Open items
 =============
 
-Release 1.0 (partition run 39, top run 41, late change 41L, commit
-``4644da0``) was signed off by the sign-off command, but the strict
+Release 1.1 is partition run 45, top run 46 on its final views and the
+late change 46L. The sign-off command's release runs say SIGNOFF PASS
+on all three (record "Release 1.1: clock margin and trim, runs 45, 46,
+46L"), and the project's own checks pass on the same layouts, the strict
 reading of the kit's antenna deck (a protection diode counts only where
-the metal up to the layer in question joins it) marks 14 gate shapes in
-three SRAMs of its partition, ratios up to 263.9 against 200: the
-router's antenna check leaves out the SRAMs' inner metal between pin and
-gate. Partition run 42 puts a diode beside each of the 1,532 SRAM signal
-inputs, and its GDS has no marker in that reading, which the release now
-runs on the final GDS of every level (``make check-antenna-core``,
-``-top``, ``-eco``, with a fault case). Run 42's sign-off misses setup by
-0.038 ns at 2 endpoints, and top run 43 and its late change 43L miss
-setup by 0.049 ns from the port ``out_ready`` into a merger clock gate
-(``signoff/pending``); the top's and the late change's ``levels`` cannot
-pass before the partition's does, and release 1.1 is not signed off.
-The same strict reading of top run 43 and late change 43L marks two hold
-cells that the top's ECO stage put on partition outputs with no diode
-beside them (``u_dispatch/hold2005/A`` on ``ld_ready[3]``, 709 on Metal4,
-and ``u_dispatch/hold2015/A`` on ``ld_ready[1]``, 706, against 200). The
-ECO stage's sessions now put a diode beside each gate that a partition
-drives, as the placement does; the top has not been rebuilt with them.
-The
-weaknesses that stand are listed in the README, section "Closed and
-open".
+the metal up to the layer in question joins it) on the final GDS of every
+level among them, with the partitions' content merged into the top's.
+Every signal input of the partition's SRAMs has a protection diode beside
+it, and at the top a diode stands beside each partition input and each
+gate that a partition output drives, put in by every session of the top's
+flow that adds gates. ``signoff/pending`` lists nothing. The weaknesses
+that stand are listed in the README, section "Closed and open".

@@ -79,6 +79,9 @@ R1L   aradec_top, 4644da0        release      \-               +0.055    0.00   
 43    aradec_top, 10b3447        built        \-               \-        \-         \-        \-         \-     4550.9 x 3133.6
 43L   aradec_top, 10b3447        built        \-               \-        \-         \-        \-         \-     4550.9 x 3133.6
 44t   aradec_top, 76f6312        trial        \-               \-        \-         \-        \-         0 ant  4550.9 x 3133.6
+45    aradec_core, 566953f       release      36,865 synth     +0.074    0.00       +0.044    0          0      2245.4 x 1496.9
+46    aradec_top, 566953f        release      \-               +0.201    0.00       +0.045    0          0      4550.9 x 3133.6
+46L   aradec_top, 566953f        release      \-               +0.201    0.00       +0.045    0          0      4550.9 x 3133.6
 ====  =========================  ===========  ===============  ========  =========  ========  =========  =====  ===============
 
 Run 1 is recorded in the model record. Runs 2 and 3 are the partition's
@@ -302,3 +305,17 @@ Run 44t belongs to record "Partition-edge diodes in the top's ECO, trial
 ECO 4) with the ECO stage's new diode step, whose GDS, with the
 partition's content left out, has no marker in the strict antenna
 reading (the DRC column); it was not judged by sign-off.
+
+Runs 45 to 46L belong to record "Release 1.1: clock margin and trim, runs
+45, 46, 46L". Run 45 is the partition's clean rebuild with the flow of
+commit c785a45 (8 threads): run 42's stages and six ECO rounds, which gave
+run 42's figures again, and a seventh round that gives seven lane input
+registers a second clock delay. Run 46 is the top on run 45's final views
+(8 threads, ECO 4) and 46L its late change. ``make signoff`` at commit
+566953f built all three and passed every own check; its sign-off runs of
+the three failed the ``record`` check alone, on the bench's steady window,
+which the exact-latency frames of commit 76f6312 had moved (the top's and
+the late change's runs were stopped during their DRC, since ``levels``
+and ``record`` could not pass). The figures were renewed in runs of their
+own (``--record``), and the three ``signoff run --release`` were run again
+on the same databases, each SIGNOFF PASS; those runs give the rows.

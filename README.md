@@ -8,7 +8,7 @@ sixteen lanes of layered normalized min-sum over five two-port SRAMs. The top
 output merger, an AHB-Lite register slave, the memory BIST controller and a
 JTAG TAP.
 
-![Routed partition, run 39 (`make images`)](runs/aradec_core_routed.png)
+![Routed partition, run 45 (`make images`)](runs/aradec_core_routed.png)
 
 The top's supply is fed by five TopMetal2 taps per supply net, one in the
 middle of each bar segment, and the static drop limit is shared as 0.32%
@@ -23,109 +23,73 @@ antenna check leaves out the metal inside an SRAM between its pin and its
 gate; the release reads the kit's antenna deck strictly on the final GDS
 of every level (record "SRAM input diodes, runs 42, 43 and 43L, and
 release 1.1"). At the top, a diode stands beside each partition input and
-beside each gate that a partition output drives. The placement puts them
-in, and each session of the top's ECO stage puts them in again for the
-gates that its hold repair adds on those nets (record "Partition-edge
-diodes in the top's ECO, trial 44t").
+beside each gate that a partition output drives; every session of the
+top's flow that adds gates puts them in for its own (record "Release 1.1:
+clock margin and trim, runs 45, 46, 46L").
 
-Runs of the present flow (8 threads, ECO 4), built and judged by `make
-signoff` at commit `10b3447` in the working checkout:
-
-- Partition, run 42: run 39's database after its four ECO rounds (a clean
-  clone at commit `8172ff8`, whose inputs to those rounds are the present
-  commit's), with a fifth round that puts the SRAM input diodes in and a
-  sixth that buffers eight SRAM inputs of slow transition. Its release
-  sign-off says SIGNOFF FAIL on `slack` alone (29 of 30 groups pass):
-  setup -0.038 ns at 2 endpoints (`g_slot[7].u_var/zero_stored` into
-  `g_lane[9].u_lane/lane_input[3]`, func and bist, slow); hold +0.047 ns
-  (fast), 98.12 mW, static drop 0.025% against 0.32%, electrical 37 of
-  37, DRC clean, LVS 11 of 11. The strict antenna reading of its GDS finds
-  no marker (1,052 s); the same GDS without the SRAM input diodes gives
-  112 markers on 24 gate shapes, and the fault case fails as it must.
-- Top run 43 on run 42's final views and its late change 43L: built in the
-  same release run (the top's flow and ECO stage 2,701 s, the late change
-  159 s). Both sign-off runs fail `slack`: setup -0.049 ns at 2 endpoints
-  (func and bist, slow) from the port `out_ready` into the merger's entry
-  clock gate `u_merger/gen_entry[2].u_entry_gate`; crossings 20 of 20,
-  electrical 37 of 37, clocks 32 of 32 and the late change's frozen
-  database 11 of 11 pass. The strict antenna reading of their GDS marks
-  two hold cells of the ECO stage that partition outputs drive, with no
-  diode beside them: `u_dispatch/hold2005/A` (net `ld_ready[3]`, 709 on
-  Metal4) and `u_dispatch/hold2015/A` (`ld_ready[1]`, 706), against 200.
-  Their DRC, LVS and `levels` groups had not ended when the release run
-  stopped.
-- Trial top 44t, on views of the partition's clock-tree stage and a GDS
-  without the partition's content, built with the ECO stage's new diode
-  step: the ECO's sessions added 46 diodes, and the strict antenna reading
-  of its final GDS finds no marker. The committed flow has not rebuilt
-  the top since.
-
-Release 1.1 is not signed off: the partition misses setup by 0.038 ns,
-the top and the late change by 0.049 ns (`signoff/pending`), the strict
-antenna reading marks two gates of the top and of the late change, and the
-top's and the late change's `levels` cannot pass before the partition
-does. Release 1.0 (partition run 39, top run 41,
-late change 41L, commit `4644da0`) was signed off by the command, but its
-partition GDS fails the strict antenna reading (62 markers, ratios up to
-263.9 against 200), which the release did not then judge.
+The present layout is partition run 45, top run 46 on its final views,
+and the late change 46L on run 46 (8 threads, ECO 4; record "Release 1.1:
+clock margin and trim, runs 45, 46, 46L"), built by `make signoff` with
+the flow of commit `c785a45`. The partition's seventh ECO round gives the
+seven lane input registers within 0.15 ns of missing setup a second clock
+delay, and the top's trim sizes gates as well as buffers and routes only
+the nets of the cells that it swaps. The sign-off command's
+release runs say SIGNOFF PASS on the partition, the top and the late
+change, and every own check passes on them. `make signoff` itself, at
+commit `566953f`, ended with 26 of its 31 targets: its three sign-offs
+compared the figures with a record that the lengthened bench had
+outgrown, and were run again once the record was renewed, as was flat
+timing.
 
 ## Targets and results
 
-The layout figures below come from partition run 39 and top run 41 with its
-late change 41L, each judged by the release run at commit `4644da0`
-(`make signoff`: `signoff run --release` on each configuration, and the
-own checks on the same databases and on the sign-offs' netlists and
-parasitics); a row that names another run says so. The bench, coverage and
-mutant rows are of the present RTL: the release run and the
-clean-checkout CI run of commit `76f6312`. The run table in `runs/` lists
-every run.
-
-The layout rows below are still those of release 1.0 (partition run 39,
-top run 41, late change 41L) wherever they name those runs; the present
-layout is run 42's partition with top run 43 and late change 43L, whose
-figures so far are in the list above and in the record "SRAM input diodes,
-runs 42, 43 and 43L, and release 1.1".
+The layout figures below come from partition run 45, top run 46 and late
+change 46L, judged by `signoff run --release` on each configuration and by
+the project's own checks on the same databases and on the sign-offs'
+netlists and parasitics (`make signoff` at `566953f`, and the three sign-offs and flat timing run again after the record was renewed). The bench, coverage and mutant rows
+are of the present RTL, from the same sign-off runs and the clean-checkout
+CI run of commit `566953f`. The run table in `runs/` lists every run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, CI at `76f6312` |
-| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, CI at `76f6312` |
+| Frame interval, 4 cores, 10 iterations | <= 1,600 cycles | 1,293 cycles | bench `workload`, `FIGURE frame_cycles`, CI at `566953f` |
+| Iteration | <= 520 cycles | 398 cycles | bench `workload`, `FIGURE iteration_cycles`, CI at `566953f` |
 | Decoded throughput | >= 73.7 Mb/s | 91.2 Mb/s | 1,024 bits / 1,293 cycles at 115.2 MHz |
-| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, CI at `76f6312` |
-| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition); the top's runs take about 36 s together; the `decode` and `workload` runs hold frames to the exact decode latency, 85 + 398 cycles an iteration, with each frame's iteration count from the model | sign-off `bench`, present RTL (`make ci` at `76f6312`) |
-| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench: 1,258 lines, 746 branches) | sign-off `coverage`, present RTL (`make ci` at `76f6312`) |
-| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 30, 20 / 29, 19; the two survivors (partition) are proved to change no port | sign-off `mutants`, present RTL; `make proofs` (`make ci` at `76f6312`) |
-| Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 41 and 39 |
-| Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 36,865 | sign-off `size`, run 39 |
-| Partition setup WNS, slow corner | >= 0 | missed: -0.038 ns in run 42 (`g_slot[7].u_var/zero_stored` into `g_lane[9].u_lane/lane_input[3]`, 2 endpoints); +0.054 ns in run 39 | sign-off `slack`, runs 42 and 39 |
-| Partition hold WNS, all corners | >= 0 | +0.047 ns (run 42, fast, every mode); every mode and corner passes | sign-off `slack`, run 42 |
-| Partition slew / capacitance | within limits | pass; worst capacitance 55.3 fF of 64 fF at an SRAM data pin (`u_l/u_macro/B_DOUT[4]`, slow corner), worst slew 0.555 ns of 0.595 ns at an SRAM BIST address pin | sign-off `electrical`, run 39 |
-| Partition clocks | pass | pass: port skew 0.396 ns (decode clock, slow, limit 0.5), clock-pin slew 127 ps (limit 150) | sign-off `clocks`, run 39 |
-| Partition power, static drop, steady window | reported; drop within limit | 98.06 mW; static drop 0.024% (VSS) and 0.021% (VDD) against 0.32% | sign-off `power`, `ir`, run 39 |
-| Partition outline and utilization | 1.5:1 at 50% | 1.500:1, limits met at slow and fast | `make check-clock-tree-core`, run 39 |
-| Partition routing and antennas | clean; strict antenna reading, no ratio over 200 | run 42: clean by sign-off, and the strict reading of the kit's antenna deck finds no marker (a copy without the SRAM input diodes: 112 markers on 24 gate shapes); run 39: 62 markers on 14 gate shapes inside three SRAMs, ratios up to 263.9 | sign-off `routing`, `antenna`, run 42; `make check-antenna-core`, `check-antenna-fault`, release run at `10b3447` |
-| Partition parasitics | every loaded net | all 51,225 loaded nets annotated at every corner | sign-off `parasitics`, run 39 |
-| Partition DRC / LVS | clean | DRC clean with the kit's main, density and extra rules (862 rules, 0 markers; 1,271 s at 7 jobs in the release run, 2,703 s at 6 in run 39's own); LVS clean (11 of 11 items) | sign-off `drc`, `lvs`, run 39 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (30 groups pass; frozen, rebuilt, levels and faults not applicable) | `signoff run signoff/aradec_core.toml --release`, run 39, release run |
-| Top setup / hold WNS | >= 0 | setup +0.055 ns (slow, `sym_data[3]` into the loader), hold +0.111 ns (capture, fast, `sym_data[4]`); every mode and corner passes | sign-off `slack`, run 41 (and 41L: the same) |
-| Top clocks | pass | pass: port skew 0.253 ns (decode clock, slow, limit 0.5), clock-pin slew 74 ps | sign-off `clocks`, run 41 |
-| Top slew, capacitance | within limits | pass; worst capacitance 204.1 fF of 300 fF at a hold buffer (slow), fan-out at most 8 | sign-off `electrical`, runs 41 and 41L |
-| Top static drop, steady window | <= 1.28% | 1.112% (VSS, 13.3 mV) and 1.012% (VDD, 12.1 mV) with five taps per supply net, at 404.6 mW with the partitions' power of run 39 | sign-off `power`, `ir`, runs 41 and 41L |
-| Top structure, crossings, macros, routing, antennas | pass | sign-off: pass (crossings 20 of 20). Strict antenna reading: missed in runs 43 and 43L, two ECO hold cells on partition outputs (709 and 706 on Metal4, against 200); on 41L it had marked only the partitions' SRAM inputs; trial 44t, with the ECO's diode step and without the partitions' content, has no marker | sign-off, runs 41 and 41L; strict reading of the GDS of runs 43, 43L and 41L, and of trial 44t (`make check-antenna-strict`) |
-| Top DRC / LVS | clean | DRC clean: the kit's main, extra and density rules (862 rules and density, no marker, 2,648 s at 6 jobs), with each partition judged by its own run 39. LVS: clean at the top, and the merged partition by its own run's PASS (10 of 10 items) | sign-off `drc`, `lvs`, run 41 (41L: 2,682 s at 4 jobs, the same) |
-| Top levels | the partition's own PASS | pass: the partition's release report says PASS at the present RTL (run 41's own `--record` run had failed it on run 39's earlier report, which predates `rtl/top/event_sync.sv`) | sign-off `levels`, runs 41 and 41L, release run |
-| Late change, base layers | no difference | none on 256 layers, Activ fill included (a moved cell fails) | `make check-eco-xor`, run 41L |
-| Late change sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (32 groups): frozen database 11 of 11, equivalence with the patched RTL 6 of 6, the patched bench 17 of 17, electrical 37 of 37 (fan-out 8 at most; run 40L had 23), setup +0.055 ns and hold +0.111 ns, DRC clean, levels and LVS with run 39 | `signoff/aradec_top_eco.toml` on run 41 |
-| Hand-off views | every view loads | both levels, 17 read-back sessions each; setup and hold equal sign-off's (top: +0.055 ns, +0.111 ns); a damaged SPEF, LEF and GDS each fail on their view | `make handoff`, `make handoff-fault`, runs 39 and 41L |
-| Decap share, both levels | >= 4% of cell area | 4.48% (partition), 4.39% (top) | `make check-decap`, runs 39 and 41 |
-| Spare groups, one per 150 um square | every square served | 131 (partition), 29 (top, ten of them at the counter), all served | `make check-spares`, runs 39 and 41 |
-| TopMetal2 spacing and fill | TM2.bR, fill under lines | no violation; the partition's fill: 12,880 squares, none under a line inside the partition, and at the top all 51,520 under a line | `make check-tm2`, runs 39 and 41 |
-| Flat timing across the hierarchy | >= 0 | 8 of 8 sessions pass: worst setup +0.048 ns (the partition's own path into `lane_input[3]`), recovery at the partitions' reset +0.913 ns, worst hold +0.042 ns (fast) | `make check-flat-timing`, runs 39 and 41 |
-| Scan shift through every chain | all chains | 20 chains, 46,789 flops, pass; 4 chains, 11,596 flops in the partition alone; a cut chain in each partition fails | `make scan-sim-core`, `scan-sim-top`, runs 39 and 41 (before and after the late change) |
-| Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 39 and 41 (before and after the late change) |
-| BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles; a stuck bit in one memory reported alone, and memories that never write fail | `make bist-netlist`, runs 39 and 41 (before and after the late change) |
-| Port budgets, top | the locked budgets; `hresetn` as the AHB-Lite pins, 9.4 ns | every port path meets its budget, `hresetn` at 9.4 ns | sign-off `slack`, run 41 |
-| Sign-off, every level | SIGNOFF PASS | missed: partition run 42 fails `slack` (setup -0.038 ns, 2 endpoints); top run 43 and late change 43L fail `slack` (setup -0.049 ns, 2 endpoints), their other groups partly judged; release 1.0 (runs 39, 41, 41L) had passed | `make signoff` at `10b3447` (partition); at `4644da0` (release 1.0) |
+| Memory BIST from the TAP | <= 50,000 cycles | 10,332 cycles | bench `bist`, `FIGURE mbist_cycles`, CI at `566953f` |
+| Bench runs on RTL, both levels | all pass | 17 of 17 (top), 15 of 15 (partition); the top's runs take about 45 s together; the `decode` and `workload` runs hold frames to the exact decode latency, 85 + 398 cycles an iteration, with each frame's iteration count from the model | sign-off `bench`, present RTL (`make ci` at `566953f`, and the release runs of runs 45, 46 and 46L) |
+| RTL coverage, lines and branches | >= 90% | 100% / 100% (top bench: 1,258 lines, 746 branches) | sign-off `coverage`, present RTL (`make ci` at `566953f`) |
+| Mutants caught, top / partition | 26 of 30 all, 14 of 20 control | 30, 20 / 29, 19; the two survivors (partition) are proved to change no port | sign-off `mutants`, present RTL; `make proofs` (`make ci` at `566953f`) |
+| Gate-level bench, top / partition | all pass | 24 of 24 / 24 of 24 | sign-off `gatesim`, runs 46 and 45 |
+| Partition synthesized cells | <= 51,000 (1.5 x 34,000) | 35,180, buffers and ties aside (36,865 with them) | sign-off `size`, run 45 |
+| Partition setup WNS, slow corner | >= 0 | +0.074 ns (func and bist); every mode passes | sign-off `slack`, run 45 |
+| Partition hold WNS, all corners | >= 0 | +0.044 ns (fast, shift); every mode and corner passes | sign-off `slack`, run 45 |
+| Partition slew / capacitance | within limits | pass; worst capacitance 57.19 fF of 64 fF at an SRAM data pin (`u_d/u_macro/B_DOUT[15]`, slow), worst slew 0.549 ns of 0.595 ns at an SRAM enable (`u_e2/u_macro/A_MEN`, slow), fan-out at most 8 | sign-off `electrical`, run 45 |
+| Partition clocks | pass | pass: port skew 0.396 ns (decode clock, slow, limit 0.5), clock-pin slew 127 ps (limit 150) | sign-off `clocks`, run 45 |
+| Partition power, static drop, steady window | reported; drop within limit | 98.10 mW; static drop 0.025% (VSS) and 0.021% (VDD) against 0.32% | sign-off `power`, `ir`, run 45 |
+| Partition outline and utilization | 1.5:1 at 50% | 1.500:1, limits met at slow and fast | `make check-clock-tree`, run 45 |
+| Partition routing and antennas | clean; strict antenna reading, no ratio over 200 | clean by sign-off (51,360 signal nets, no open, short or rule violation), and the strict reading of the kit's antenna deck finds no marker; a copy without the SRAM input diodes gives 86 markers on 18 gate shapes, as the fault case must | sign-off `routing`, `antenna`, run 45; `make check-antenna-core`, `check-antenna-fault`, release run |
+| Partition parasitics | every loaded net | all 51,359 loaded nets annotated at every corner | sign-off `parasitics`, run 45 |
+| Partition DRC / LVS | clean | DRC clean (the kit's deck, 590 rules, and density); LVS clean (11 of 11 items) | sign-off `drc`, `lvs`, run 45 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (30 groups pass, `record` with them; frozen, rebuilt, levels and faults not applicable) | `signoff run signoff/aradec_core.toml --release`, run 45 |
+| Top setup / hold WNS | >= 0 | setup +0.201 ns (slow, `sym_data[4]` into the loader), hold +0.045 ns (func, fast, `sym_data[0]`); every mode and corner passes | sign-off `slack`, run 46 (and 46L: the same) |
+| Top clocks | pass | pass: port skew 0.088 ns (decode clock, slow, limit 0.5), clock-pin slew 72 ps | sign-off `clocks`, run 46 |
+| Top slew, capacitance | within limits | pass; worst capacitance 198.5 fF of 300 fF at a hold buffer (slow), fan-out at most 8 | sign-off `electrical`, runs 46 and 46L |
+| Top static drop, steady window | <= 1.28% | 1.102% (VSS, 13.2 mV) and 0.957% (VDD, 11.5 mV) with five taps per supply net, at 404.6 mW with the partitions' power of run 45 | sign-off `power`, `ir`, runs 46 and 46L |
+| Top structure, crossings, macros, routing, antennas | pass | sign-off: pass (crossings 20 of 20). Strict antenna reading of the final GDS with the partitions' content merged: no marker, top and late change | sign-off, runs 46 and 46L; `make check-antenna-top`, `check-antenna-eco` |
+| Top DRC / LVS | clean | DRC clean: the kit's main, extra and density rules (862 rules and density, no marker, 2,950 s at 7 jobs), with each partition judged by its own run 45. LVS: clean at the top, and the merged partition by its own run's PASS (10 of 10 items) | sign-off `drc`, `lvs`, run 46 (46L: 2,975 s at 6 jobs, the same) |
+| Top levels | the partition's own PASS | pass: the partition's release report of run 45 says PASS | sign-off `levels`, runs 46 and 46L |
+| Late change, base layers | no difference | none on 256 layers, Activ fill included (a moved cell fails) | `make check-eco-xor`, run 46L |
+| Late change sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (32 groups): frozen database, equivalence with the patched RTL, the patched bench 17 of 17, electrical 37 of 37 (fan-out 8 at most), setup +0.201 ns and hold +0.045 ns, DRC clean, levels and LVS with run 45 | `signoff run signoff/aradec_top_eco.toml --release` on run 46 |
+| Hand-off views | every view loads | both levels, 17 read-back sessions each; setup and hold equal sign-off's (top: +0.201 ns, +0.045 ns); a damaged SPEF, LEF and GDS each fail on their view | `make handoff`, `make handoff-fault`, runs 45 and 46L |
+| Decap share, both levels | >= 4% of cell area | 4.45% (partition), 4.38% (top) | `make check-decap`, runs 45 and 46 |
+| Spare groups, one per 150 um square | every square served | 131 (partition), 29 (top), all served | `make check-spares`, runs 45 and 46 |
+| TopMetal2 spacing and fill | TM2.bR, fill under lines | no violation; the partition's fill: 12,880 squares, none under a line inside the partition, and at the top all 51,520 under a line | `make check-tm2`, runs 45 and 46 |
+| Flat timing across the hierarchy | >= 0 | 8 of 8 sessions pass: worst setup +0.068 ns (the partition's own path, `u_core1/g_slot[7].u_var/zero_stored` into `g_lane[0].u_lane/lane_input[2]`), recovery at the partitions' reset +1.134 ns, worst hold +0.044 ns (fast) | `make check-flat-timing`, runs 45 and 46 |
+| Scan shift through every chain | all chains | 20 chains, 46,789 flops, pass; 4 chains, 11,596 flops in the partition alone; a cut chain in each partition fails | `make scan-sim-core`, `scan-sim-top`, runs 45 and 46 (before and after the late change) |
+| Four-state reset, final netlists | no unknown control output | 27 outputs known | `make reset-sim-netlist`, runs 45 and 46 (before and after the late change) |
+| BIST from the TAP, final netlists | passes, <= 50,000 cycles | pass, 10,332 cycles; a stuck bit in one memory reported alone, and memories that never write fail | `make bist-netlist`, runs 45 and 46 (before and after the late change) |
+| Port budgets, top | the locked budgets; `hresetn` as the AHB-Lite pins, 9.4 ns | every port path meets its budget, `hresetn` at 9.4 ns | sign-off `slack`, run 46 |
+| Sign-off, every level | SIGNOFF PASS | SIGNOFF PASS with the release bars: partition run 45 (30 groups), top run 46 (31), late change 46L (32) | `signoff run --release` on each configuration, after the release run at `566953f` (record "Release 1.1: clock margin and trim, runs 45, 46, 46L") |
 
 ## RTL freeze
 
@@ -161,33 +125,31 @@ change no port, a listing of the reset-domain crossings (`make check-rdc`),
 and the project's own checks (below), each with a target that must fail on
 a damaged input, the protection diodes beside every SRAM input and the
 strict reading of the kit's antenna deck on the final GDS of every level.
-Release 1.1 is not signed off: in the release run at commit `10b3447`
-the partition (run 42) passes every sign-off group but `slack`, and the
-strict antenna reading finds no marker on its GDS.
+Release 1.1 (partition run 45, top run 46, late change 46L) is signed
+off: SIGNOFF PASS with the release bars at every level, and the own
+checks pass on the same layouts, among them the strict antenna readings
+and their fault case, flat timing, and BIST, reset and scan on the final
+netlists before and after the late change.
 
-Open: `signoff/pending` lists the partition's setup miss (-0.038 ns at 2
-endpoints of the path that the third ECO round's clock delay carries), the
-top's and the late change's setup miss (-0.049 ns at 2 endpoints, the
-port `out_ready` into a merger clock gate), and the top's and the late
-change's `levels`, which wait on the partition, and the strict antenna
-reading of top run 43 and late change 43L (two hold cells on partition
-outputs, 709 and 706 against 200). The ECO stage's diode step that answers
-the last was tried on trial 44t only; the full top has not been rebuilt
-with it. The DRC, LVS and `levels` groups of top run 43 and late change
-43L had not ended when the release run stopped. Mending the misses takes
-another partition ECO round, a repair of the top's ECO stage, and then
-the late change and every sign-off again. The weaknesses below are known and stand.
+Open: `signoff/pending` is empty. No single run of `make signoff` has
+passed all its 31 targets at once: at commit `566953f` the three
+sign-offs failed on the recorded bench window alone and were run again by
+their own targets, and flat timing by hand on copies of the sign-off
+folders. Only the partition's bench figures were renewed in
+`runs/signoff.csv`; its other recorded figures are run 39's, within the
+check's 2% of run 45's. The weaknesses below are known and stand.
 
 Known weaknesses: the partition's longest path (a zero-flag copy through
 the variable unit's about 5 ns of logic and the crossbar into a lane)
-passes by the clock skew that the third ECO round gives the lane inputs'
-registers (one delay cell at each of 44 clock pins in run 30, 60 in run 34), not by a shorter
-path. Each ECO round routes every net again along the kept global routes,
-and the route moved setup by 0.06 to 0.48 ns from the repair's figure in
-runs 26 to 30. The partition was built in six ECO rounds from run 23's
-route, each on the last one's database, so a clean build runs all four
-(hours) and need not give the same figures; the top's run 32 is run 27's
-base database with a new ECO stage. The diodes of the fifth round stand in the first row beyond the SRAMs'
+passes by the clock skew that the third and seventh ECO rounds give the
+lane inputs' registers (a delay cell at each of 60 clock pins, and a
+second at 7 of them), not by a shorter path. Each of the partition's ECO
+rounds routes every net again along the kept global routes, which moves
+a path by up to 0.12 ns (the sixth round: +0.08 to -0.04 ns, in runs 42
+and 45 alike), since a route that keeps the other nets' wires misreads
+the partition's vias (record "Release 1.1: clock margin and trim, runs
+45, 46, 46L"); a clean build of the partition runs all seven rounds, each
+on the last one's database. The diodes of the fifth round stand in the first row beyond the SRAMs'
 20 um halo, 20 to 64 um from their pins, and are joined wherever the
 router chooses; in 7 of the 1,532 SRAM inputs (BIST and data inputs of
 `u_d`, `u_e0`, `u_e1` and `u_e2`) the round's fan-out repair put a new
@@ -212,12 +174,15 @@ its outline, so it is sparser than the kit's rules would allow. The top's bypass
 asks a fixed hold at the moved load (0.24 ns where a hold cell follows it,
 0.10 ns where none does), figures set from this top's trials. The trim
 stage after the ECO's route mends what is left, one cell swap per
-endpoint, judged at the cell's output on the ECO's own extraction, which
-read setup up to 0.028 ns below sign-off's and scan-capture hold 0.017 ns
-above it on run 35; so an endpoint that the ECO reads above the trim's
-0.03 ns margin may pass sign-off by less (run 36: hold +0.025 ns at
-`u_loader/pin_data[2]` in scan capture), and the full route after each
-trim moves timing by about 0.01 ns (run 36). Each input budget counts from the
+endpoint (a buffer or delay cell within the ladder, a gate within its
+drive strengths), judged at the cell's output and at its drivers' outputs
+on the ECO's own extraction, which read setup up to 0.028 ns below
+sign-off's and scan-capture hold 0.017 ns above it on run 35; so an
+endpoint that the ECO reads above the trim's 0.03 ns margin may pass
+sign-off by less (run 36: hold +0.025 ns at `u_loader/pin_data[2]` in
+scan capture), and its route, which keeps every wire but the swapped
+cells' nets, moved the worst setup by about 0.01 ns on trial 44t. The
+trim does not judge a gate swap in the test modes' setup. Each input budget counts from the
 reference register's late clock arrival against the capture's early one
 with no common-path credit, which costs about 0.75 ns at the slow corner
 on the loader's paths. The partition's timing views give each output one
@@ -233,7 +198,7 @@ layout, so a new layout can need that list edited (run 41:
 `u_merger.out_beat[15]` in place of `out_beat[1]`). `make netlist-sims`
 simulates the top's netlist before the late change; the late change's
 netlist is simulated by the same targets with `TOP_NETLIST` and
-`NETSIM_WORK` given (run 41L). The
+`NETSIM_WORK` given (runs 41L and 46L; on 46L `bist-netlist`, `reset-sim-netlist` and `scan-sim-top`). The
 partition's TopMetal2 fill lies under the top's supply lines, which the
 kit's deck accepts and a stricter deck may not. A frame-error event is
 lost when the decode reset asserts at the edge that takes the failed frame's
@@ -246,11 +211,12 @@ bench, which a release run of the sign-off does not count: there mutant 10
 of the top judges each partition by its own run, and the copy of the GDS
 that it checks holds only part of the partition's metal near its
 outline; the own DRC stand-in of the top (which judged run 21) was not run
-on runs 32 to 41. The top's gate-level runs simulate the partitions by their RTL; the
+on runs 32 to 46. The top's gate-level runs simulate the partitions by their RTL; the
 partition's own gate-level runs cover its netlist. The netlist benches
 repeat declarations of the main bench, the proofs' harnesses repeat the
-port and register declarations of the units they copy, the second and
-third ECO rounds' edits repeat the buffering of a register's clock pin,
+port and register declarations of the units they copy, the second, third
+and seventh ECO rounds' edits repeat the buffering of a register's clock
+pin,
 the top's trim repeats the ECO repair's rerouting of changed cells'
 nets (about 15 lines in three scripts), and the bench's placement of a
 write against an increment repeats the fork of a frame release and a read
@@ -310,9 +276,9 @@ the four-state reset simulation and its fault case, the proofs
 (`make check-rdc`, `make check-rdc-fault`); the `mutants` group on both levels;
 and the partition placed, its floorplan and scan checks with their fault
 cases, the placed partition's chains simulated and `signoff run --early`
-on both levels. A clean checkout of commit `76f6312` with an empty HOME
-passed 15 of 15 targets in 1,000 s, beside a partition build of 8 threads; later commits change documents and
-records only.
+on both levels. A clean checkout of commit `566953f` with an empty HOME
+passed 15 of 15 targets in 1,164 s, beside the release's sign-off runs;
+later commits change documents, records and recorded figures only.
 
     make signoff
 
@@ -329,15 +295,17 @@ read-back, and the strict reading of the kit's antenna deck on the final
 GDS of every level, each check with its fault case. The partition's
 sign-off runs beside the top's build, and the top's and the late change's
 beside the own checks, each target logged apart in `build/checks/release`.
-At commit `4644da0`, in a clean clone whose stages were all up to date, it
-took 4,956 s and passed its 27 targets of then; at commit `10b3447` it
-rebuilt the top and the late change and had not ended at the time of the
-latest commit (the partition's sign-off failed on `slack`). The flow's
+At commit `566953f` it built the partition's seventh ECO round, the top
+and the late change, and took 5,727 s: 26 of its 31 targets passed, the
+three sign-offs failed on the recorded bench window (and two of them were
+stopped, with flat timing), and those were run again once the figures
+were renewed (record "Release 1.1: clock margin and trim, runs 45, 46,
+46L"). The flow's
 thread counts are pinned in the Makefile (`CORE_THREADS`, `TOP_THREADS`
 and `TOP_ECO_THREADS`), since a run repeats exactly only at the same
 thread count. Stages rerun
 when the content of their inputs changes. Other targets: `make place-core`, `make gds-core`, `make eco-core`
-(the partition's six ECO rounds, whose last final database and GDS the views, the top
+(the partition's seven ECO rounds, whose last final database and GDS the views, the top
 and sign-off read), `make views-core`, `make gds-top`, `make eco-top` (the
 top's ECO stage, whose results are the top's final ones; `TOP_ECO_TEST_HOLD=0`
 leaves out its test-mode hold session, which is on by default), `make eco-metal`
